@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 34000                      # ceiling for the top's own cells, twice the planned 17,000
 
 [limits]
-ir_drop_pct = 2.0                  # the top's share of 3% at 1.25 times the peak workload, with the tile's 0.4
+ir_drop_pct = 2.0                  # at the workload's own power; with the tile's 0.4 it sums to 2.4, which is 3% at 1.25 times
 
 [routing]
 top_layer = "M7"
@@ -49,3 +49,7 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"         # FIGURE latency_cycles, rx_strobe sample to the later list's strobe
 max = 16
+
+[[goal]]
+figure = "die_area_um2"                 # two rows of four tile outlines, channels of at most 12 um, and the spine
+max = 114000
