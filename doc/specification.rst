@@ -99,7 +99,8 @@ a slice keeps only candidates that beat all their neighbours' candidates, and a
 full crossing can be cancelled down to one survivor per tile.
 
 ``PAIR_UNITS`` (package ``sorter_pkg``) sets the number of physical pair
-comparators. It is 27, one pass over the 27 pairs. The first synthesis gave
+comparators. The built value is 27, one pass over the 27 pairs, and elaboration stops with an error for
+any other value, since a smaller matrix would leave pairs unjudged. The first synthesis gave
 25,429 tile cells with every register kept, so the planned tile size is
 corrected to that figure rather than cutting the matrix to a two-pass form,
 which would save about 5% of the tile for one more cycle of latency. The top

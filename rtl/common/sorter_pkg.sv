@@ -33,7 +33,10 @@ package sorter_pkg;
   localparam int TILE_CANDS = 9;
   localparam int EDGE_CANDS = 3;
   localparam int LOGICAL_PAIRS = 27;
-  localparam int PAIR_UNITS = 27;  // physical pair comparators, 18 to 27
+  // Physical pair comparators. Only the one-pass matrix (27 units for 27 pairs) is built; a two-pass form
+  // with fewer units was costed and not built (runs/sizing.rst). cancel_matrix stops elaboration for
+  // any other value.
+  localparam int PAIR_UNITS = 27;
   localparam int TILES = 8;
   localparam int CHIP_CANDS = TILES * TILE_CANDS;
 

@@ -24,6 +24,13 @@ module cancel_matrix
 
   localparam int MEMBERS = TILE_CANDS + EDGE_CANDS;
 
+  // BUILT FORM
+  // Only the one-pass matrix exists: with fewer units, pairs PAIR_UNITS to 26 would go unjudged.
+  if (PAIR_UNITS != LOGICAL_PAIRS) begin : g_unbuilt
+    $fatal(1, "cancel_matrix: PAIR_UNITS = %0d is not built; only the one-pass form, %0d units, is",
+           PAIR_UNITS, LOGICAL_PAIRS);
+  end
+
   // PAIR TABLE
   // Pair n belongs to group n/9 (S0xS1, S1xS2, S2xE). Within a group the lower member runs over the
   // lower sector's positions and the higher member over the next sector's.
