@@ -65,7 +65,7 @@ $$($(1)_BUILD)/db/6_final.odb: $$($(1)_BUILD)/keys/final
 	  > $$($(1)_BUILD)/logs/gds.log 2>&1 || { tail -20 $$($(1)_BUILD)/logs/gds.log; exit 1; }
 
 $$($(1)_BUILD)/keys/views: $$($(1)_BUILD)/db/6_final.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/keys/final $$($(1)_SCRIPTS) flow/$(1)/views.tcl)
+	$$(call stage_key,$$@,$$($(1)_BUILD)/keys/final $$($(1)_SCRIPTS) flow/$(1)/views.tcl $$(wildcard flow/$(1)/*.py))
 $$($(1)_BUILD)/views/$(1)_FF.lib: $$($(1)_BUILD)/keys/views
 	@mkdir -p $$(@D)
 	@for corner in SS TT FF; do \

@@ -35,9 +35,10 @@ def main(lef_path):
             pins.append((pin, layer, rect_of(line), index))
 
     # OBSTRUCTIONS ON A PIN'S TRACK
+    # North and south pins can share a track, so each track keeps every pin on it.
     by_track = {}
     for name, pin_layer, (x0, y0, x1, y1), index in pins:
-        by_track[(pin_layer, x0, x1)] = (name, y0, y1, index)
+        by_track.setdefault((pin_layer, x0, x1), []).append((name, y0, y1, index))
     moved = {}
     layer = None
     in_obs = False
@@ -52,9 +53,9 @@ def main(lef_path):
             layer = words[1]
         elif in_obs and words and words[0] == "RECT":
             x0, y0, x1, y1 = rect_of(line)
-            found = by_track.get((layer, x0, x1))
-            if found and y0 <= found[2] and y1 >= found[1]:
-                moved.setdefault(found[3], []).append(line.replace("     RECT", "        RECT"))
+            found = [pin for pin in by_track.get((layer, x0, x1), []) if y0 <= pin[2] and y1 >= pin[1]]
+            if found:
+                moved.setdefault(found[0][3], []).append(line.replace("     RECT", "        RECT"))
                 continue
         keep.append((index, line))
 
