@@ -223,3 +223,47 @@ Lesser points
      - low
      - It counts from the chip pin, the channel run included.
      - The project's flat skew and insertion script.
+
+Review of the landed design
+---------------------------
+
+A later reading of the landed RTL, flow and records (nothing was run for it)
+gave four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - ``PAIR_UNITS`` was documented as 18 to 27, but only the one-pass
+       matrix is built. Any value below 27 still elaborated and left pairs
+       ``PAIR_UNITS`` to 26 unjudged.
+     - medium
+     - Elaboration stops with an error for any value but 27. The package
+       comment and the specification give 27 as the built value and point to
+       the sizing record. No logic changed.
+     - The project check that elaborates the tile with ``PAIR_UNITS`` at 18
+       and expects the error, in CI.
+   * - R-2
+     - The root Makefile named the simulator, which only ``tools/`` may do.
+     - low
+     - The simulator's make include is read from ``tools/tools.mk``.
+     - Reading the Makefile.
+   * - R-3
+     - CI took 32 minutes against an aim of 20.
+     - low
+     - Independent CI steps run side by side, with no step dropped.
+     - The CI time recorded in ``runs/checks.rst``.
+   * - R-4
+     - The README's IR row at 1.25 times was added by hand, and the run table
+       left the top's area out.
+     - medium
+     - Every README figure comes from a finished run and names its run and
+       commit. The IR sum comes from ``scripts/ir_scaled.py`` on the sign-off
+       reports.
+     - ``make checks.ir`` in ``make signoff``. The README table.
