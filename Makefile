@@ -117,24 +117,47 @@ layout: $(BLOCK).final $(BLOCK).views $(BLOCK).picture
 FORCE:
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and DEF of each level, the tile's LEF and timing views, and the constraints and UPF.
+# Each level's GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, DEF, one
+# resolved SDC for each mode and UPF, with a list of their checksums. The SDC of the source tree reads the
+# sign-off helper and SIGNOFF_MODE, so the hand-off gets the constraints as the timer resolved them on the
+# final layout, one session a mode. The top's UPF loads the tile's from upf/, so its hand-off copy loads it
+# from its own folder, where the tile's UPF is copied too.
 HANDOFF = build/handoff
+HANDOFF_MODES = func railoff shift
+
+define handoff_level
+build/$(1)/keys/handoff: build/$(1)/db/6_final.odb FORCE
+	$$(call stage_key,$$@,build/$(1)/keys/final $$($(1)_SCRIPTS) scripts/handoff.tcl $$(SDC_$(1)),$$(HANDOFF_MODES))
+build/$(1)/handoff/$(1)_supplies.v: build/$(1)/keys/handoff
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@for mode in $$(HANDOFF_MODES); do \
+	  echo "== $(1) hand-off constraints $$$$mode"; \
+	  $$($(1)_ENV) HANDOFF_MODE=$$$$mode HANDOFF_DIR=$$(@D) \
+	    $$(call pnr_run,scripts/handoff.tcl,build/$(1)/logs/8_handoff_$$$$mode.log) || exit 1; \
+	  test -s $$(@D)/$(1)_$$$$mode.sdc || { echo "no $(1)_$$$$mode.sdc written"; exit 1; }; \
+	done
+	@test -s $$@
+
+handoff.$(1): build/$(1)/handoff/$(1)_supplies.v $(1).final $(1).views
+	@echo "== $(1) hand-off"
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef \
+	  build/$(1)/views/$(1).lef $$(foreach corner,SS TT FF,build/$(1)/views/$(1)_$$(corner).lib) \
+	  build/$(1)/handoff/$(1)_supplies.v $$(foreach mode,$(HANDOFF_MODES),build/$(1)/handoff/$(1)_$$(mode).sdc) \
+	  $(HANDOFF)/$(1)/
+	@for file in $$(HANDOFF_UPF_$(1)); do sed 's#^\(\s*load_upf\s\+\)upf/#\1#' $$$$file > $(HANDOFF)/$(1)/$$$$(basename $$$$file); done
+	@git describe --always --dirty --abbrev=12 > $(HANDOFF)/$(1)/COMMIT
+	@cd $(HANDOFF)/$(1) && sha256sum -- * > ../$(1).sha256 && mv ../$(1).sha256 MANIFEST.sha256
+	@echo "   $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST.sha256) files in $(HANDOFF)/$(1), from $$$$(cat $(HANDOFF)/$(1)/COMMIT)"
+.PHONY: handoff.$(1)
+endef
+
+HANDOFF_UPF_sorter_tile = upf/sorter_tile.upf
+HANDOFF_UPF_muon_sorter = upf/muon_sorter.upf upf/sorter_tile.upf
+$(eval $(call handoff_level,sorter_tile))
+$(eval $(call handoff_level,muon_sorter))
 
 handoff: handoff.sorter_tile handoff.muon_sorter
-
-handoff.sorter_tile: sorter_tile.final sorter_tile.views
-	@rm -rf $(HANDOFF)/sorter_tile && mkdir -p $(HANDOFF)/sorter_tile
-	cp build/sorter_tile/final/sorter_tile.gds build/sorter_tile/final/sorter_tile.v \
-	  build/sorter_tile/final/sorter_tile.spef build/sorter_tile/final/sorter_tile.def \
-	  build/sorter_tile/views/sorter_tile.lef build/sorter_tile/views/sorter_tile_SS.lib \
-	  build/sorter_tile/views/sorter_tile_TT.lib build/sorter_tile/views/sorter_tile_FF.lib \
-	  constraints/sorter_tile.sdc upf/sorter_tile.upf $(HANDOFF)/sorter_tile/
-
-handoff.muon_sorter: muon_sorter.final
-	@rm -rf $(HANDOFF)/muon_sorter && mkdir -p $(HANDOFF)/muon_sorter
-	cp build/muon_sorter/final/muon_sorter.gds build/muon_sorter/final/muon_sorter.v \
-	  build/muon_sorter/final/muon_sorter.spef build/muon_sorter/final/muon_sorter.def \
-	  constraints/muon_sorter.sdc upf/muon_sorter.upf $(HANDOFF)/muon_sorter/
 
 # WHOLE RUN
 # Every level from its sources to GDS, then sign-off of the tile before the top, then the project's own
@@ -151,7 +174,7 @@ signoff:
 	$(MAKE) --no-print-directory -k checks.final || status=1; \
 	exit $$status
 
-.PHONY: handoff handoff.sorter_tile handoff.muon_sorter signoff
+.PHONY: handoff signoff
 
 # DOCUMENT PICTURES
 # The README's picture of the top, drawn from the final layout.
