@@ -14,6 +14,7 @@ TOP_SYNTH = build/muon_sorter/synth/muon_sorter.v
 TOP_PLACED_DEF = build/muon_sorter/db/3_place.def
 TOP_FINAL_DEF = build/muon_sorter/final/muon_sorter.def
 TOP_FINAL = build/muon_sorter/final/muon_sorter.v
+TILE_SUPPLIES = build/sorter_tile/final/sorter_tile_supplies.v
 
 # Each level's parasitics from its own sign-off run.
 TILE_SPEF_DIR ?= build/signoff/sorter_tile/parasitics
@@ -21,8 +22,10 @@ TOP_SPEF_DIR ?= build/signoff/muon_sorter/parasitics
 FLAT_MODES = func railoff shift
 FLAT_CORNERS = SS FF
 
-# The four-state run uses the simulator named in tools/tools.mk.
+# The four-state run uses the simulator named in tools/tools.mk. The clamped test runs the workload's crossings
+# with DISP_OFF left at its reset value.
 FOUR_STATE_TEST ?= clamped
+FOUR_STATE_CROSSINGS ?= 1100
 
 # CLAMP STRUCTURE
 checks.clamp:
@@ -82,7 +85,8 @@ checks.scan:
 checks.four_state:
 	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
 	$(CHECK_PYTHON) scripts/four_state.py --top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL) \
-	  --test $(FOUR_STATE_TEST) --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state
+	  --tile-supplies $(TILE_SUPPLIES) --test $(FOUR_STATE_TEST) --crossings $(FOUR_STATE_CROSSINGS) \
+	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state
 
 # BAD INPUTS
 # Each check must fail on its bad input, and for the reason that the input was made for.

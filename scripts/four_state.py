@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Runs the testbench on the final netlists in four states, with every tile's displaced region outputs
-forced unknown and the clamps set, and checks that every top output and every tile list_key is known
-after reset. The testbench itself compares the prompt list with the reference model."""
-
 import argparse
 import os
 import re
@@ -13,9 +9,24 @@ import sys
 import netlist
 import scan_sim
 
-SETTLE_CYCLES = 40      # clk cycles after both resets end, for the reset tree and the synchronizers
+CORE_RESET_EDGES = 8    # clk edges of rst_n low before the reset tree has reached every register
+PORT_RESET_EDGES = 3    # cfg_clk edges of cfg_rst_n low before cfg_ack is held at 0
+WORKLOAD_CROSSINGS = 1100   # the bench's workload run, one crossing every second cycle
 TIME_LIMIT = 3600       # s
 TILES = 8
+
+
+def supply_region(path):
+    """Instances of the tile whose VDD pin is on VDD_DISP, physical cells left out."""
+    with netlist.open_text(path) as handle:
+        text = handle.read()
+    region = set()
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if re.search(r"\.VDD\s*\(\s*VDD_DISP\s*\)", body) and not master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            region.add(name.lstrip("\\"))
+    if not region:
+        raise netlist.CheckError("no cell on VDD_DISP in %s" % path)
+    return region
 
 
 def main():
@@ -23,7 +34,9 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tile-supplies", help="tile netlist with supply pins, to hold the forced region to VDD_DISP")
     parser.add_argument("--test", default="clamped", help="testbench test that keeps DISP_OFF at 1 and scan_disp_off at 0")
+    parser.add_argument("--crossings", type=int, default=WORKLOAD_CROSSINGS)
     parser.add_argument("--simulator", required=True, help="command that takes -f FILELIST --top TOP")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
@@ -33,6 +46,14 @@ def main():
         forced = scan_sim.crossing_drivers(tile)
         if not forced:
             raise netlist.CheckError("no output of the displaced region found in %s" % options.tile_netlist)
+        named = {name for name, cell in tile.cells.items()
+                 if "u_disp" in cell.scope[:-1] or cell.scope[-1].startswith("u_disp/")}
+        if options.tile_supplies:
+            powered = supply_region(options.tile_supplies)
+            if named != powered:
+                raise netlist.CheckError("the cells named into u_disp and those on VDD_DISP differ: %d named only, "
+                                         "%d on VDD_DISP only, such as %s" % (len(named - powered), len(powered - named),
+                                         sorted(named ^ powered)[:3]))
         top_modules = netlist.read_verilog([options.top_netlist])
         if "muon_sorter" not in top_modules:
             raise netlist.CheckError("%s has no module muon_sorter" % options.top_netlist)
@@ -51,8 +72,11 @@ def main():
         netlist.fail_run(error)
 
     # WRAPPER
+    # Checking starts once both resets have acted and never stops, so the release of each reset and the first
+    # cycles after it are checked too.
     lines = ["module four_state_top;", "  muon_sorter_tb bench ();", "  integer unknown_cycles = 0;",
-             "  integer checked_cycles = 0;", "  integer settled = 0;", "  initial begin"]
+             "  integer checked_cycles = 0;", "  integer core_reset_edges = 0;", "  integer port_reset_edges = 0;",
+             "  reg armed = 1'b0;", "  initial begin"]
     for index in range(TILES):
         for cell, pin in forced:
             path = ".".join(scan_sim.verilog_name(part) for part in tile.cells[cell].scope)
@@ -60,10 +84,11 @@ def main():
     lines.append("  end")
     watched = ["bench.dut.%s" % scan_sim.verilog_name(port) for port in outputs]
     watched += ["bench.dut.u_tile%d.list_key" % index for index in range(TILES)]
+    lines.append("  always @(posedge bench.cfg_clk) if (bench.cfg_rst_n === 1'b0) port_reset_edges = port_reset_edges + 1;")
     lines.append("  always @(negedge bench.clk) begin")
-    lines.append("    if (bench.rst_n !== 1'b1 || bench.cfg_rst_n !== 1'b1) settled = 0;")
-    lines.append("    else if (settled < %d) settled = settled + 1;" % SETTLE_CYCLES)
-    lines.append("    else begin")
+    lines.append("    if (bench.rst_n === 1'b0) core_reset_edges = core_reset_edges + 1;")
+    lines.append("    if (core_reset_edges >= %d && port_reset_edges >= %d) armed = 1'b1;" % (CORE_RESET_EDGES, PORT_RESET_EDGES))
+    lines.append("    if (armed) begin")
     lines.append("      checked_cycles = checked_cycles + 1;")
     lines.append("      if (%s) begin" % " || ".join("$isunknown(%s)" % name for name in watched))
     lines.append("        unknown_cycles = unknown_cycles + 1;")
@@ -76,6 +101,8 @@ def main():
     lines.append("  end")
     lines.append("  final begin")
     lines.append("    $display(\"FOURSTATE checked %0d unknown %0d\", checked_cycles, unknown_cycles);")
+    lines.append("    $display(\"FOURSTATE prompt lists %0d from edge %0d to %0d\", bench.prompt_strobes,"
+                 " bench.first_prompt_edge, bench.last_prompt_edge);")
     lines.append("    if (unknown_cycles != 0 || checked_cycles == 0) $error(\"four-state: unknown outputs or nothing checked\");")
     lines.append("  end")
     lines.append("endmodule")
@@ -89,6 +116,7 @@ def main():
                               "tb/muon_sorter_tb.sv", wrapper]:
             handle.write(path + "\n")
         handle.write("+test=%s\n" % options.test)
+        handle.write("+crossings=%d\n" % options.crossings)
 
     # SIMULATION
     log = os.path.join(options.out, "simulation.log")
@@ -104,17 +132,35 @@ def main():
     if not summary:
         netlist.fail_run("the simulation gave no summary, see %s" % log)
     checked, unknown = int(summary.group(1)), int(summary.group(2))
+    lists = re.search(r"FOURSTATE prompt lists (\d+) from edge (-?\d+) to (-?\d+)", text)
+    if not lists:
+        netlist.fail_run("the simulation gave no count of prompt lists, see %s" % log)
+    compared, first_edge, last_edge = (int(value) for value in lists.groups())
+    interval = (last_edge - first_edge) / (compared - 1) if compared > 1 else float("inf")
+    verdicts = re.findall(r"^BENCH (PASS|FAIL)$", text, re.M)
     print("test %s, %d tiles with %d region outputs forced unknown each" % (options.test, TILES, len(forced)))
-    print("cycles checked after reset %d, cycles with an unknown top output or list_key %d" % (checked, unknown))
+    if options.tile_supplies:
+        print("the %d cells named into u_disp are the cells on VDD_DISP" % len(named))
+    print("cycles checked from reset on %d, cycles with an unknown top output or list_key %d" % (checked, unknown))
+    print("prompt lists compared with the model %d of %d crossings, %.2f cycles apart" % (compared, options.crossings, interval))
     for line in re.findall(r"^UNKNOWN .*$", text, re.M)[:10]:
         print("  " + line)
     errors = re.findall(r"^.*(?:error|Error|ERROR).*$", text, re.M)
     for line in errors[:10]:
         print("  " + line)
-    if result.returncode != 0 or unknown or checked == 0:
-        print("FAIL: simulator exit %d, %d cycles with unknown outputs, see %s" % (result.returncode, unknown, log))
+    faults = []
+    if result.returncode != 0 or verdicts[-1:] != ["PASS"]:
+        faults.append("simulator exit %d, testbench %s" % (result.returncode, verdicts[-1] if verdicts else "gave no verdict"))
+    if unknown or checked == 0:
+        faults.append("%d cycles with unknown outputs" % unknown)
+    if compared != options.crossings:
+        faults.append("%d prompt lists compared for %d crossings" % (compared, options.crossings))
+    elif interval > 2.0:
+        faults.append("crossings %.2f cycles apart, not every second cycle" % interval)
+    if faults:
+        print("FAIL: %s, see %s" % ("; ".join(faults), log))
         return 1
-    print("PASS: every top output and list_key known after reset, and the testbench passed")
+    print("PASS: every top output and list_key known from reset on, and every prompt list matched the model")
     return 0
 
 
