@@ -115,7 +115,21 @@ checks.bad.scan:
 	@$(SCAN_SIMULATOR_CHECK)
 	$(call expect_failure,scan,$(CHECK_PYTHON) scripts/scan_sim.py tests/cases/bad_chain.v --top sorter_tile --rail on --out $(CHECKS_BUILD)/bad/scan,^FAIL: 1 of 3 chains wrong: scan_in\[1\])
 
-checks.bad: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.scan
+# The bad input is made from the final tile netlist, so one clamp gate lets an unknown region output through.
+# A short run is enough to see it reach the displaced list.
+checks.bad.four_state:
+	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) tests/cases/bad_four_state.py $(TILE_FINAL) $(CHECKS_BUILD)/bad/sorter_tile_open_clamp.v
+	$(call expect_failure,four_state,$(CHECK_PYTHON) scripts/four_state.py --top-netlist $(TOP_FINAL) \
+	  --tile-netlist $(CHECKS_BUILD)/bad/sorter_tile_open_clamp.v --test $(FOUR_STATE_TEST) --crossings 20 \
+	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/bad/four_state,^  UNKNOWN [0-9]+ bench\.dut\.(tx_disp_|u_tile[0-7]\.list_key))
+
+# The bad inputs of tests/cases alone run in CI. The four-state one needs both final netlists, which CI does
+# not build, so it runs with checks.bad.
+checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.scan
+
+checks.bad: checks.bad.cases checks.bad.four_state
 
 # SIGN-OFF SCRIPTS OF THE FINISHED LAYOUT
 checks.final: checks.clamp.final checks.floorplan.final checks.slvt checks.flat_timing checks.ir checks.scan checks.four_state
@@ -132,7 +146,7 @@ CI_STEPS = \
   ci.early.muon_sorter \
   checks.clamp \
   checks.floorplan \
-  checks.bad
+  checks.bad.cases
 
 tools.present:
 	@test -n '$(TOOL_COMMANDS)' || { echo "tools/tools.mk names no tool commands (TOOL_COMMANDS)"; exit 1; }
@@ -169,4 +183,4 @@ ci:
 
 .PHONY: checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.bad checks.bad.clamp checks.bad.floorplan \
-  checks.bad.slvt checks.bad.ir checks.bad.scan checks.final tools.present ci
+  checks.bad.slvt checks.bad.ir checks.bad.scan checks.bad.four_state checks.bad.cases checks.final tools.present ci
