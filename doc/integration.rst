@@ -1,56 +1,394 @@
 Integration notes
 =================
 
-The muon sorter is one die of 432 x 261 um, with 45 bumps on a 50 um
-pitch for its three supplies and signal pins on all four edges. It has two
-clocks, ``clk`` for the trigger data and ``cfg_clk`` for the register port,
-asynchronous to each other. These notes give what the chip integration needs
-to place it, feed it and program it. The ports and registers are specified in
-the interface document, and the floorplan document gives the pin placement
-and the bump plan.
+The muon sorter is one die of 432.4 x 260.8 um. Eight copies of the hardened
+tile ``sorter_tile`` sit in two rows about a spine that holds the merge unit,
+the register block and the clock and reset roots. It has two clocks, ``clk``
+for the trigger data and ``cfg_clk`` for the register port, asynchronous to
+each other, and three supplies, of which ``VDD_DISP`` feeds only the
+displaced regions of the tiles and may be switched off by the board. The
+ports and registers are specified in the interface document, and the
+floorplan document derives the pin placement, the bump plan and the budgets.
+These notes give what the chip integration needs to place, feed, time and
+program the die.
+
+Figures name the run that produced them (``runs/README.rst``). The hand-off
+build is tile-9 and top-38 rebuilt from a clean checkout of 6a884f3 with
+four layout threads. Its flow figures equal those of tile-9 and top-38.
 
 Hand-off views
 --------------
 
-The root Makefile builds every view from a clean checkout. The final stage
-writes the layout views of a level and the views stage its abstract and
-timing views, one session per corner.
+``make handoff`` builds every view of both levels from a clean checkout into
+``build/handoff/sorter_tile`` and ``build/handoff/muon_sorter``. Each folder
+holds ``MANIFEST.sha256`` (checked with ``sha256sum -c``) and ``COMMIT``, the
+source commit as ``git describe`` gives it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 44 28
 
    * - file (``BLOCK`` = ``sorter_tile`` or ``muon_sorter``)
      - contents
-   * - ``build/BLOCK/final/BLOCK.gds``
-     - layout, merged with the kit's cell layouts (the top with the tile's)
-   * - ``build/BLOCK/final/BLOCK.def``
+     - made by
+   * - ``BLOCK.gds``
+     - layout, with the kit's cell layouts merged in; the top's holds the
+       tile's own layout at each of the eight places
+     - final stage, then the GDS merge in KLayout
+       (``flow/common/stream_gds.py``)
+   * - ``BLOCK.def``
      - placed and routed design
-   * - ``build/BLOCK/final/BLOCK.v``
-     - final netlist, scan chains stitched
-   * - ``build/BLOCK/final/BLOCK.spef``
-     - parasitics for each corner, where written
-   * - ``build/BLOCK/views/BLOCK.lef``
-     - abstract with pins and blockages
-   * - ``build/BLOCK/views/BLOCK_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing views, written from an SDC without driving cells
-   * - ``build/BLOCK/synth/BLOCK.v``, ``BLOCK.sdc``
-     - synthesized netlist before scan and its constraints
-   * - ``constraints/BLOCK.sdc``
-     - constraints of the level in every mode
-   * - ``upf/BLOCK.upf``
-     - power intent of the level
+     - final stage
+   * - ``BLOCK.lef``
+     - abstract with signal pins, the M6 supply straps as pins, and
+       obstructions
+     - views stage at SS (``write_abstract_lef``); for the tile,
+       ``flow/sorter_tile/abstract_pins.py`` then moves each pin's own wire
+       into the pin
+   * - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
+     - timing model of the level as one cell: arcs, port checks, clock tree
+       delays, pin loads and limits
+     - views stage, one session a corner, from the final database, its SPEF
+       and the func constraints without driving cells
+       (``write_timing_model``)
+   * - ``BLOCK.v``
+     - final netlist, scan chains stitched, without supply pins
+     - final stage
+   * - ``BLOCK_supplies.v``
+     - the same netlist with ``VDD``, ``VDD_DISP`` and ``VSS`` on every cell,
+       fill, decap and tap cells included
+     - ``scripts/handoff.tcl`` (``write_verilog -include_pwr_gnd``) on the
+       final database
+   * - ``BLOCK.spef``
+     - parasitics extracted from the routed layout
+     - final stage
+   * - ``BLOCK_func.sdc``, ``BLOCK_railoff.sdc``, ``BLOCK_shift.sdc``
+     - constraints of each mode as the timer resolved them on the final
+       layout
+     - ``scripts/handoff.tcl`` (``write_sdc``), one session a mode
+   * - ``BLOCK.upf``, and in the top's folder ``sorter_tile.upf``
+     - power intent
+     - copied from ``upf/``; the top's copy loads the tile's from its own
+       folder
+
+The top's netlist, SPEF, LEF and timing views hold the tile as a macro. The
+tile's own netlist, parasitics and views are the ones in the tile's folder.
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
+Times in the SDC and Liberty files are in ps and capacitances in fF, as in
+the kit's libraries.
+
+The constraints in ``constraints/`` read the mode from ``SIGNOFF_MODE`` and
+take the port budgets from the sign-off tool's helper, which counts each port
+delay from the mean clock arrival at the level's registers. The hand-off SDC
+files need neither. The timer writes each delay against the register clock
+pin that it found nearest that mean at SS and FF (``-reference_pin``). In the
+hand-off build the tile's reference is a flop of ``u_disp`` in func and shift
+and an always-on flop in railoff, where the region's clock gate is held off.
+Read back on the final layouts with their SPEF, each of the six files gave the
+same worst setup and hold slack as ``constraints/`` in its mode (hand-off
+build). The written files carry no comments, so the reason for each exception
+is found in ``constraints/``.
 
 The timing views leave out the driving cell of the clock port. With it, every
 arc of a view would carry that cell's delay, and the top would read hold into
 the tile as better than flat timing gives it.
 
-Supplies
---------
+Pins
+----
+
+Signal pins lie on the die edges only. The table gives the map as read from
+the DEF of the hand-off build, with positions along the edge from the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 20 20
+   :widths: 40 12 14 34
+
+   * - chip ports
+     - edge
+     - layer
+     - position (um)
+   * - ``clk``
+     - north
+     - M5
+     - x = 216.2, the die centre
+   * - ``rx_strobe``
+     - south
+     - M5
+     - x = 216.2
+   * - ``rx_valid``, ``rx_data`` of tiles 0 to 3 (bits 0 to 35 and
+       0 to 2591)
+     - north
+     - M5
+     - x = 9.1 to 423.0, each bit over its tile pin
+   * - ``rx_valid``, ``rx_data`` of tiles 4 to 7
+     - south
+     - M5
+     - x = 9.1 to 423.0, each bit under its tile pin
+   * - ``tx_prompt_strobe``, ``tx_prompt_valid``, ``tx_prompt_data``
+     - west
+     - M4, M6
+     - y = 101.3 to 152.0
+   * - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,
+       ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+     - west
+     - M4, M6
+     - y = 152.1 to 162.1
+   * - ``scan_en``, ``scan_disp_off``, ``scan_in_cfg``, ``scan_out_cfg``
+     - west
+     - M4, M6
+     - y = 162.2 to 162.6
+   * - ``tx_disp_strobe``, ``tx_disp_valid``, ``tx_disp_data``
+     - east
+     - M4, M6
+     - y = 99.8 to 161.1
+   * - ``scan_in``, ``scan_out`` bits 0 to 23 and 72 to 107 (tiles 0, 1, 6,
+       7 and the top's twelve chains); ``scan_in_disp``, ``scan_out_disp``
+       bits 0 to 3 and 12 to 15
+     - west
+     - inputs M4, outputs M6
+     - y = 91.0 to 169.8
+   * - ``scan_in``, ``scan_out`` bits 24 to 71 (tiles 2 to 5);
+       ``scan_in_disp``, ``scan_out_disp`` bits 4 to 11
+     - east
+     - inputs M4, outputs M6
+     - y = 91.0 to 169.8
+
+The west and east pins alternate between M4 and M6 within the spine band.
+``rx_strobe`` sits on the edge from which its longest path to the eight
+``cand_strobe`` pins is shortest (334 um), which the top's floorplan script
+works out.
+
+The tile is 98.3 x 82.6 um. Its pins are on M5, two tracks apart. In the
+south row the tiles are mirrored about the x axis, so their north edge faces
+the die's south edge and the x positions stay as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - tile ports
+     - edge
+     - position (um)
+   * - ``cand_valid``, ``cand_data``
+     - north
+     - x = 4.8 to 93.6, candidate c in the c-th ninth of the core width
+   * - ``list_strobe``, ``list_disp``, ``list_valid``, ``list_data``,
+       ``list_key``
+     - south
+     - x = 8.9 to 24.2
+   * - ``edge_out_valid``, ``edge_in_valid``, ``edge_out_data``,
+       ``edge_in_data``
+     - south
+     - x = 27.4 to 70.4, each output one slot west of its input
+   * - ``rst``, ``clk``, ``cand_strobe``
+     - south
+     - x = 48.7, 49.2 and 49.6, the same in every tile
+   * - ``edge_kill_out``, ``edge_kill_in``
+     - south
+     - x = 70.5 to 71.0
+   * - ``par_*``, ``ctl_disp_off``, ``ctl_disp_rst``
+     - south
+     - x = 74.2 to 84.7
+   * - ``scan_en``, ``scan_disp_off``, ``scan_in``, ``scan_out``,
+       ``scan_in_disp``, ``scan_out_disp``
+     - south
+     - x = 85.8 to 96.3
+
+The tile's supply pins are its M6 straps. ``VDD`` and ``VSS`` run over the
+whole tile and ``VDD_DISP`` over the displaced region alone, the east 45% of
+the tile, where the top's M7 straps reach them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - clock
+     - period (func, railoff)
+     - shift
+     - requirement
+   * - ``clk``
+     - 0.924 ns (1.082 GHz)
+     - 10 ns
+     - insertion at most 590 ps from the chip pin to any flop and 350 ps
+       from a tile's pin to its flops, skew at most 100 ps
+   * - ``cfg_clk``
+     - 20 ns (50 MHz)
+     - 10 ns
+     - asynchronous to ``clk``
+
+Both clocks carry 28 ps of setup and 8 ps of hold uncertainty and a 5% derate
+on cells and nets. At SS the flow measured 394 ps of insertion from the
+``clk`` pin to any flop and 45.5 ps of skew (top-38), and 151 to 163 ps from a
+tile's pin to its flops (hand-off build). The chip's port budgets below count
+from the mean arrival at the top's own registers, 381 ps at SS and 219 ps at
+FF (hand-off build), so the link receivers and serializers must be clocked
+from a tree balanced to it.
+
+``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released
+at any time, since each passes a two-flop synchronizer in its own domain.
+Every flop has a synchronous reset, so a reset acts only while its clock
+runs. ``rst_n`` must be held low for at least three ``clk`` cycles and
+``cfg_rst_n`` for at least three ``cfg_clk`` cycles. Each reset may be given
+alone.
+
+* The registers are reset from the fifth ``clk`` edge after the one that
+  first samples ``rst_n`` low. The first strobe that can be accepted is
+  sampled at the fifth edge after the one that first samples ``rst_n``
+  high.
+* A core reset returns every register to its reset value. DISP_OFF becomes 1,
+  so the clamps are set and ``VDD_DISP`` may be off. Software must write the
+  windows, the weights and, for displaced lists, the release again.
+* Until the core reset has acted, the outputs and the clamps are not
+  defined. The four-state run checks every output from the point where
+  ``rst_n`` has been low for eight ``clk`` edges and ``cfg_rst_n`` for three
+  ``cfg_clk`` edges, and found none unknown from then on (hand-off build).
+
+At power-up both resets must stay low until both clocks run. ``VDD_DISP`` may
+then be absent and may come up in any order with ``VDD``.
+
+Switching VDD_DISP
+------------------
+
+The board's regulator may remove ``VDD_DISP`` when the trigger menu has no
+displaced seeds. Both supplies run at the same voltage, so nothing shifts
+levels between them. Software must follow this order. W is the ``clk`` edge
+at which the core serves the write (interface document, Register port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - step
+     - access or action
+     - result
+   * - 1
+     - write CONTROL (0x00) = 0x1
+     - The clamps are set at W+2 and the region clock stops from W+3, before
+       ``cfg_ack`` rises. Every later displaced list is empty, and
+       ``tx_disp_strobe`` still comes with every valid bit 0.
+   * - 2
+     - read STATUS (0x01)
+     - CLAMPED (bit 0) = 1 and RELEASING (bit 1) = 0
+   * - 3
+     - board removes ``VDD_DISP``
+     - The prompt list is unaffected.
+   * - 4
+     - board restores ``VDD_DISP`` and waits until it is in its on range,
+       0.63 to 0.77 V
+     - 
+   * - 5
+     - write CONTROL (0x00) = 0x0
+     - The region clock restarts at W+3 and the region is reset for the four
+       region clock edges W+3 to W+6.
+   * - 6
+     - read STATUS (0x01) until CLAMPED = 0 and RELEASING = 0
+     - Both read 1 until edge 7 of the first crossing strobed after the
+       region reset, where the clamps are released, so its displaced list is
+       the first to pass. Without crossings the release stays pending.
+
+A write of 0 while ``VDD_DISP`` is off leaves the outcome undefined. A write
+of 1 during a pending release cancels it and keeps the clamps set. After a
+core reset DISP_OFF reads 1, so steps 5 and 6 are needed again before the
+displaced list passes. For tests with ``VDD_DISP`` off, ``scan_disp_off`` at 1
+holds the clamps set and the region clock off whatever the registers hold.
+
+Port budgets
+------------
+
+Each budget counts from the mean arrival of its clock at the level's
+registers. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load
+10 fF at the chip and 5 fF at the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - chip ports (ns)
+     - clock
+     - min
+     - max
+     - kind
+   * - ``rx_strobe``, ``rx_valid``, ``rx_data``
+     - ``clk``
+     - 0.000
+     - 0.415
+     - input delay
+   * - ``tx_*``
+     - ``clk``
+     - 0.000
+     - 0.460
+     - output delay
+   * - ``scan_en``, ``scan_disp_off``, ``scan_in``, ``scan_in_disp``
+     - ``clk``
+     - 0.000
+     - 0.300
+     - input delay
+   * - ``scan_out``, ``scan_out_disp``
+     - ``clk``
+     - 0.000
+     - 0.300
+     - output delay
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``scan_in_cfg``
+     - ``cfg_clk``
+     - 0.000
+     - 6.000
+     - input delay
+   * - ``cfg_ack``, ``cfg_rdata``, ``scan_out_cfg``
+     - ``cfg_clk``
+     - 0.000
+     - 6.000
+     - output delay
+
+``rst_n`` and ``cfg_rst_n`` carry no budget. Their wires to the first
+synchronizer stage are bounded to 0.924 ns and have no hold check. The
+crossings between ``clk`` and ``cfg_clk`` are bounded in the same way,
+because the register port synchronizes its request and acknowledge.
+
+The tile's budgets split the chip's between the levels, as the floorplan
+document derives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - tile ports (ns, clock ``clk``)
+     - input min
+     - input max
+     - output min
+     - output max
+   * - ``cand_valid``, ``cand_data``
+     - 0.000
+     - 0.460
+     - 
+     - 
+   * - ``cand_strobe``
+     - 0.000
+     - 0.660
+     - 
+     - 
+   * - ``edge_in_*``, ``edge_kill_in``, ``par_*``, ``ctl_*``, ``rst``,
+       ``scan_en``, ``scan_disp_off``, ``scan_in*``
+     - 0.010
+     - 0.500
+     - 
+     - 
+   * - ``edge_out_*``, ``edge_kill_out``, ``list_*``, ``scan_out*``
+     - 
+     - 
+     - -0.040
+     - 0.600
+
+Supplies and IR drop
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
 
    * - supply
      - feeds
@@ -69,183 +407,73 @@ Supplies
      - 19
      - no
 
-Both supplies run at the same voltage, so nothing shifts levels between them.
-We estimate that the regions draw about a fifth of a tile's power. The
-measured figure comes from the power run of the workload.
+The bumps lie on a 50 um pitch in 9 columns by 5 rows. The ``VDD_DISP`` bumps
+are the eight sites over the regions, in the two rows beside the spine.
 
-Switching VDD_DISP
-^^^^^^^^^^^^^^^^^^
-
-The board's regulator may remove ``VDD_DISP`` when the trigger menu has no
-displaced seeds. The chip must be told first, and the board must follow this
-order.
-
-1. Write CONTROL.DISP_OFF = 1 and wait for ``cfg_ack``. The clamps are set and
-   the region clock is stopped a few ``clk`` cycles after the serve, long
-   before the acknowledge arrives. A read of STATUS then shows CLAMPED = 1.
-2. Drop ``VDD_DISP``. Every displaced list is now empty and the prompt list is
-   unaffected.
-3. To restore, bring ``VDD_DISP`` back and let it settle before the next step.
-4. Write CONTROL.DISP_OFF = 0. The chip restarts the region clock, resets the
-   region and releases the clamps at the first crossing strobed after that
-   reset. STATUS.RELEASING reads 1 until then.
-
-Writing 0 while ``VDD_DISP`` is still off leaves the outcome undefined. At
-power-up, or after any core reset, DISP_OFF is 1 and the clamps are set, so
-``VDD_DISP`` may be absent then and come up in any order with ``VDD``.
-Every flop has a synchronous reset, so at power-up ``rst_n`` and ``cfg_rst_n``
-must stay low while their clocks run, for at least the cycles that the
-specification gives. Until the core reset has acted, the clamps are not yet
-set.
-
-Register port
--------------
-
-The port is a four-phase request and acknowledge handshake on ``cfg_clk`` at
-50 MHz. The master drives the address, the write flag and the data, raises
-``cfg_req`` on the same ``cfg_clk`` edge, and holds them until ``cfg_ack`` is
-high. It then lowers ``cfg_req`` and waits for ``cfg_ack`` to fall. The chip
-registers the request and bus on ``cfg_clk`` before passing the request to
-``clk``, so the master needs no set-up time beyond the port budgets below. The
-interface document gives the acknowledge latency, the outcome of an access
-that meets a crossing or a reset, and the register map.
-
-Three points matter to a board's software.
-
-* A core reset returns every register to its reset value, so the windows,
-  weights and DISP_OFF must be written again after one.
-* Writes to two registers take effect at their own crossings. A change of
-  several parameters that must apply to one crossing needs a pause of the
-  strobes while it is written.
-* An access cut off by ``cfg_rst_n`` is never acknowledged and may or may not
-  have been served. Any access can be repeated after the reset, except that a
-  second clear of STROBE_ERRORS also clears the strobes dropped in between.
-
-Timing at the chip ports
-------------------------
-
-Port delays count from the mean arrival of the port's clock at the chip's
-registers, not from the clock pin. The chip's insertion from the ``clk`` pin
-is planned at about 500 ps (590 ps at most), to match the link blocks, so the
-link receivers and serializers see the chip's registers close to their own.
+The limit is 3% static drop on each rail at 1.25 times the workload's power.
+The drops of the two levels add and scale with the current, so we share the
+limit at the workload's own power: 0.4% to the tile and 2.0% to the top, 2.4%
+in all, which is 3.0% at 1.25 times. The shares assume an ideal supply at
+every bump, so the package and the board must hold their own drop outside
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 22 18 60
 
-   * - ports (ns)
-     - clock
-     - min
-     - max
-     - kind
-   * - ``rx_strobe``, ``rx_valid``, ``rx_data``
-     - ``clk``
-     - 0.0
-     - 0.415
-     - input delay
-   * - ``tx_*``
-     - ``clk``
-     - 0.0
-     - 0.460
-     - output delay
-   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
-     - ``cfg_clk``
-     - 0.0
-     - 6.0
-     - input delay
-   * - ``cfg_ack``, ``cfg_rdata``
-     - ``cfg_clk``
-     - 0.0
-     - 6.0
-     - output delay
+   * - level
+     - share
+     - measured
+   * - tile, each rail
+     - 0.4%
+     - 0.36% (sign-off, tile-9)
+   * - top, ``VDD`` and ``VSS``
+     - 2.0%
+     - 2.06% and 2.25% (sign-off, top-38), not met
+   * - sum at 1.25 times, ``VDD`` and ``VSS``
+     - 3.0%
+     - 3.02% and 3.27% (tile-9 and top-38 sign-off figures added as
+       ``scripts/ir_scaled.py`` adds them), not met
+   * - sum at 1.25 times, ``VDD_DISP``
+     - 3.0%
+     - 1.44% with the top's figure taken at the region's share of a tile's
+       power (tile-9 and top-38)
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous. Each is synchronized inside the
-chip, and their paths to the synchronizers are bounded but carry no budget.
-The scan ports are timed in the shift mode against the clock of their chains,
-with the budgets of the top's SDC.
+The sign-off command's top-level check charges each tile's whole power to
+every supply net of the tile, which gives ``VDD_DISP`` seven times the
+region's current. That figure stands as a fault of the command, and
+``scripts/ir_scaled.py`` gives the project's own.
 
-Scan and test modes
--------------------
+Not checked or not met
+----------------------
 
-Every flop is a scan flop. The chains and their ports:
+The design is not signed off. ``signoff/pending`` lists the open items:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
+* static drop on ``VDD`` and ``VSS`` at the top, as in the table above;
+* 400 M5 end-of-line keep-out markers from the sign-off checker where top
+  wires end on the north row's candidate pins (top-38). The router reports
+  none;
+* the top's ``VDD_DISP`` drop from the sign-off command, as above.
 
-   * - ports
-     - chains
-     - clock and supply
-   * - ``scan_in[12k+i]``, ``scan_out[12k+i]``
-     - tile k, always-on chain i (i = 0 to 11)
-     - ``clk``, ``VDD``
-   * - ``scan_in[96+j]``, ``scan_out[96+j]``
-     - the top's own chain j (j = 0 to 11)
-     - ``clk``, ``VDD``
-   * - ``scan_in_disp[2k+i]``, ``scan_out_disp[2k+i]``
-     - tile k, displaced chain i (i = 0, 1)
-     - ``clk``, ``VDD_DISP``
-   * - ``scan_in_cfg``, ``scan_out_cfg``
-     - the ``cfg_clk`` flops
-     - ``cfg_clk``, ``VDD``
+These views and properties are handed over without a check of their own:
 
-Chains within one clock and supply differ in length by at most 10%. The
-lengths of the built chains are in the scan report of the run that built
-them. The kit's scan flop has only an inverted output, so each flop inverts
-the shifted data and a pattern must be prepared for the number of flops in
-its chain.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 16 54
-
-   * - mode
-     - ``scan_en``
-     - ``scan_disp_off``
-     - use
-   * - func
-     - 0
-     - 0
-     - operation, ``clk`` at 0.924 ns and ``cfg_clk`` at 20 ns
-   * - railoff
-     - 0
-     - 1
-     - operation and capture with ``VDD_DISP`` off, clamps held set
-   * - shift
-     - 1
-     - 0
-     - shift of every chain, both clocks at 10 ns
-
-``scan_disp_off`` is static during a test. With it at 1 the clamps stay set
-whatever ``scan_en`` does, the region clock stays off, and the displaced
-chains read 0 at their outputs, so only the always-on chains and the
-``cfg_clk`` chain are tested. Tests of the displaced chains need
-``VDD_DISP`` on and ``scan_disp_off`` at 0.
-
-Power intent
-------------
-
-The tile's UPF describes two power domains. ``PD_AON`` is on ``VDD`` and
-``VSS`` and holds everything outside ``u_disp``, including the region clock
-gate and the clamps. ``PD_DISP`` is on ``VDD_DISP`` and ``VSS`` and holds
-``u_disp``. The UPF names the clamp cells and their control, and gives the
-supply states with ``VDD_DISP`` on and off and the power states that combine
-them. The top's UPF puts both supplies on every tile instance and keeps its
-own logic in the always-on domain.
-
-Not described
-^^^^^^^^^^^^^
-
-* No level shifters, because both supplies run at the same voltage.
-* No isolation cells from the kit. The clamps are ordinary AND gates in the
-  RTL, tested and proved like the rest of the logic.
-* No power switch on the chip. The board's regulator switches ``VDD_DISP``.
-* No retention. The region's state is lost with its rail, and the release
-  resets it.
-
-The sign-off command does not judge the UPF, the supply of each cell, or the
-behaviour with a domain off. Three of the project's own checks are written
-for them:
-the region-boundary check in CI, the four-state simulation of the final
-netlists with the displaced outputs unknown and the clamps set, and the scan
-shift simulation with ``scan_disp_off`` at 1.
+* The sign-off command does not judge the UPF, the supply of each cell, or
+  the behaviour with a domain off. The clamp structure check, the four-state
+  run of the final netlists with the region's outputs unknown and the clamps
+  set, and the scan shift with ``scan_disp_off`` at 1 stand for them. No
+  simulation takes the UPF itself.
+* The UPF names no level shifters, since both supplies run at the same
+  voltage, and no isolation cells from the kit. The clamps are ordinary AND
+  gates in the RTL, placed in the always-on domain. There is no power switch
+  on the chip and no retention, so the region's state is lost with its rail
+  and the release resets it.
+* The four-state run forces the outputs of the region's cells unknown. It
+  does not model an unpowered cell, such as the loading of its inputs.
+* The top's LEF and Liberty views are used by nothing in the project and are
+  not checked. The top's LEF keeps every shape (84 MB in the hand-off build).
+* The tile's Liberty views are used by the top's flow. No check compares
+  them with the tile itself. The project's flat timing check times both
+  levels without them.
+* Sign-off reads ``constraints/`` and its own extraction, not the hand-off
+  SDC files, SPEF or netlists with supply pins. The SDC files were read back
+  once, as above.
