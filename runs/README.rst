@@ -398,6 +398,16 @@ that decided something are listed below the table.
      - 287 tracks over the adjusted capacity, at most 3 in a gcell
      - 0 (router)
      - not recorded
+   * - tile-9 and top-38, rebuilt (hand-off build)
+     - 6a884f3, clean checkout, four layout threads
+     - 6_final and views of both levels, hand-off views, four-state check (checks.rst); flow figures of
+       the tile equal tile-9's (+16.7, 0, +8.6)
+     - +34.5
+     - 0
+     - +6.9
+     - 287 tracks over the adjusted capacity, at most 3 in a gcell
+     - 0 (router)
+     - not recorded
 
 Records
 -------
@@ -409,7 +419,8 @@ Records
 * ``sizing.rst``: the first synthesis of both levels and the choice of PAIR_UNITS.
 * ``signoff_tile.rst``: the tile's whole sign-off run on tile-9, SIGNOFF PASS.
 * ``signoff_top.rst``: the top's first whole sign-off run (top-37), its failures and the fixes.
-* ``checks.rst``: the project's own checks on the final netlists and their bad inputs.
+* ``checks.rst``: the project's own checks on the final netlists and their bad inputs, the four-state
+  check over the workload on the hand-off build, and the read-back of the hand-off SDC files.
 * ``top_layout.rst``: top-1 to top-6, the spine height, the supply vias at the tile edges and the first
   static drop.
 * ``top_routing.rst``: top-7 to top-15, the placer's view of routing capacity, the overflow over the

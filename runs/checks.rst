@@ -26,10 +26,13 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
        region's outputs unknown, the always-on chains shift and every displaced scan output holds 0
      - ``tests/cases/bad_chain.v``: a broken chain
    * - four-state netlist run (``make checks.four_state``)
-     - clamped run, 8 x 130 region outputs forced unknown: 1,899 cycles checked, none with an unknown top
-       output or list_key, testbench passed
-     - ``tests/cases/bad_four_state.py`` opens one clamp gate of the tile netlist: 856 cycles with unknown
-       outputs, "displaced outputs unknown"
+     - clamped run over the workload's 1,100 crossings, 8 x 130 region outputs forced unknown, the 5,538
+       cells named into u_disp equal to those on VDD_DISP: 3,651 cycles checked from reset on, none with an
+       unknown top output or list_key, 1,100 prompt lists matched the model at 2.00 cycles apart, testbench
+       passed (hand-off build, below)
+     - ``tests/cases/bad_four_state.py`` ties the control pin of clamp gate u_disp_clamp/_003_ high
+       (``make checks.bad.four_state``, 20 crossings): 315 cycles with unknown outputs, tx_disp_valid
+       unknown, "displaced outputs unknown" from the testbench
    * - flat timing, insertion and skew (``make checks.flat_timing``)
      - every mode at SS and FF passes: tile pin to flop at most 162 ps, chip pin to flop at most 419 ps,
        skew 34.9 ps (SS); setup at least +41.2 ps, hold at least +8.2 ps (FF), edge links +118.9 ps
@@ -40,3 +43,24 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
 
 The flat timing check reads each level's parasitics from its sign-off run (top-37's first top run and
 tile-9's run).
+
+The four-state row comes from the hand-off build, tile-9 and top-38 rebuilt from a clean checkout of
+6a884f3 with four layout threads, whose flow figures equal those of tile-9 and top-38. Before it, the
+clamped run sent 300 crossings and looked for unknown outputs from 40 cycles after both resets had ended.
+It now sends the workload run's 1,100 crossings, one every second cycle, and looks from the eighth ``clk``
+edge of the core reset and the third ``cfg_clk`` edge of the port reset on, through both releases. Both
+runs took under ten seconds with four simulator threads::
+
+   cycles checked from reset on 3651, cycles with an unknown top output or list_key 0
+   prompt lists compared with the model 1100 of 1100 crossings, 2.00 cycles apart
+   PASS: every top output and list_key known from reset on, and every prompt list matched the model
+
+Before this run the bad input tied pin B of the first clamp gate in the text, which was the control pin only
+because of the order that synthesis wrote. The generator now takes the data pin from the nets that the
+region drives and ties the other one. It runs only with ``make checks.bad``, because CI builds no final top
+netlist.
+
+On the same build the six hand-off SDC files (``make handoff``) were read back by hand on the final
+layouts with their SPEF, and each gave the same worst setup and hold slack as ``constraints/`` in its mode:
+tile +10.01 and +8.61 ps in func, top +39.62 and +6.92 ps in func (SS and FF loaded together). That
+read-back is not a make target.
