@@ -32,7 +32,7 @@ source commit as ``git describe`` gives it.
      - contents
      - made by
    * - ``BLOCK.gds``
-     - layout, with the kit's cell layouts merged in; the top's holds the
+     - layout with the kit's cell layouts merged in, and in the top the
        tile's own layout at each of the eight places
      - final stage, then the GDS merge in KLayout
        (``flow/common/stream_gds.py``)
@@ -42,9 +42,9 @@ source commit as ``git describe`` gives it.
    * - ``BLOCK.lef``
      - abstract with signal pins, the M6 supply straps as pins, and
        obstructions
-     - views stage at SS (``write_abstract_lef``); for the tile,
-       ``flow/sorter_tile/abstract_pins.py`` then moves each pin's own wire
-       into the pin
+     - views stage at SS (``write_abstract_lef``), then for the tile
+       ``flow/sorter_tile/abstract_pins.py``, which moves each pin's own
+       wire into the pin
    * - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
      - timing model of the level as one cell: arcs, port checks, clock tree
        delays, pin loads and limits
@@ -68,8 +68,8 @@ source commit as ``git describe`` gives it.
      - ``scripts/handoff.tcl`` (``write_sdc``), one session a mode
    * - ``BLOCK.upf``, and in the top's folder ``sorter_tile.upf``
      - power intent
-     - copied from ``upf/``; the top's copy loads the tile's from its own
-       folder
+     - copied from ``upf/``, with the top's copy loading the tile's from
+       its own folder
 
 The top's netlist, SPEF, LEF and timing views hold the tile as a macro. The
 tile's own netlist, parasitics and views are the ones in the tile's folder.
@@ -144,12 +144,12 @@ south-west corner.
      - M4, M6
      - y = 99.8 to 161.1
    * - ``scan_in``, ``scan_out`` bits 0 to 23 and 72 to 107 (tiles 0, 1, 6,
-       7 and the top's twelve chains); ``scan_in_disp``, ``scan_out_disp``
+       7 and the top's twelve chains), ``scan_in_disp``, ``scan_out_disp``
        bits 0 to 3 and 12 to 15
      - west
      - inputs M4, outputs M6
      - y = 91.0 to 169.8
-   * - ``scan_in``, ``scan_out`` bits 24 to 71 (tiles 2 to 5);
+   * - ``scan_in``, ``scan_out`` bits 24 to 71 (tiles 2 to 5),
        ``scan_in_disp``, ``scan_out_disp`` bits 4 to 11
      - east
      - inputs M4, outputs M6
@@ -449,11 +449,11 @@ Not checked or not met
 
 The design is not signed off. ``signoff/pending`` lists the open items:
 
-* static drop on ``VDD`` and ``VSS`` at the top, as in the table above;
+* static drop on ``VDD`` and ``VSS`` at the top, as in the table above
 * 400 M5 end-of-line keep-out markers from the sign-off checker where top
-  wires end on the north row's candidate pins (top-38). The router reports
-  none;
-* the top's ``VDD_DISP`` drop from the sign-off command, as above.
+  wires end on the north row's candidate pins (top-38), which the router
+  does not report
+* the top's ``VDD_DISP`` drop from the sign-off command, as above
 
 These views and properties are handed over without a check of their own:
 
