@@ -65,8 +65,8 @@ layouts with their SPEF, and each gave the same worst setup and hold slack as ``
 tile +10.01 and +8.61 ps in func, top +39.62 and +6.92 ps in func (SS and FF loaded together). That
 read-back is not a make target.
 
-The layouts were then built again at d05a8f9, whose tile abstract moves more pin wires into their pins,
-so the top was laid out anew (flow: setup +53.2 ps at SS, hold +8.5 ps at FF, chip skew 43.1 ps at SS).
+The layouts were then built again at d05a8f9, from the sources of top-39, whose tile abstract moves more
+pin wires into their pins, so the top was laid out anew (flow: setup +53.2 ps at SS, hold +8.5 ps at FF, chip skew 43.1 ps at SS).
 ``make handoff``, ``make checks.four_state`` and ``make checks.bad.four_state`` ran unchanged on it and gave
 the same results: 3,651 cycles checked, none unknown, 1,100 prompt lists matched, and 315 unknown cycles
 with the opened clamp gate. The pin map of ``doc/integration.rst`` is the same on both layouts.
