@@ -64,8 +64,9 @@ Data flows north to south.
 * The displaced region ``u_disp`` takes the south-east.
 * The edge port registers (``edge_in_*``, ``edge_kill_in``, ``edge_kill_out``)
   sit in an always-on block at the south centre, west of the region.
-* The clamps, the list multiplexer and the list register sit in the always-on
-  rows under the region, next to the list pins.
+* The clamps, the list multiplexer and the list register are always on and
+  are placed in the south half, between the list pins at the west end of the
+  south edge and the region.
 
 The S0 input registers also drive ``edge_out_*``, which take about 100 um of
 route from the north-west band to the south centre. That path holds only wire
@@ -82,12 +83,16 @@ the region's rails must end short of the always-on rails. At the planned
 625 to 715 um2 that gives 31.6 to 36.1 um of cells over 38.1 um of width, or
 45% to 51% of the core height before the margin.
 
-The region ends 15 rows (4.05 um) above the south edge. Those rows stay on
-``VDD`` and hold the clamps (130 AND gates, one for each of the 2 x 64 list
+The region starts 16 rows (4.32 um) above the core's south edge, an even
+count so that its border is a ``VSS`` rail. Those rows stay on ``VDD`` and
+were sized for the clamps (130 AND gates, one for each of the 2 x 64 list
 bits and the two scan outputs), the list multiplexer and the list register
-(130 flops). That is about 75 um2 of cells in 154 um2 of rows, under 52%. Our
-first plan had only a few rows here and the edge port registers as well,
-which did not fit. Moving those registers to the south centre block fixed it.
+(130 flops). That is about 75 um2 of cells in the 192 um2 of rows under the
+44.55 um wide region, under 52%. Our first plan had only a few rows here and
+the edge port registers as well, which did not fit. Moving those registers to
+the south centre block fixed it. The placer does not hold the list register
+to these rows. In the tile of fe5d882, 31 of its 130 flops lie there and the
+rest west of the region, toward the list pins.
 
 Every cell inside the region is connected to ``VDD_DISP`` by script and
 counted, and clock and repair buffers added later join the right group before
@@ -107,21 +112,25 @@ Pins
    * - north
      - ``cand_valid``, ``cand_data`` (657 pins)
      - each candidate's 73 pins above its input registers, S0 to S2 west to
-       east, on M3 and M5
+       east
    * - south, centre
      - ``clk``, ``rst``, ``cand_strobe``, ``edge_*`` (447 pins)
-     - the clock at the exact centre, the same place on every tile
+     - the clock on the M5 track at the centre (x = 49.2 um), the same place
+       on every tile
    * - south, west part
-     - ``par_*``, ``ctl_*``, ``scan_en``, ``scan_disp_off``, ``scan_in``,
-       ``scan_out``
-     - toward the matrix and the prompt sorter, which read the parameters
+     - ``list_*`` (130 pins)
+     - x = 8.9 to 24.2 um, under the prompt sorter
    * - south, east part
-     - ``list_*``, ``scan_in_disp``, ``scan_out_disp``
-     - under the list register and the region
+     - ``par_*``, ``ctl_*``, ``scan_en``, ``scan_disp_off``, ``scan_in``,
+       ``scan_out``, ``scan_in_disp``, ``scan_out_disp`` (71 pins)
+     - x = 74.2 to 96.3 um, under the region
 
 The north edge carries 7.8 pins per um against 20.8 M5 tracks per um, and the
-south edge 648 pins in all. Both edges fit on alternate tracks of M3 and M5.
-Pins on the east and west edges are not used.
+south edge 648 pins in all. Every signal pin is on M5, at least two tracks
+apart, so the top reaches each pin on its own track with a free track beside
+it. The north edge then takes 1,314 of the 2,003 M5 tracks over the core. Pins
+on the east and west edges are not used. The positions and layers were read
+from the tile of fe5d882.
 
 Grid and layers
 ^^^^^^^^^^^^^^^
@@ -148,9 +157,11 @@ end and 7 and 0 at the west end. The south row's azimuth runs east to west,
 so the edge ports sit at the centre of each tile's south edge, and every edge
 link spans one tile pitch along the spine or crosses it at an end.
 
-Channels between tiles are 10 um, inside the 12 um limit. They carry M7
-straps, and the middle channel of the north row also holds the buffers of
-the clock and strobe runs from the north edge.
+Channels between tiles are 10.1 um in top-39 (f530179), inside the 12 um
+limit. The 10 um aim is rounded up because the tile origins step in
+0.432 um. The channels carry M7 straps. The middle channel of the north row
+also carries the clock on M7 from the north edge to the spine, and that of
+the south row carries ``rx_strobe`` from the south edge to its first buffer.
 
 Spine
 ^^^^^
@@ -163,9 +174,10 @@ vertically, so every horizontal route of the top stays in the spine.
 
 The active parameter set and the ``ctl_disp_off`` and ``ctl_disp_rst``
 registers are placed at the spine centre, not in the register block. From
-there every tile's ``par_*`` and ``ctl_*`` pins lie within about 190 um, and
-the path from the programmed registers at the west end to the active set is
-no longer. The per-tile reset registers sit under their tiles.
+there every tile's ``par_*`` and ``ctl_*`` pins lie within about 240 um
+(top-39, farthest on tiles 3 and 4), and the path from the programmed
+registers at the west end to the active set is no longer. The per-tile reset
+registers sit under their tiles.
 
 The spine's height is set by the wires that cross it next to the merge unit.
 
@@ -205,24 +217,28 @@ Die
      - measured
    * - width, 4 x 84.6 + 3 x 10 + 2 x 5.8 um
      - 380 um
-     - 432.4 um (top-37)
+     - 432.4 um (top-37), 4 x 98.3 + 3 x 10.1 + 4.3 + 4.5 um in top-39
    * - height, 2 x 70.5 + 45 + 2 x 4.5 um
      - 195 um
-     - 260.8 um (top-37)
+     - 260.8 um (top-37), 2 x 82.6 + 79.9 + 2 x 7.8 um in top-39
    * - spine height
      - 45 um
      - 79.9 um, set from the congestion maps of top-8 to top-23
 
-The die came out larger than planned for two reasons. The tile is 98.3 x 82.6 um,
+The die came out larger than planned for three reasons. The tile is 98.3 x 82.6 um,
 because the first synthesis gave 25,429 cells with every register kept rather
 than 22,000. The spine is 79.9 um, because the list, edge and output wires that
 turn along it overflowed the global router at 45 and 67 um (runs/top_layout.rst,
-runs/top_routing.rst). A band of 35 rows along each candidate edge holds the
-buffers of the rx ports.
+runs/top_routing.rst). The band between each tile's candidate edge and the
+die edge is 7.83 um (29 rows) in top-39 rather than 4.5 um. The floorplan
+script starts it at 24 rows, so the rx pin stubs can step around the port
+buffers and straps, and grows it by whole rows until every horizontal tile
+edge is clear of the M6 straps.
 
-The 4.5 um between each tile's candidate edge and the die edge holds the
-``rx_*`` pins, each directly above its tile pin. The 5.8 um at the east and
-west ends holds the pins of the spine band.
+The band holds the ``rx_*`` pins and the buffers of the rx ports. Each pin
+sits above its tile pin, or on the first track clear of an M5 strap where it
+would face one (980 of 5,256 pins in top-39, at most 0.34 um off). The 4.3 um at the west end and the 4.5 um at the east
+end hold the pins of the spine band.
 
 Pins
 ^^^^
@@ -233,8 +249,10 @@ Pins
 
    * - ports
      - placement
-   * - ``clk``, ``rx_strobe``
+   * - ``clk``
      - north edge centre, over the middle channel
+   * - ``rx_strobe``
+     - south edge centre, under the middle channel
    * - ``rx_valid``, ``rx_data``
      - north edge over tiles 0 to 3 and south edge under tiles 4 to 7, each
        bit above its tile's ``cand_*`` pin
@@ -246,18 +264,22 @@ Pins
      - west edge, spine band, at the register block
    * - ``scan_en``, ``scan_disp_off``, ``scan_*_cfg``
      - west edge, spine band
-   * - chains of tiles 0, 1, 6, 7 and top chains 96 to 101
+   * - chains of tiles 0, 1, 6, 7 and top chains 96 to 107
      - west edge, spine band
-   * - chains of tiles 2 to 5 and top chains 102 to 107
+   * - chains of tiles 2 to 5
      - east edge, spine band
 
-``rx_strobe`` enters beside ``clk`` because the eight ``cand_strobe`` pins sit
-at the tiles' south centres, next to their clock pins. Its tree then follows
-the clock trunk, about 260 um to every tile, against about 355 um from the
-middle of the west edge to the farthest one.
+The floorplan script places ``rx_strobe`` where its longest path to the eight
+``cand_strobe`` pins is shortest. It tries the south edge centre first, then
+the north edge centre and the middles of the west and east edges, and takes
+another place only if it is more than 5 um shorter, so that the north channel
+stays with the clock. In top-39 the longest path was 333.7 um from the south
+edge against 419.5 um from the west, the next best.
 
-The west edge carries about 600 pins and the east edge about 520 in the 45 um
-spine band, on M4 and M6 together (1,640 tracks).
+In top-39 the west edge carries 611 pins and the east edge 505, spread over
+the spine band (y = 91.0 to 169.8 um) on M4 and M6 in turn. The planned 45 um
+band gave 1,640 tracks on the two layers, and the built 79.9 um gives about
+2,900.
 
 Power mesh and bumps
 ^^^^^^^^^^^^^^^^^^^^
@@ -301,11 +323,12 @@ Clock
 -----
 
 ``clk`` enters at the north edge centre and runs down the middle channel to a
-root buffer at the spine centre, about 97 um. A balanced trunk then takes it
-to the eight tile clock pins, which sit at the same place on every tile, about
-165 um from the root on every branch. The spine's own flops hang off the same
-root through a tree whose insertion matches the tiles' flops. ``cfg_clk`` has
-its own small tree at the west end.
+root buffer at the spine centre, about 130 um in top-39. A balanced trunk then
+takes it to the eight tile clock pins, which sit at the same place on every
+tile. The farthest, on tiles 0, 3, 4 and 7, lie about 203 um from the root.
+The spine's own flops hang off the same root through a tree whose insertion
+matches the tiles' flops. ``cfg_clk`` has its own small tree at the west
+end.
 
 Insertion
 ^^^^^^^^^
@@ -332,7 +355,7 @@ Insertion
      - 389 ps at SS (top-37)
 
 The 240 ps is what the 590 ps chip limit leaves over the tile's 350 ps, and it
-counts from the chip pin, so the 97 um down the channel is inside it.
+counts from the chip pin, so the 130 um down the channel is inside it.
 
 Skew
 ^^^^
@@ -411,9 +434,9 @@ and the 924 ps period between the two levels.
 They are derived as follows.
 
 * ``cand_*`` get 45 ps of top wire over the 415 ps link budget, since each
-  ``rx_*`` pin sits 4.5 um above its tile pin.
-* ``cand_strobe`` gets 245 ps for the spine tree to eight tiles, which is
-  about 260 um long.
+  ``rx_*`` pin sits 7.8 um above its tile pin (top-39).
+* ``cand_strobe`` gets 245 ps for the tree from the south edge to eight
+  tiles, whose longest path is about 334 um (top-39).
 * A tile-to-tile link spends about 300 ps inside the driving tile, 200 ps of
   top wire and 400 ps inside the receiving tile. The receiving tile sees
   300 + 200 = 500 ps outside, and the driving tile sees 200 + 400 = 600 ps.
