@@ -67,7 +67,7 @@ Reset values are given for outputs. The core reset (``rst_n``) sets the
      - 1
      - in
      - ``clk``
-     - north, centre
+     - south, centre
      - marks the cycle that carries a crossing
      - 
    * - ``rx_valid``
@@ -187,7 +187,7 @@ Reset values are given for outputs. The core reset (``rst_n``) sets the
      - 108
      - in, out
      - ``clk`` in shift
-     - west for tiles 0, 1, 6, 7 and bits 96 to 101, east for the rest
+     - west for tiles 0, 1, 6, 7 and bits 96 to 107, east for tiles 2 to 5
      - bits 12k to 12k+11 are tile k's always-on chains, bits 96 to 107 the
        top's own ``clk`` chains
      - not defined
@@ -311,98 +311,98 @@ edge 0 at the tile's candidate input registers.
      - 1
      - out
      - ``clk``
-     - south, east part
+     - south, west part
      - 1 in the prompt cycle
      - 0
    * - ``list_disp``
      - 1
      - out
      - ``clk``
-     - south, east part
+     - south, west part
      - 1 in the displaced cycle
      - 0
    * - ``list_valid``
      - 2
      - out
      - ``clk``
-     - south, east part
+     - south, west part
      - bit t is 1 when entry t holds a candidate
      - 0
    * - ``list_data``
      - 96
      - out
      - ``clk``
-     - south, east part
+     - south, west part
      - entry t's object at bits 48t +: 48
      - 0
    * - ``list_key``
      - 30
      - out
      - ``clk``
-     - south, east part
+     - south, west part
      - entry t's rank key at bits 15t +: 15
      - 0
    * - ``par_eta_window``
      - 9
      - in
      - ``clk``
-     - south, west part
+     - south, east part
      - active ETA_WINDOW, loaded at edge 1
      - 
    * - ``par_phi_window``
      - 10
      - in
      - ``clk``
-     - south, west part
+     - south, east part
      - active PHI_WINDOW, loaded at edge 1
      - 
    * - ``par_prompt_weights``
      - 8
      - in
      - ``clk``
-     - south, west part
+     - south, east part
      - active PROMPT_WEIGHTS, loaded at edge 1
      - 
    * - ``par_disp_weights``
      - 12
      - in
      - ``clk``
-     - south, west part
+     - south, east part
      - active DISP_WEIGHTS, loaded at edge 1
      - 
    * - ``ctl_disp_off``
      - 1
      - in
      - ``clk``
-     - south, west part
+     - south, east part
      - DISP_OFF from the spine register
      - 
    * - ``ctl_disp_rst``
      - 1
      - in
      - ``clk``
-     - south, west part
+     - south, east part
      - the region's synchronous reset
      - 
    * - ``scan_en``
      - 1
      - in
      - ``clk`` in shift
-     - south, west part
+     - south, east part
      - shift enable
      - 
    * - ``scan_disp_off``
      - 1
      - in
      - static
-     - south, west part
+     - south, east part
      - test input holding the clamps set
      - 
    * - ``scan_in``, ``scan_out``
      - 12
      - in, out
      - ``clk`` in shift
-     - south, west part
+     - south, east part
      - always-on chains
      - not defined
    * - ``scan_in_disp``, ``scan_out_disp``
