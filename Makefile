@@ -105,7 +105,6 @@ endef
 $(eval $(call layout_level,sorter_tile))
 -include $(sort $(wildcard flow/*.mk))
 include tb/bench.mk
--include tools/poppy.mk
 include scripts/checks.mk
 
 # SHORT TARGETS FOR BLOCK

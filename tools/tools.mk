@@ -18,3 +18,4 @@ TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
 
 include tools/eqcheck.mk
+include tools/poppy.mk
