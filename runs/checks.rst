@@ -40,6 +40,14 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
    * - IR at 1.25 times (``make checks.ir``)
      - run on the release sign-off reports, see signoff_top.rst
      - ``tests/cases/bad_ir_*.json``: VDD over 3.0% at 1.25 times
+   * - pair-count guard (``make checks.bad.pair_units``, on the RTL)
+     - the tile elaborates as committed, with 27 pair units
+     - a package copy with ``PAIR_UNITS`` at 18, written into build/, stops elaboration with
+       "cancel_matrix: PAIR_UNITS = 18 is not built"; with the guard cut out of a matrix copy the
+       check fails with "expected exit 1, got 0"
+
+The pair-count check reads the RTL, not a netlist, and runs in CI with the other bad inputs. A missing
+elaborator fails it at the first step.
 
 The flat timing check reads each level's parasitics from its sign-off run (top-37's first top run and
 tile-9's run).

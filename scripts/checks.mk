@@ -115,6 +115,24 @@ checks.bad.scan:
 	@$(SCAN_SIMULATOR_CHECK)
 	$(call expect_failure,scan,$(CHECK_PYTHON) scripts/scan_sim.py tests/cases/bad_chain.v --top sorter_tile --rail on --out $(CHECKS_BUILD)/bad/scan,^FAIL: 1 of 3 chains wrong: scan_in\[1\])
 
+# The tile must elaborate as written, and stop at the matrix's guard when the package asks for a pair count
+# that is not built. The package copy goes to build/ so that the sources stay as committed.
+PAIR_UNITS_UNBUILT = 18
+PAIR_UNITS_BUILD = $(CHECKS_BUILD)/pair_units
+TILE_ELABORATION = $(filter-out rtl/common/sorter_pkg.sv,$(RTL_sorter_tile)) tb/models/ICGx1_ASAP7_75t_R.sv
+
+checks.bad.pair_units:
+	@test -n '$(call elaborate,top,out,sources)' || { echo "tools/tools.mk defines no elaborate"; exit 1; }
+	@rm -rf $(PAIR_UNITS_BUILD) && mkdir -p $(PAIR_UNITS_BUILD)
+	@echo "== sorter_tile elaboration as committed"
+	@$(call elaborate,sorter_tile,$(PAIR_UNITS_BUILD)/sorter_tile.v,rtl/common/sorter_pkg.sv $(TILE_ELABORATION)) \
+	  > $(PAIR_UNITS_BUILD)/built.log 2>&1 || { cat $(PAIR_UNITS_BUILD)/built.log; echo "FAIL: sorter_tile does not elaborate"; exit 1; }
+	@test -s $(PAIR_UNITS_BUILD)/sorter_tile.v || { echo "FAIL: elaboration wrote no design"; exit 1; }
+	@echo "PASS: sorter_tile elaborates"
+	@$(CHECK_PYTHON) scripts/package_copy.py rtl/common/sorter_pkg.sv $(PAIR_UNITS_BUILD)/sorter_pkg.sv \
+	  PAIR_UNITS=$(PAIR_UNITS_UNBUILT)
+	$(call expect_failure,pair_units,$(call elaborate,sorter_tile,$(PAIR_UNITS_BUILD)/unbuilt.v,$(PAIR_UNITS_BUILD)/sorter_pkg.sv $(TILE_ELABORATION)),cancel_matrix: PAIR_UNITS = $(PAIR_UNITS_UNBUILT) is not built)
+
 # The bad input is made from the final tile netlist, so one clamp gate lets an unknown region output through.
 # A short run is enough to see it reach the displaced list.
 checks.bad.four_state:
@@ -125,9 +143,10 @@ checks.bad.four_state:
 	  --tile-netlist $(CHECKS_BUILD)/bad/sorter_tile_open_clamp.v --test $(FOUR_STATE_TEST) --crossings 20 \
 	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/bad/four_state,^  UNKNOWN [0-9]+ bench\.dut\.(tx_disp_|u_tile[0-7]\.list_key))
 
-# The bad inputs of tests/cases alone run in CI. The four-state one needs both final netlists, which CI does
-# not build, so it runs with checks.bad.
-checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.scan
+# The bad inputs that need no finished layout run in CI. The four-state one needs both final netlists, which CI
+# does not build, so it runs with checks.bad.
+checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.scan \
+  checks.bad.pair_units
 
 checks.bad: checks.bad.cases checks.bad.four_state
 
@@ -183,4 +202,5 @@ ci:
 
 .PHONY: checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.bad checks.bad.clamp checks.bad.floorplan \
-  checks.bad.slvt checks.bad.ir checks.bad.scan checks.bad.four_state checks.bad.cases checks.final tools.present ci
+  checks.bad.slvt checks.bad.ir checks.bad.scan checks.bad.four_state checks.bad.pair_units checks.bad.cases \
+  checks.final tools.present ci
