@@ -12,11 +12,11 @@ FLOW_COMMON = $(sort $(wildcard flow/common/*))
 
 # Each stage keeps a key file that holds the hashes of its inputs and of the stage before it. The key is
 # rewritten only when its content changes, so a stage reruns when an input's content changes, not its date.
+# Every make hashes into its own temporary file, because CI's steps run side by side and check the same keys.
 define stage_key
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
-	@cmp -s $(1).new $(1) || mv $(1).new $(1)
-	@rm -f $(1).new
+	@new=$$(mktemp $(1).XXXXXX) && { sha256sum $(2) && echo '$(3)'; } > $$new \
+	  && { cmp -s $$new $(1) || mv $$new $(1); }; status=$$?; rm -f $$new; exit $$status
 endef
 
 # LAYOUT LEVEL
