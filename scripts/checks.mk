@@ -154,7 +154,9 @@ checks.bad: checks.bad.cases checks.bad.four_state
 checks.final: checks.clamp.final checks.floorplan.final checks.slvt checks.flat_timing checks.ir checks.scan checks.four_state
 
 # CI
-# Every step runs, whatever an earlier one gave, and the last line counts them.
+# The steps run side by side, each in a make of its own with its own log. A step that reads the tile's synthesis
+# or placement waits for sorter_tile.place and is not run if that failed, so that no two makes build one stage.
+# Every step is counted, and a step that was not run counts as failed.
 CI_STEPS = \
   tools.present \
   ci.bench.sorter_tile \
@@ -166,6 +168,14 @@ CI_STEPS = \
   checks.clamp \
   checks.floorplan \
   checks.bad.cases
+CI_AFTER_PLACE = sorter_tile.equivalence ci.early.sorter_tile ci.early.muon_sorter checks.clamp checks.floorplan
+CI_LOGS = $(CHECKS_BUILD)/ci
+
+# Sign-off cores by step. With the layout's 4 threads, the runs that overlap take about 13 cores. The top's
+# bench gets the most, because its mutants are the longest step.
+CI_BENCH_JOBS_sorter_tile ?= 2
+CI_BENCH_JOBS_muon_sorter ?= 6
+CI_EARLY_JOBS ?= 2
 
 tools.present:
 	@test -n '$(TOOL_COMMANDS)' || { echo "tools/tools.mk names no tool commands (TOOL_COMMANDS)"; exit 1; }
@@ -175,32 +185,54 @@ tools.present:
 
 # The RTL is frozen, so coverage runs with the bench and its mutants.
 ci.bench.%:
-	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
+	signoff run signoff/$*.toml -j $(CI_BENCH_JOBS_$*) --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
 ci.early.sorter_tile: sorter_tile.place
-	signoff run signoff/sorter_tile.toml --early $(TILE_PLACED_DEF) --out build/signoff/sorter_tile.early
+	signoff run signoff/sorter_tile.toml -j $(CI_EARLY_JOBS) --early $(TILE_PLACED_DEF) --out build/signoff/sorter_tile.early
 
 ci.early.muon_sorter: muon_sorter.synth
-	signoff run signoff/muon_sorter.toml --early $(TOP_SYNTH) --out build/signoff/muon_sorter.early
+	signoff run signoff/muon_sorter.toml -j $(CI_EARLY_JOBS) --early $(TOP_SYNTH) --out build/signoff/muon_sorter.early
+
+$(addprefix ci.step.,$(CI_AFTER_PLACE)): ci.step.sorter_tile.place
+
+$(addprefix ci.step.,$(CI_STEPS)): ci.step.%:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); status=0; \
+	for need in $(^:ci.step.%=%); do \
+	  if [ "$$(cat $(CI_LOGS)/$$need.status 2>/dev/null)" != 0 ]; then \
+	    echo "not run: $$need failed" > $(CI_LOGS)/$*.log; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $* > $(CI_LOGS)/$*.log 2>&1 || status=1; \
+	fi; \
+	echo $$status > $(CI_LOGS)/$*.status; \
+	echo "== $*"; \
+	if [ $$status -eq 0 ]; then \
+	  echo "   passed in $$(($$(date +%s) - start)) s"; \
+	else \
+	  tail -25 $(CI_LOGS)/$*.log; echo "   FAILED in $$(($$(date +%s) - start)) s"; \
+	fi
 
 ci:
-	@mkdir -p $(CHECKS_BUILD)/ci
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(words $(CI_STEPS)) --output-sync=target \
+	  $(addprefix ci.step.,$(CI_STEPS)); \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$step > $(CHECKS_BUILD)/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "   passed in $$(($$(date +%s) - start)) s"; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
+	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; \
-	    tail -25 $(CHECKS_BUILD)/ci/$$step.log; echo "   FAILED in $$(($$(date +%s) - start)) s"; \
 	  fi; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "CI took $$(($$(date +%s) - start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .PHONY: checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.bad checks.bad.clamp checks.bad.floorplan \
   checks.bad.slvt checks.bad.ir checks.bad.scan checks.bad.four_state checks.bad.pair_units checks.bad.cases \
-  checks.final tools.present ci
+  checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
