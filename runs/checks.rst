@@ -46,8 +46,8 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
        "cancel_matrix: PAIR_UNITS = 18 is not built"; with the guard cut out of a matrix copy the
        check fails with "expected exit 1, got 0"
 
-The pair-count check reads the RTL, not a netlist, and runs in CI with the other bad inputs. A missing
-elaborator fails it at the first step.
+The pair-count check reads the RTL, not a netlist, so it runs in CI with the bad inputs that need no
+layout (``make checks.bad.cases``). A missing elaborator fails it at the first step.
 
 The flat timing check reads each level's parasitics from its sign-off run (top-37's first top run and
 tile-9's run).
@@ -78,3 +78,73 @@ pin wires into their pins, so the top was laid out anew (flow: setup +53.2 ps at
 ``make handoff``, ``make checks.four_state`` and ``make checks.bad.four_state`` ran unchanged on it and gave
 the same results: 3,651 cycles checked, none unknown, 1,100 prompt lists matched, and 315 unknown cycles
 with the opened clamp gate. The pin map of ``doc/integration.rst`` is the same on both layouts.
+
+CI run time
+-----------
+
+``make ci`` ran its ten steps one after another, against an aim of 20 minutes for the whole run. We
+timed each step from an empty build with an empty HOME (run ci-serial, commit 6a884f3). The run took
+1,282 s, and four steps made up almost all of it:
+
+* the top's bench, 590 s, of which its mutants took 588 s at ``-j 4``;
+* the tile's bench, 213 s, of which its mutants took 210 s;
+* the top's early sign-off run, 276 s: the tile's layout through routing and views for the top's
+  synthesis (about 85 s), then nine timing runs and an audit in each mode (190 s);
+* the tile's early sign-off run, 176 s, made up the same way.
+
+Synthesis and placement of the tile took 14 s, equivalence 7 s and the project's checks 6 s. None of
+the steps reads another's results except through the tile's synthesis and placement, so ``make ci`` now
+starts every step at once under ``make -j``, each in a make of its own with its own log in
+``build/checks/ci``. The five steps that read the tile's placed netlist wait for ``sorter_tile.place``,
+and are not run, and so count as failed, if it fails. The stage keys are now hashed into a temporary
+file for each make, because three of these makes check the tile's keys side by side. Sign-off cores
+are pinned by step: 6 for the top's bench, 2 for the tile's bench and 2 for each early run. With the
+layout's 4 threads, the steps that overlap take about 13 cores.
+
+The same check ran again from an empty build with an empty HOME (run ci-parallel, commit 2ae2d43,
+with the pair-count check added to the bad inputs). Both runs were held to 6 of the machine's 15
+cores with ``taskset``, because the machine was shared with layout and sign-off jobs (load average
+about 8 in the first run and 10 to 22 in the second).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ci-serial (s)
+     - ci-parallel (s)
+   * - ``tools.present``
+     - 0
+     - 0
+   * - ``ci.bench.sorter_tile``
+     - 213 (``-j 4``)
+     - 544 (``-j 2``)
+   * - ``ci.bench.muon_sorter``
+     - 590 (``-j 4``)
+     - 718 (``-j 6``)
+   * - ``sorter_tile.place``
+     - 14
+     - 23
+   * - ``sorter_tile.equivalence``
+     - 7
+     - 17
+   * - ``ci.early.sorter_tile``
+     - 176
+     - 546 (``-j 2``)
+   * - ``ci.early.muon_sorter``
+     - 276
+     - 710 (``-j 2``)
+   * - ``checks.clamp``, ``checks.floorplan``, ``checks.bad``
+     - 6
+     - 13
+   * - whole run
+     - 1,282 (21 min 22 s), 10 passed
+     - 733 (12 min 13 s), 10 passed
+
+In ci-parallel the steps used 3,934 CPU seconds, 5.4 cores on average, so the run was bound by its 6
+cores. Both runs gave the same verdicts, the same surviving mutants and the same early figures (for
+example ``timed_endpoints=37515`` at the top). With a missing synthesis tool, a cut-down run of four
+steps printed "0 passed, 4 failed" and exited non-zero, with ``checks.clamp`` marked "not run:
+sorter_tile.place failed".
+
+Not timed: a run on the whole 15-core machine at the pinned 13 cores, which should be shorter than
+ci-parallel but was not measured here.
