@@ -95,16 +95,16 @@ timed each step from an empty build with an empty HOME (run ci-serial, commit 6a
 Synthesis and placement of the tile took 14 s, equivalence 7 s and the project's checks 6 s. None of
 the steps reads another's results except through the tile's synthesis and placement, so ``make ci`` now
 starts every step at once under ``make -j``, each in a make of its own with its own log in
-``build/checks/ci``. The five steps that read the tile's placed netlist wait for ``sorter_tile.place``,
+``build/checks/ci``. The five steps that read the tile's synthesis or placement wait for ``sorter_tile.place``,
 and are not run, and so count as failed, if it fails. The stage keys are now hashed into a temporary
 file for each make, because three of these makes check the tile's keys side by side. Sign-off cores
 are pinned by step: 6 for the top's bench, 2 for the tile's bench and 2 for each early run. With the
 layout's 4 threads, the steps that overlap take about 13 cores.
 
-The same check ran again from an empty build with an empty HOME (run ci-parallel, commit 2ae2d43,
-with the pair-count check added to the bad inputs). Both runs were held to 6 of the machine's 15
-cores with ``taskset``, because the machine was shared with layout and sign-off jobs (load average
-about 8 in the first run and 10 to 22 in the second).
+The same check ran again from an empty build with an empty HOME (run ci-parallel, commit 8af8535,
+with the pair-count check among the bad inputs of ``checks.bad.cases``). Both runs were held to 6 of
+the machine's 15 cores with ``taskset``, because the machine was shared with layout and sign-off jobs
+(load average about 8 in the first run and 7 to 15 in the second).
 
 .. list-table::
    :header-rows: 1
@@ -117,30 +117,30 @@ about 8 in the first run and 10 to 22 in the second).
      - 0
    * - ``ci.bench.sorter_tile``
      - 213 (``-j 4``)
-     - 544 (``-j 2``)
+     - 521 (``-j 2``)
    * - ``ci.bench.muon_sorter``
      - 590 (``-j 4``)
-     - 718 (``-j 6``)
+     - 707 (``-j 6``)
    * - ``sorter_tile.place``
      - 14
-     - 23
+     - 25
    * - ``sorter_tile.equivalence``
      - 7
-     - 17
+     - 18
    * - ``ci.early.sorter_tile``
      - 176
-     - 546 (``-j 2``)
+     - 522 (``-j 2``)
    * - ``ci.early.muon_sorter``
      - 276
-     - 710 (``-j 2``)
-   * - ``checks.clamp``, ``checks.floorplan``, ``checks.bad``
+     - 647 (``-j 2``)
+   * - ``checks.clamp``, ``checks.floorplan``, bad inputs
      - 6
-     - 13
+     - 15
    * - whole run
      - 1,282 (21 min 22 s), 10 passed
-     - 733 (12 min 13 s), 10 passed
+     - 707 (11 min 47 s), 10 passed
 
-In ci-parallel the steps used 3,934 CPU seconds, 5.4 cores on average, so the run was bound by its 6
+In ci-parallel the steps used 3,880 CPU seconds, 5.5 cores on average, so the run was bound by its 6
 cores. Both runs gave the same verdicts, the same surviving mutants and the same early figures (for
 example ``timed_endpoints=37515`` at the top). With a missing synthesis tool, a cut-down run of four
 steps printed "0 passed, 4 failed" and exited non-zero, with ``checks.clamp`` marked "not run:
