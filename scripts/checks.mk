@@ -111,6 +111,9 @@ checks.bad.slvt:
 checks.bad.ir:
 	$(call expect_failure,ir,$(CHECK_PYTHON) scripts/ir_scaled.py --tile tests/cases/bad_ir_tile.json --top tests/cases/bad_ir_top.json --tile-power tests/cases/ir_tile_power.tsv,^FAIL: VDD over)
 
+checks.bad.ir_map:
+	$(call expect_failure,ir_map,$(CHECK_PYTHON) scripts/ir_map.py drop tests/cases/bad_ir_voltage.csv tests/cases/ir_map_current.csv --def tests/cases/ir_map_block.def --supply 0.7 --run bad-input --out $(CHECKS_BUILD)/bad/ir_map.png,^error: .*bad_ir_voltage.csv: the header .*\(no Voltage column\))
+
 checks.bad.scan:
 	@$(SCAN_SIMULATOR_CHECK)
 	$(call expect_failure,scan,$(CHECK_PYTHON) scripts/scan_sim.py tests/cases/bad_chain.v --top sorter_tile --rail on --out $(CHECKS_BUILD)/bad/scan,^FAIL: 1 of 3 chains wrong: scan_in\[1\])
@@ -127,7 +130,7 @@ checks.bad.four_state:
 
 # The bad inputs of tests/cases alone run in CI. The four-state one needs both final netlists, which CI does
 # not build, so it runs with checks.bad.
-checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.scan
+checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan
 
 checks.bad: checks.bad.cases checks.bad.four_state
 
@@ -183,4 +186,5 @@ ci:
 
 .PHONY: checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.bad checks.bad.clamp checks.bad.floorplan \
-  checks.bad.slvt checks.bad.ir checks.bad.scan checks.bad.four_state checks.bad.cases checks.final tools.present ci
+  checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.cases checks.final \
+  tools.present ci
