@@ -183,4 +183,25 @@ doc.images: muon_sorter.final
 	PICTURE_BLOCK=muon_sorter PICTURE_WIDTH=560 PICTURE_FILE=doc/images/muon_sorter.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/doc_picture.tcl > build/doc_picture.log 2>&1 || { tail -20 build/doc_picture.log; exit 1; }
 
-.PHONY: doc.images
+# Drop maps of the top's three rails and its bump map, from the ir folder of a sign-off run of the top.
+# IR_RUN names that run and its commit, and is written into every picture.
+IR_DIR ?= build/signoff/muon_sorter/ir
+IR_DEF ?= $(TOP_FINAL_DEF)
+IR_PDN ?= build/muon_sorter/pdn
+IR_RUN ?=
+IR_NETS = VDD VSS VDD_DISP
+IR_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/muon_sorter.limits.toml)
+
+doc.ir_images:
+	@test -n '$(IR_RUN)' || { echo "name the sign-off run and its commit, as in IR_RUN='top-40, commit 1234abc'"; exit 1; }
+	@test -n '$(IR_LIMIT)' || { echo "signoff/muon_sorter.limits.toml gives no ir_drop_pct"; exit 1; }
+	@mkdir -p doc/images
+	@for net in $(IR_NETS); do \
+	  $(CHECK_PYTHON) scripts/ir_map.py drop $(IR_DIR)/$$net.voltage.csv $(IR_DIR)/$$net.current.csv \
+	    --def $(IR_DEF) --lef $(TILE_LEF) --region $(TILE_FINAL_DEF) --bumps $(IR_PDN) --limit $(IR_LIMIT) \
+	    --run '$(IR_RUN)' --out doc/images/ir_$$net.png || exit 1; \
+	done
+	$(CHECK_PYTHON) scripts/ir_map.py bumps --def $(IR_DEF) --lef $(TILE_LEF) --region $(TILE_FINAL_DEF) \
+	  --bumps $(IR_PDN) --sources signoff/muon_sorter.bumps.toml --run '$(IR_RUN)' --out doc/images/bump_map.png
+
+.PHONY: doc.images doc.ir_images
