@@ -188,6 +188,7 @@ doc.images: muon_sorter.final
 IR_DIR ?= build/signoff/muon_sorter/ir
 IR_DEF ?= $(TOP_FINAL_DEF)
 IR_PDN ?= build/muon_sorter/pdn
+IR_SOURCES ?= signoff/muon_sorter.bumps.toml
 IR_RUN ?=
 IR_NETS = VDD VSS VDD_DISP
 IR_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/muon_sorter.limits.toml)
@@ -198,10 +199,10 @@ doc.ir_images:
 	@mkdir -p doc/images
 	@for net in $(IR_NETS); do \
 	  $(CHECK_PYTHON) scripts/ir_map.py drop $(IR_DIR)/$$net.voltage.csv $(IR_DIR)/$$net.current.csv \
-	    --def $(IR_DEF) --lef $(TILE_LEF) --region $(TILE_FINAL_DEF) --bumps $(IR_PDN) --limit $(IR_LIMIT) \
-	    --run '$(IR_RUN)' --out doc/images/ir_$$net.png || exit 1; \
+	    --def $(IR_DEF) --lef $(TILE_LEF) --region $(TILE_FINAL_DEF) --bumps $(IR_PDN) --sources $(IR_SOURCES) \
+	    --limit $(IR_LIMIT) --run '$(IR_RUN)' --out doc/images/ir_$$net.png || exit 1; \
 	done
 	$(CHECK_PYTHON) scripts/ir_map.py bumps --def $(IR_DEF) --lef $(TILE_LEF) --region $(TILE_FINAL_DEF) \
-	  --bumps $(IR_PDN) --sources signoff/muon_sorter.bumps.toml --run '$(IR_RUN)' --out doc/images/bump_map.png
+	  --bumps $(IR_PDN) --sources $(IR_SOURCES) --run '$(IR_RUN)' --out doc/images/bump_map.png
 
 .PHONY: doc.images doc.ir_images

@@ -314,6 +314,23 @@ def read_sources(path, nets):
         raise InputError("%s: no power.sources for %s (%s)" % (path, ", ".join(nets), error))
 
 
+def check_bumps(bumps, sources, folder, path):
+    """Every feed point on a pad of its own net, and every pad fed."""
+    for net, sites in bumps.items():
+        fed = set()
+        for x, y in sources.get(net, []):
+            pads = [index for index, (bump_x, bump_y, pad) in enumerate(sites)
+                    if abs(x - bump_x) <= pad / 2 and abs(y - bump_y) <= pad / 2]
+            if not pads:
+                raise InputError("the bump sites in %s and the feed points in %s differ: %s feed point (%.3f, %.3f) "
+                                 "is on no %s pad" % (folder, path, net, x, y, net))
+            fed.update(pads)
+        for index, (x, y, pad) in enumerate(sites):
+            if index not in fed:
+                raise InputError("the bump sites in %s and the feed points in %s differ: the %s pad at (%.3f, %.3f) "
+                                 "has no feed point" % (folder, path, net, x, y))
+
+
 def read_supply_log(path):
     """Supply voltage that sign-off's solver states in its log, or None."""
     if not os.path.isfile(path):
@@ -446,6 +463,8 @@ def drop_map(options):
     pins = read_voltages(options.voltage)
     grid, layers = read_grid(options.current)
     bumps = read_bumps(options.bumps, options.nets) if options.bumps else {}
+    if bumps and options.sources:
+        check_bumps(bumps, read_sources(options.sources, options.nets), options.bumps, options.sources)
 
     # Drop of every pin
     block_names = {block[0] for block in blocks}
@@ -513,6 +532,10 @@ def drop_map(options):
     # Tiles, bumps and tile nodes
     draw_layout(canvas, frame, blocks, size, region)
     draw_bumps(canvas, frame, bumps, net)
+    px, py = frame.x(worst[1]), frame.y(worst[2])
+    for low, high in ((-30, -12), (13, 31)):
+        canvas.fill(px + low, py - 1, px + high, py + 2, BLACK)
+        canvas.fill(px - 1, py + low, px + 2, py + high, BLACK)
     for name, x, y, drop in nodes:
         px, py = frame.x(x), frame.y(y)
         canvas.fill(px - 8, py - 8, px + 9, py + 9, ramp(drop / top_volts))
@@ -520,10 +543,6 @@ def drop_map(options):
         label = "%.2f%%" % (100 * drop / supply)
         canvas.fill(px - text_width(label) // 2 - 2, py + 13, px + text_width(label) // 2 + 2, py + 31, WHITE)
         canvas.text(px - text_width(label) // 2, py + 15, label)
-    px, py = frame.x(worst[1]), frame.y(worst[2])
-    for low, high in ((-30, -12), (13, 31)):
-        canvas.fill(px + low, py - 1, px + high, py + 2, BLACK)
-        canvas.fill(px - 1, py + low, px + 2, py + high, BLACK)
 
     # Colour scale
     bar_top = frame.top
@@ -561,6 +580,8 @@ def bump_map(options):
     design, die, blocks, size, region = layout_inputs(options)
     bumps = read_bumps(options.bumps, options.nets)
     sources = read_sources(options.sources, options.nets) if options.sources else {}
+    if sources:
+        check_bumps(bumps, sources, options.bumps, options.sources)
 
     width_px = map_width(die)
     frame = Frame(die, 20, 50, width_px)
@@ -613,6 +634,7 @@ def main():
     drop.add_argument("--supply", type=float, help="volts; default: sign-off's log of the net")
     drop.add_argument("--supply-net", default="VDD", help="whose log gives a ground net's supply")
     drop.add_argument("--bumps", help="folder of the top floorplan's NET.vsrc files")
+    drop.add_argument("--sources", help="sign-off's feed points, checked against the bump sites")
     drop.add_argument("--bin", type=float, help="bin size in um")
     drop.add_argument("--limit", type=float, help="the level's limit in percent, marked on the scale")
     drop.add_argument("--scale-pct", type=float, help="drop in percent at the top of the colour scale")
