@@ -228,6 +228,8 @@ Pictures
 with ``scripts/ir_map.py`` from the top's sign-off output
 (``build/signoff/muon_sorter/ir``, or ``IR_DIR``), the top's final DEF and the
 bump sites that the top floorplan writes (``build/muon_sorter/pdn/NET.vsrc``).
+The bump sites must match sign-off's feed points in
+``signoff/muon_sorter.bumps.toml``, pad for pad, or no picture is drawn.
 ``IR_RUN`` goes into every picture's title. They are drawn from the closing
 run.
 
