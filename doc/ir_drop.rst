@@ -7,9 +7,9 @@ and can be switched off by the board, and ``VSS`` is common to both. Each tile
 has its own grid of M1 and M2 rails and M5 and M6 straps. The region has its
 own rails and straps on ``VDD_DISP`` and shares the tile's ``VSS``, and the
 tile's M6 straps are its supply pins.
-The top feeds them from 45 bumps on a 50 um pitch (18 ``VDD``, 19 ``VSS`` and
-8 ``VDD_DISP``) through M9 and M8 meshes and M7 straps down to the tiles' M6
-pins and the spine's own grid.
+The top feeds them from 45 bumps on a 50 um pitch through M9 and M8 meshes
+and M7 straps down to the tiles' M6 pins and the spine's own grid. The
+floorplan document gives the bump plan.
 
 Budget
 ------
