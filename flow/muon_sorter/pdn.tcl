@@ -13,8 +13,79 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # at half pitch as well would have cost the spine's horizontal tracks.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.056 -pitch 10.8 -offset 1.0 \
-  -nets {VDD VSS VDD_DISP}
+# M7 STRAPS OVER THE TILE PINS
+# Sign-off draws a tile's current at the middle of each of its M6 supply pins, so an M7 strap far from
+# that point puts up to 6 um of thin M6 in series with the whole strap's current. Each net's M7 straps
+# sit where they come nearest the middle of that net's pins in all eight tiles, with a gap between nets.
+set m7_pitch 10.8
+set m7_width 0.544
+set m7_gap 0.2
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+proc pin_middles {net_name} {
+  set middles {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "sorter_tile"} {
+      continue
+    }
+    set inst_x [ord::dbu_to_microns [lindex [$inst getOrigin] 0]]
+    foreach pin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend middles [expr {$inst_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        }
+      }
+    }
+  }
+  return [lsort -real -unique $middles]
+}
+proc residue_distance {a b} {
+  set difference [expr {abs(fmod($a - $b + 100 * $::m7_pitch, $::m7_pitch))}]
+  return [expr {min($difference, $::m7_pitch - $difference)}]
+}
+proc strap_costs {middles} {
+  set costs {}
+  for {set step 0} {$step < round($::m7_pitch / $::m7_step)} {incr step} {
+    set centre [expr {$step * $::m7_step}]
+    set cost 0.0
+    foreach middle $middles {
+      set cost [expr {max($cost, [residue_distance [expr {$middle - $::core_x0}] $centre])}]
+    }
+    lappend costs $cost
+  }
+  return $costs
+}
+set m7_step 0.016
+set m7_spacing [expr {$m7_width + $m7_gap}]
+foreach net {VDD VSS VDD_DISP} {
+  set m7_costs($net) [strap_costs [pin_middles $net]]
+}
+set best_cost 1e9
+for {set disp 0} {$disp < [llength $m7_costs(VDD_DISP)]} {incr disp} {
+  if {[lindex $m7_costs(VDD_DISP) $disp] > $best_cost} {
+    continue
+  }
+  for {set vss 0} {$vss < [llength $m7_costs(VSS)]} {incr vss} {
+    set cost [expr {max([lindex $m7_costs(VDD_DISP) $disp], [lindex $m7_costs(VSS) $vss])}]
+    if {$cost >= $best_cost || [residue_distance [expr {$vss * $m7_step}] [expr {$disp * $m7_step}]] < $m7_spacing} {
+      continue
+    }
+    for {set vdd 0} {$vdd < [llength $m7_costs(VDD)]} {incr vdd} {
+      set total [expr {max($cost, [lindex $m7_costs(VDD) $vdd])}]
+      if {$total < $best_cost
+          && [residue_distance [expr {$vdd * $m7_step}] [expr {$vss * $m7_step}]] >= $m7_spacing
+          && [residue_distance [expr {$vdd * $m7_step}] [expr {$disp * $m7_step}]] >= $m7_spacing} {
+        set best_cost $total
+        set best [list VDD $vdd VSS $vss VDD_DISP $disp]
+      }
+    }
+  }
+}
+foreach {net step} $best {
+  set m7_centre($net) [expr {$step * $m7_step}]
+  puts [format "pdn: M7 %s straps at %.3f um past the core edge, every %.1f um, at most %.2f um from a tile pin's middle" \
+    $net $m7_centre($net) $m7_pitch [lindex $m7_costs($net) $step]]
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_centre($net) -nets $net
+}
 # M8 and M9 are full. VDD and VSS take two straps in five each, and VDD_DISP one, since the displaced
 # regions draw about a seventh of a tile's power (14% in the tile's sign-off power report).
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 13.0 -offset 1.0 \
@@ -35,6 +106,25 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells sorter_tile \
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# The straps must stand where they were aimed.
+foreach net {VDD VSS VDD_DISP} {
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {[residue_distance [expr {$centre - $core_x0}] $m7_centre($net)] > 0.01} {
+          error [format "M7 strap of %s at %.3f um is off its place (%.3f past the core edge)" $net $centre $m7_centre($net)]
+        }
+        incr found
+      }
+    }
+  }
+  if {$found == 0} {
+    error "no M7 strap of $net"
+  }
+}
 
 # CROWDED VIAS
 # Where the tiles' grid and the spine grid meet on one M7 strap, pdngen puts two via arrays of a net inside
@@ -89,30 +179,92 @@ foreach net {VDD VSS VDD_DISP} {
 puts "pdn: $removed crowded via arrays removed"
 
 # BUMPS
-# The whole die is covered by sites on a 50 um pitch, 9 columns by 5 rows centred on it. VDD_DISP takes the
-# eight sites over the tiles' displaced regions (columns 1, 3, 6 and 8 of rows 1 and 3), one a region, and
-# VDD and VSS alternate on the rest, so every tile corner has both within one pitch. The first sign-off of
-# top-37, with 12 VDD and 16 VSS bumps on a 32-site array, read 2.3% on VDD and 2.2% on VSS at the
-# south-row corners.
+# The whole die is covered by sites on a 50 um pitch, 9 columns by 5 rows centred on it, so each tile lies
+# under a block of four. In each block the site nearest the displaced region takes VDD_DISP, the one
+# diagonal from it VDD, and the two beside it VSS, which returns the region's current as well. The spine
+# row takes VDD and the channel column VSS, which gives 17 VDD and 20 VSS sites for currents of about
+# 0.20 and 0.22 A. On top-38 the checkerboard had left tiles 0, 1, 6 and 7 one VSS site each (VSS 2.25%).
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_columns 9
 set bump_rows 5
-set disp_sites {{1 1} {1 3} {1 6} {1 8} {3 1} {3 3} {3 6} {3 8}}
-set bumps {}
+proc region_middle {inst} {
+  set master [$inst getMaster]
+  set box_x0 1e9
+  set box_y0 1e9
+  set box_x1 -1e9
+  set box_y1 -1e9
+  foreach pin [[$master findMTerm VDD_DISP] getMPins] {
+    foreach box [$pin getGeometry] {
+      set box_x0 [expr {min($box_x0, [$box xMin])}]
+      set box_y0 [expr {min($box_y0, [$box yMin])}]
+      set box_x1 [expr {max($box_x1, [$box xMax])}]
+      set box_y1 [expr {max($box_y1, [$box yMax])}]
+    }
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  set x [expr {$origin_x + ($box_x0 + $box_x1) / 2}]
+  set y [expr {($box_y0 + $box_y1) / 2}]
+  if {[$inst getOrient] eq "MX"} {
+    set y [expr {[$master getHeight] - $y}]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$origin_y + $y}]]]
+}
+set sites {}
 for {set row 0} {$row < $bump_rows} {incr row} {
   for {set column 0} {$column < $bump_columns} {incr column} {
     set x [expr {$die_width / 2 + ($column - ($bump_columns - 1) / 2.0) * $bump_pitch}]
     set y [expr {$die_height / 2 + ($row - ($bump_rows - 1) / 2.0) * $bump_pitch}]
-    if {[list $row $column] in $disp_sites} {
-      set net VDD_DISP
-    } elseif {($row + $column) % 2} {
-      set net VDD
-    } else {
-      set net VSS
-    }
-    lappend bumps [list $net $x $y]
+    dict set sites [list $row $column] [list $x $y]
   }
+}
+set spine_y0 $south_row_top
+set spine_y1 $north_row_bottom
+dict for {site place} $sites {
+  lassign $place x y
+  if {$y > $spine_y0 && $y < $spine_y1} {
+    dict set net_of $site VDD
+  } else {
+    dict set net_of $site VSS
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sorter_tile"} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set own {}
+  dict for {site place} $sites {
+    lassign $place x y
+    if {$x > [ord::dbu_to_microns [$bbox xMin]] && $x < [ord::dbu_to_microns [$bbox xMax]]
+        && $y > [ord::dbu_to_microns [$bbox yMin]] && $y < [ord::dbu_to_microns [$bbox yMax]]} {
+      lappend own $site
+    }
+  }
+  if {[llength $own] != 4} {
+    error "[$inst getName] lies under [llength $own] bump sites, not four"
+  }
+  lassign [region_middle $inst] region_x region_y
+  set by_distance [lsort -real -index 1 [lmap site $own {
+    lassign [dict get $sites $site] x y
+    list $site [expr {hypot($x - $region_x, $y - $region_y)}]
+  }]]
+  set disp_site [lindex $by_distance 0 0]
+  lassign [dict get $sites $disp_site] disp_x disp_y
+  foreach site $own {
+    lassign [dict get $sites $site] x y
+    if {$site eq $disp_site} {
+      dict set net_of $site VDD_DISP
+    } elseif {abs($x - $disp_x) > 1.0 && abs($y - $disp_y) > 1.0} {
+      dict set net_of $site VDD
+    } else {
+      dict set net_of $site VSS
+    }
+  }
+}
+set bumps {}
+dict for {site place} $sites {
+  lappend bumps [list [dict get $net_of $site] {*}$place]
 }
 foreach net {VDD VSS VDD_DISP} {
   puts "bumps: $net on [llength [lsearch -all -index 0 $bumps $net]] sites"
