@@ -408,6 +408,34 @@ that decided something are listed below the table.
      - 287 tracks over the adjusted capacity, at most 3 in a gcell
      - 0 (router)
      - not recorded
+   * - tile-10
+     - fe5d882, four layout threads
+     - 6_final, views with every pin's wire moved into its pin; whole sign-off PASS (tile at commit
+       f530179's sources)
+     - +16.7
+     - 0
+     - +8.6
+     - none
+     - 0
+     - 4336
+   * - top-39
+     - fe5d882, on tile-10
+     - 6_final, GDS; sign-off's routing check alone: no marker (top_eol.rst)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router), 0 (sign-off's checker)
+     - not recorded
+   * - top-40
+     - 76fdebd, on tile-10
+     - 6_final, GDS; M7 straps over the tiles' pin middles, new bump map (top_ir.rst)
+     - +42.1
+     - 0
+     - +7.5
+     - 303 tracks over the adjusted capacity, at most 2 in a gcell
+     - 0 (router)
+     - not recorded
 
 Records
 -------
@@ -419,6 +447,9 @@ Records
 * ``sizing.rst``: the first synthesis of both levels and the choice of PAIR_UNITS.
 * ``signoff_tile.rst``: the tile's whole sign-off run on tile-9, SIGNOFF PASS.
 * ``signoff_top.rst``: the top's first whole sign-off run (top-37), its failures and the fixes.
+* ``top_eol.rst``: top-39, the end-of-line markers at the candidate pins and the abstract script's fix.
+* ``top_ir.rst``: top-40, the top's static drop, the M7 straps over the tiles' pin middles and the
+  bump map.
 * ``checks.rst``: the project's own checks on the final netlists and their bad inputs, the four-state
   check over the workload on the hand-off build, and the read-back of the hand-off SDC files.
 * ``top_layout.rst``: top-1 to top-6, the spine height, the supply vias at the tile edges and the first
