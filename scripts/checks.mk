@@ -69,6 +69,11 @@ checks.flat_timing:
 	if [ $$status -eq 0 ]; then echo "PASS: flat timing in every mode and corner"; else echo "FAIL: flat timing"; fi; \
 	exit $$status
 
+# PLACED CELLS
+# A report, not a check: the placed cells of each level without fill, tap and decap cells.
+report.cells:
+	$(CHECK_PYTHON) scripts/cell_count.py --tile $(TILE_FINAL_DEF) --top $(TOP_FINAL_DEF)
+
 # IR AT 1.25 TIMES
 checks.ir:
 	$(CHECK_PYTHON) scripts/ir_scaled.py
@@ -235,7 +240,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
+.PHONY: report.cells checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.bad checks.bad.clamp checks.bad.floorplan \
   checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.pair_units \
   checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
