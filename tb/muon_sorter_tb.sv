@@ -679,11 +679,20 @@ module muon_sorter_tb;
           clamp_reached[index] = 1'b0;
           clamp_changes++;
         end
+        // The request reaches the synchronizer at C2, and after two synchronizer flops and the serve cycle W
+        // is the third clk edge after C2, or the fourth when C2 meets a clk edge. The release crossing is then
+        // the first with edge 0 at W+7 or later, so one from C2+11 on must open the clamps, and every one up
+        // to C2+9 must stay clamped.
+        if (release_start) begin
+          repeat (2) @(posedge cfg_clk);
+          clamp_lo[index] = edge_number + 9;
+          clamp_hi[index] = edge_number + 10;
+        end
         wait (last_ack_edge != NEVER);
         if (address inside {ADDR_ETA_WINDOW, ADDR_PHI_WINDOW, ADDR_PROMPT_WEIGHTS, ADDR_DISP_WEIGHTS})
           par_hi[index] = last_ack_edge;
-        if (release_start || clamp_start)
-          clamp_hi[index] = release_start ? last_ack_edge + 7 : last_ack_edge - 4;
+        if (clamp_start)
+          clamp_hi[index] = last_ack_edge - 4;
       end
     join
     if (rdata !== '0)
