@@ -240,39 +240,64 @@ def pair_members(tile, unit):
     return low, high
 
 
-PAIR_VARIANTS = 10
-SHARED_PATTERNS = (0x7F, 0x01, 0x7E)  # every address bit both ways in the compare
+EDGES = [(coordinate, sign) for coordinate in ("phi", "eta") for sign in (1, -1)]
+EDGE_FORMS = 3
+SHARED_PATTERNS = (0x7E, 0x01)  # together they give every address bit both values in the compare
+PAIR_VARIANTS = len(EDGES) * EDGE_FORMS + 4 * len(SHARED_PATTERNS) + 2
 
 
-def boundary_pair(rng, low, variant, eta_window, phi_window):
-    """Two candidates on one edge of the windows (variants 0 to 3), sharing the segment of station 0 to 3
-    (variants 4 to 7), or with addresses and no shared segment (8, 9). The other coordinate lies inside
+def edge_operands(base, step, form, bits):
+    """Lower and higher coordinate of an edge pair. Form 0 takes the lower from base, form 1 inverts that
+    lower value and form 2 inverts that higher value, so each operand bit of the subtracters meets both
+    values on every edge of the windows."""
+    mask = (1 << bits) - 1
+    low = base & mask
+    if form == 1:
+        low = ~base & mask
+    elif form == 2:
+        low = (~(base + step) - step) & mask
+    return low, (low + step) & mask
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def boundary_pair(rng, low, variant, base, eta_window, phi_window):
+    """Two candidates on one edge of the windows (variants 0 to 11), sharing the segment of one station
+    (12 to 19), or with addresses and no shared segment (20, 21). The other coordinate lies inside
     windows one smaller, so a second parameter set with those windows judges the pair on one coordinate."""
     d_eta = rng.randrange(-eta_window + 1, eta_window)
     d_phi = rng.randrange(-phi_window + 1, phi_window)
     addresses_a = addresses_b = (0, 0, 0, 0)
-    if variant == 0:
-        d_phi = phi_window
-    elif variant == 1:
-        d_phi = -phi_window
-    elif variant == 2:
-        d_eta = eta_window
-    elif variant == 3:
-        d_eta = -eta_window
-    elif variant < 8:
-        shared = variant - 4
-        addresses_a = tuple(rng.choice(SHARED_PATTERNS) if s == shared else rng.randrange(128) for s in range(4))
+    eta_a = phi_a = None
+    edge_variants = len(EDGES) * EDGE_FORMS
+    shared_variants = 4 * len(SHARED_PATTERNS)
+    if variant < edge_variants:
+        (coordinate, sign), form = EDGES[variant // EDGE_FORMS], variant % EDGE_FORMS
+        if coordinate == "phi":
+            d_phi = sign * phi_window
+            phi_a, _ = edge_operands(base, d_phi, form, 10)
+        else:
+            d_eta = sign * eta_window
+            eta_a, _ = edge_operands(base, d_eta, form, 9)
+            eta_a = signed(eta_a, 9)
+    elif variant < edge_variants + shared_variants:
+        shared, pattern = divmod(variant - edge_variants, len(SHARED_PATTERNS))
+        addresses_a = tuple(SHARED_PATTERNS[pattern] if s == shared else rng.randrange(128) for s in range(4))
         addresses_b = tuple(addresses_a[s] if s == shared else (addresses_a[s] + 1 + rng.randrange(126)) % 128
                             for s in range(4))
         d_eta = rng.choice([-1, 1]) * (eta_window + 1 + rng.randrange(100))
         d_phi = rng.choice([-1, 1]) * (phi_window + 1 + rng.randrange(100))
-    elif variant == 8:
+    elif variant == edge_variants + shared_variants:
         addresses_a = tuple(rng.randrange(1, 64) for _ in range(4))
         addresses_b = tuple(a + 64 if rng.random() < 0.7 else 0 for a in addresses_a)
     else:
         addresses_a = random_addresses(rng, 0.0)
-    eta_a = rng.randrange(max(-256, -256 - d_eta), min(256, 256 - d_eta))
-    phi_a = sector_phi(rng, low)
+    if eta_a is None:
+        eta_a = rng.randrange(max(-256, -256 - d_eta), min(256, 256 - d_eta))
+    if phi_a is None:
+        phi_a = sector_phi(rng, low)
     quality_a = rng.randrange(16)
     quality_b = rng.choice([quality_a, rng.randrange(16)])
     word_a = pack(phi=phi_a, eta=eta_a, pt=rng.randrange(512), upt=rng.randrange(256), ip=rng.randrange(4),
@@ -288,6 +313,9 @@ def pair_units(rng, eta_window, phi_window):
     in both lists."""
     jobs = [(unit, variant) for unit in range(model.LOGICAL_PAIRS) for variant in range(PAIR_VARIANTS)]
     orders = {tile: rng.sample(jobs, len(jobs)) for tile in range(model.TILES)}
+    # The three forms of an edge share one base, kept clear of the eta range's ends.
+    bases = {(tile, unit, edge): rng.randrange(-240, 240) if EDGES[edge][0] == "eta" else rng.randrange(1024)
+             for tile in range(model.TILES) for unit in range(model.LOGICAL_PAIRS) for edge in range(len(EDGES))}
     crossings = []
     for number in range(len(jobs)):
         for parity in range(2):
@@ -296,7 +324,8 @@ def pair_units(rng, eta_window, phi_window):
             for tile in range(parity, model.TILES, 2):
                 unit, variant = orders[tile][number]
                 low, high = pair_members(tile, unit)
-                words[low], words[high] = boundary_pair(rng, low, variant, eta_window, phi_window)
+                base = bases.get((tile, unit, variant // EDGE_FORMS))
+                words[low], words[high] = boundary_pair(rng, low, variant, base, eta_window, phi_window)
                 valid[low] = 1
                 valid[high] = 1
             crossings.append((valid, words))

@@ -5,7 +5,7 @@ module muon_sorter_tb;
 
   import sorter_pkg::*;
 
-  localparam int CASE_WORDS = 1 << 17;
+  localparam int CASE_WORDS = 1 << 19;
   localparam int RECORD_INPUT_WORDS = 165;
   localparam int EXPECT_WORDS = 26;
   localparam int LIST_BITS = OUT_LIST * OBJ_BITS;
