@@ -1,0 +1,154 @@
+Surviving mutants
+=================
+
+The tile and top sign-off runs on the bench of d654a28 left ten survivors, six at the tile and four
+at the top. The bars were met at both levels, but every survivor needs a better test or a reason
+why no test can catch it. We added two tests to the bench and its cases, which catch the three top
+survivors that a legal input can reach. The other seven change no chip output in any legal use.
+
+Fixes
+-----
+
+**Release edge of the region reset (top 4).** The mutant clears bit 0 of ``pulse_count_q``, so the
+region reset lasts two edges instead of four, and the first crossing strobed at W+5 or W+6 already
+opens the clamps. The bench placed the serve edge W anywhere between the rise of ``cfg_req`` and
+the rise of ``cfg_ack``, about a hundred edges, so the early release passed. ``write_register`` now
+bounds W for a write of 0 to CONTROL by the request's arrival at the synchronizer (C2). After two
+synchronizer flops and the serve cycle, W is the third ``clk`` edge after C2, or the fourth when C2
+meets a ``clk`` edge. Every crossing up to C2+9 must then stay clamped and every crossing from C2+11
+must open. The ``clamps`` run writes 0 under traffic every second cycle, so a crossing always falls
+on C2+8 or C2+9. With the mutant built by hand it fails::
+
+    edge 858: displaced list of crossing 845 (record 63) under set 0, clamp mode 0
+
+**Operand bits of the pair units (top 18 and 22).** The ``pairs`` cases put one pair of each of ten
+kinds on every pair unit of every tile. Each window edge had one pair with random coordinates, and
+each shared station one pair with a random pattern out of three. A stuck operand bit was therefore
+caught only where that one pair happened to have the other value in that bit. Mutant 18 (tile 2,
+unit 17, bit 1 of the lower eta in the backward difference) and mutant 22 (tile 7, unit 8, bit 4 of
+the lower station-3 address) had no such pair. ``make_cases.py`` now gives each window edge three
+forms: a random lower value, that lower value inverted, and the higher value inverted. Each operand
+bit of both subtracters then meets both values on all four edges. The shared segment of each station
+comes once with 0x7E and once with 0x01, which together give every address bit both values. The file
+grows from 540 to 1,188 crossings under its two sets, and ``CASE_WORDS`` in the bench from 2^17 to
+2^19 words to hold it. Both mutants, built by hand for their own tile and unit, fail the
+``boundaries`` run::
+
+    edge 2382: prompt list of crossing 2370 (record 198, edge 0 at 2370) under set 0
+    edge 2992: prompt list of crossing 2980 (record 503, edge 0 at 2980) under set 0
+
+The ``boundaries`` run takes 0.33 s instead of 0.12 s, and the bench's runs 5.5 s together.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 54
+
+   * - level
+     - number
+     - place
+     - caught by, or why not
+   * - top
+     - 4
+     - ``power_control.sv:42``, bit 0 of the next ``pulse_count_q`` stuck at 0
+     - ``test=clamps``, by the serve-edge bound on the release crossing
+   * - top
+     - 18
+     - ``pair_unit.sv:35``, ``u_tile2`` unit 17, lower eta bit 1 stuck at 1 in the backward difference
+     - ``test=boundaries``, the ``pairs`` sweep
+   * - top
+     - 22
+     - ``pair_unit.sv:54``, ``u_tile7`` unit 8, lower address bit 25 stuck at 0 in the compare
+     - ``test=boundaries``, the ``pairs`` sweep
+   * - top
+     - 90
+     - ``win_sorter.sv:57``, ``u_tile7.u_disp``, ``first_ahead_s3`` loaded in every cycle
+     - Equivalent in legal use. ``first_ahead_s3`` is read only at edge 4, by ``first_ahead_s4``, and its
+       source ``key_s2`` holds from its load at edge 2 until at least edge 4 because accepted strobes are
+       two cycles apart, so an extra load copies the same value. The region clock gate only stops the
+       region while the clamps hide its lists. The same mutant in a prompt sorter (top 104) was proved
+       equivalent, and the clock gate is what keeps the proof from finishing here.
+   * - tile
+     - 4
+     - ``disp_ranker.sv:61``, reset value of ``out_valid`` bit 0 inverted
+     - Equivalent in legal use. The region reset comes only in a release, with the clamps set, and the
+       clamps open only at the edge where the release crossing loads ``out_valid`` with the region clock
+       running. The reset value can pass only with ``scan_en`` high, where the clamp is
+       ``scan_disp_off`` alone, and a netlist shifts then.
+   * - tile
+     - 5
+     - ``cancel_matrix.sv:99``, hold value of ``edge_kill`` bit 0 stuck at 1
+     - Equivalent in legal use. ``edge_kill_out`` changes only in cycles after an edge that did not load
+       it. Every tile leaves reset and takes strobes in the same cycles, so the neighbour registers
+       ``edge_kill_in`` only at its edge 4, right after the load at edge 3, and the interface gives
+       ``edge_kill_out`` meaning only in that cycle.
+   * - tile
+     - 7
+     - ``clock_gate.sv:9``, ``clk`` inverted at the region clock gate
+     - Equivalent in zero-delay simulation. The region runs half a cycle early, with the gate's enable
+       latch and ``ctl_disp_rst_q`` seen half a cycle early too. Every region input comes from a ``clk``
+       register loaded a whole cycle before and every output goes to the list register a cycle after,
+       so no output changes. The mutant makes half-cycle paths that only the timing checks can see.
+   * - tile
+     - 23
+     - ``sorter_tile.sv:377``, ``list_valid`` not reset
+     - Not caught. In the first reset cycle ``list_valid`` can carry the pair of a crossing in stage 6 or
+       7, against the tile port's reset value of 0. The top's list input registers pass it on, but the
+       merge unit's list-type flags are reset in the same cycles, so no chip output changes. Only a bench
+       at the tile's own ports can catch it, and the tile has none (see below).
+   * - tile
+     - 100
+     - ``sorter_tile.sv:83``, ``sector0_data_s0`` loaded in every cycle
+     - Equivalent in legal use. ``cand_s1`` and the neighbour's edge registers read ``sector0_data_s0``
+       only at edge 1 of an accepted crossing, the edge after the strobe that loaded it, so the extra
+       loads never reach them. ``edge_out_data`` changes only in cycles that the interface leaves
+       free.
+   * - tile
+     - 106
+     - ``win_sorter.sv:60``, ``u_disp``, ``first_ahead_s4`` loaded in every cycle
+     - Equivalent in legal use, for the reason given for top 90, one stage later (read by
+       ``count_s5`` at edge 5).
+
+The reasons for equivalence were worked out from the RTL and the specification. They were not
+proved by a tool.
+
+Counts
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - before (bench of d654a28)
+     - after (this bench)
+   * - tile, all
+     - 26 of 30
+     - 26 of 30
+   * - tile, control
+     - 18 of 20
+     - 18 of 20
+   * - top, all
+     - 27 of 30
+     - 30 of 30
+   * - top, control
+     - 19 of 20
+     - 19 of 20
+
+The after column comes from ``signoff run signoff/sorter_tile.toml -j 4 --only
+lock,design,bench,coverage,mutants`` and the same for ``muon_sorter``, on commit f879e9f. Both runs
+kept the same draw and numbers. The tile's six survivors are those in the table, and the top's only
+survivor is 90. The top's mutants took 523 s at ``-j 4`` (562 s before), the tile's 207 s.
+
+Open points
+-----------
+
+* The tile is tested only through the top (``dut.u_tile0`` and the other tiles), so a tile port
+  value that the top masks is never checked. Tile 23 is such a case. A short bench at the tile's own
+  ports, listed as an extra bench in the tile's sign-off configuration, would catch it. It was not
+  written here.
+* The bench's lower bound on W takes the request synchronizer to have two flops, as the
+  specification's other synchronizers have. The interface document gives only the upper bound of
+  four edges after C2.
+* Tile 7's half-cycle paths are left to the timing checks, which these runs did not include.
