@@ -148,6 +148,26 @@ Open points
   value that the top masks is never checked. Tile 23 is such a case. A short bench at the tile's own
   ports, listed as an extra bench in the tile's sign-off configuration, would catch it. It was not
   written here.
+* A check of the tile ports from the top bench does not stand, so the bench was left as it is. We
+  tried one that holds every tile's list and edge outputs at 0 after each edge from R+5 to H+4, in
+  two forms: direct references to ``dut.u_tile0`` and the other tiles, and a probe module bound
+  into ``sorter_tile``. The bound probe passed the eleven runs on the RTL, and in the tile's sign-off
+  run ``build/signoff/tile_mut`` (bench of 451a25c with the probe) the ``resets`` run caught tile 23,
+  leaving 27 of 30 in the full draw::
+
+      edge 1077: muon_sorter_tb.dut.u_tile1.u_reset_probe list_strobe 0, list_disp 0, list_valid 11 in core reset
+
+  The sign-off's design check rejects both forms, the bound probe in that tile run and the direct
+  references in design-only runs of both levels::
+
+      fail bench/inside: 1 places where the bench reaches inside the design: tb/muon_sorter_tb.sv:1282 bind sorter_tile
+      fail bench/inside: 8 places where the bench reaches inside the design: tb/muon_sorter_tb.sv:536 dut.u_tile0, ...
+
+  The direct references would not resolve in the top's other builds either. The netlist that the
+  top's gate-level run simulates names the tiles ``u_u_tile0`` to ``u_u_tile7``, and the top's
+  mutant build flattens the tiles, so no ``sorter_tile`` scope is left. Tile 23 therefore waits
+  for the tile's own bench. The top's sign-off run was not repeated, because the bench did not
+  change.
 * The bench's lower bound on W takes the request synchronizer to have two flops, as the
   specification's other synchronizers have. The interface document gives only the upper bound of
   four edges after C2.
