@@ -126,13 +126,6 @@ from = ["u_register_block.core_rdata"]
 modes = ["func", "railoff"]
 reason = "read data held while the core acknowledge is high, loaded into cfg_rdata on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["u_tile*.scan_out"]
-to = ["scan_out"]
-modes = ["func", "railoff"]
-reason = "each tile's always-on scan output is its chain's last flop ANDed with scan_en, so it holds 0 outside shift; the tile's timing view, written in the functional mode, has no arc to it"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -3,14 +3,18 @@ set corner $::env(FLOW_CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# SDC WITHOUT DRIVING CELLS
-# The driving cell of the clock port would be counted into every arc of the view.
+# SDC WITHOUT DRIVING CELLS OR TEST CONSTANTS
+# The driving cell of the clock port would be counted into every arc of the view. The test inputs are left
+# free, so that the view holds the scan arcs (scan_in to the first flop, the chains' last flops to scan_out)
+# beside the functional ones, and each mode of the top sets them by its own case analysis.
 set channel [open $sdc_file]
 set lines [split [read $channel] \n]
 close $channel
 set view_sdc $view_dir/${block_name}_$corner.sdc
 set channel [open $view_sdc w]
-foreach line $lines { if {![string match *set_driving_cell* $line]} { puts $channel $line } }
+foreach line $lines {
+    if {![string match *set_driving_cell* $line] && ![string match *set_case_analysis* $line]} { puts $channel $line }
+}
 close $channel
 
 set ::SDC_SKIP_DRIVING_CELLS 1
