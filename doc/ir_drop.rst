@@ -80,10 +80,15 @@ and ``VSS`` figures are taken as sign-off gives them.
 
 Two things are left as they are in both figures:
 
-* The single node per tile puts the tile's whole current into the top's grid
-  at one place, where the real tile draws it over its M6 pins. We have not
-  measured how the top's figure at that node compares with a spread
-  injection.
+* The check draws a tile's current at the middle of each of its M6 supply
+  pins (x = 26.838 and 49.167 um in the tile on ``VDD``, 49.167 um on
+  ``VSS``, 75.033 um on ``VDD_DISP``), where the real tile draws it along the
+  whole pin. An M7 strap far from that middle puts several microns of thin M6
+  in series with the pin's whole current: in top-38 that segment gave about
+  9 of tile 3's 14.4 mV. The top's M7 straps of each net therefore stand
+  within about 1 um of those middles in all eight tiles
+  (``runs/top_ir.rst``). The figure stays conservative, since the tile's own
+  drop along the same pins is counted again in the tile's share.
 * The sum adds the worst drop of each level, so it treats the top's drop at
   a tile's node as the drop at every pin of that tile.
 
@@ -219,7 +224,11 @@ In top-38 the worst ``VDD`` drop was at the node of ``u_tile3`` (368.362,
 210.147) and the worst ``VSS`` drop at the node of ``u_tile6`` (161.919,
 51.057), both over the top's 2.0% share. In the west half of the rows beside
 the spine the ``VDD_DISP`` bumps took the sites that the checkerboard gave to
-``VSS``, so tile 6 draws ``VSS`` from the outer row alone.
+``VSS``, so tile 6 drew ``VSS`` from the outer row alone, and the M7 straps
+crossed the tiles' pins up to 6.3 um from their middles. Top-40 moved the M7
+straps over the pin middles and gave every tile two ``VSS`` sites beside its
+``VDD_DISP`` site, which took a probe run of the check to 1.73% on ``VDD``
+and 1.32% on ``VSS`` (``runs/top_ir.rst``).
 
 Pictures
 --------
