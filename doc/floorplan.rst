@@ -290,12 +290,21 @@ supply pins and to the spine's own grid, which has M1 and M2 rails and M5 and
 M6 straps like the tiles.
 
 The bump array covers the die at 50 um pitch: 9 columns by 5 rows, centred,
-400 x 200 um on the 432 x 261 um die. ``VDD_DISP`` takes the eight sites over
-the tiles' displaced regions, one a region (columns 1, 3, 6 and 8 of the two
-rows beside the spine), and ``VDD`` and ``VSS`` alternate on the other 37, so
-every tile corner has both rails within one pitch. M8 and M9 are full, so the
-share of their straps is the lever: ``VDD`` and ``VSS`` take two straps in five
-each and ``VDD_DISP`` one, since the regions draw 14% of a tile's power.
+400 x 200 um on the 432 x 261 um die, so each tile lies under a block of four
+sites. In each block the site nearest the displaced region takes
+``VDD_DISP``, the two beside it ``VSS`` and the one diagonal from it ``VDD``.
+The spine row takes ``VDD`` and the channel column ``VSS``. ``VSS`` returns
+every current (about 0.22 A at the workload's power against 0.20 A on
+``VDD``), so it has the most sites and every tile has two of them. M8 and M9
+are full, so the share of their straps is the other lever: ``VDD`` and
+``VSS`` take two straps in five each and ``VDD_DISP`` one, since the regions
+draw 14% of a tile's power.
+
+The M7 straps (one of each net every 10.8 um) stand where they come nearest
+the middle of each net's M6 pins in all eight tiles, within about 1 um.
+Sign-off draws a tile's current at those middles, and with the straps placed
+from the core edge instead, up to 6.3 um of M6 carried a pin's whole current
+(runs/top_ir.rst).
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +315,16 @@ each and ``VDD_DISP`` one, since the regions draw 14% of a tile's power.
      - ``VDD``
      - ``VDD_DISP``
    * - 45 (9 x 5)
-     - 19
-     - 18
+     - 20
+     - 17
      - 8
 
 The first plan had 8 x 4 sites (16 ``VSS``, 12 ``VDD`` and 4 ``VDD_DISP``) on a
 380 x 195 um die. On the larger die, top-37's first sign-off read 2.3% on
 ``VDD`` and 2.2% on ``VSS`` at the south-row corners with that plan, which led
-to the array above (runs/signoff_top.rst). Each bump is fed into
+to the 45-site array (runs/signoff_top.rst). Its first map, a checkerboard,
+left four tiles one ``VSS`` site each and read 2.25% on ``VSS`` (top-38),
+which led to the map above. Each bump is fed into
 the mesh across its whole pad rather than at one point, because M9 is thin
 and a single feed point crowds the current. The bump coordinates by
 net are written by the top's floorplan script, and the drop is checked on the

@@ -396,7 +396,7 @@ Supplies and IR drop
      - may be off
    * - ``VDD``
      - every cell outside the displaced regions
-     - 18
+     - 17
      - no
    * - ``VDD_DISP``
      - the eight displaced regions (``u_disp`` in every tile)
@@ -404,11 +404,14 @@ Supplies and IR drop
      - yes
    * - ``VSS``
      - every cell
-     - 19
+     - 20
      - no
 
-The bumps lie on a 50 um pitch in 9 columns by 5 rows. The ``VDD_DISP`` bumps
-are the eight sites over the regions, in the two rows beside the spine.
+The bumps lie on a 50 um pitch in 9 columns by 5 rows, a block of four over
+each tile. The ``VDD_DISP`` bumps are the eight sites over the regions, in the
+two rows beside the spine, each with two ``VSS`` sites beside it.
+``signoff/muon_sorter.bumps.toml``, written by the top's floorplan, lists the
+feed points.
 
 The limit is 3% static drop on each rail at 1.25 times the workload's power.
 The drops of the two levels add and scale with the current, so we share the
