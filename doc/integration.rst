@@ -49,7 +49,7 @@ source commit as ``git describe`` gives it.
      - timing model of the level as one cell: arcs, port checks, clock tree
        delays, pin loads and limits
      - views stage, one session a corner, from the final database, its SPEF
-       and the func constraints without driving cells
+       and the func constraints without driving cells or case analysis
        (``write_timing_model``)
    * - ``BLOCK.v``
      - final netlist, scan chains stitched, without supply pins
@@ -92,7 +92,11 @@ is found in ``constraints/``.
 
 The timing views leave out the driving cell of the clock port. With it, every
 arc of a view would carry that cell's delay, and the top would read hold into
-the tile as better than flat timing gives it.
+the tile as better than flat timing gives it. They also leave the test
+inputs (``scan_en``, ``scan_disp_off``) free, so that each view holds the
+scan arcs (``scan_in`` into the chains, the chains' last flops to
+``scan_out``) beside the functional ones. The level above sets those inputs
+by case analysis in each of its modes.
 
 Pins
 ----
