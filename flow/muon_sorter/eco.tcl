@@ -30,6 +30,39 @@ set old_places [cell_places]
 global_route -start_incremental
 repair_timing -setup
 
+# SLEW AT THE TILES' OUTPUT PINS
+# A tile output can drive a long route to its first buffer: u_tile7/scan_out[11] drove 31 um and reached
+# 338 ps at SS, against 320. Each such net gets a buffer at the tile pin. The threshold leaves 20 ps for
+# sign-off's own extraction. A global repair_design here touched 5,400 nets and lost 32 ps of setup.
+set tile_slew_limit 300
+set tile_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sorter_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {[sta::get_property $pin slew_max] <= $tile_slew_limit} {
+      continue
+    }
+    set name tile_output_buffer$tile_buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets -of_objects $pin] -buffer_name $name -net_name ${name}_in
+    lassign [lrange [$iterm getAvgXY] end-1 end] x y
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        [$load getInst] setLocation $x $y
+        [$load getInst] setPlacementStatus PLACED
+      }
+    }
+    incr tile_buffers
+  }
+}
+puts "eco: $tile_buffers tile outputs over $tile_slew_limit ps buffered at the pin"
+
 # Hold is repaired in each mode in turn, because shift and railoff time scan and clamp paths that the
 # functional case analysis switches off. The functional constraints are read last and stay.
 foreach mode {shift railoff func} {
@@ -89,6 +122,11 @@ dict for {corner pair} [report_corner_slacks 5_eco] {
 }
 if {$violations > 0} {
   lappend misses "$violations routing violations"
+}
+foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+  if {$count > 0} {
+    lappend misses "$count pins over their $kind limit"
+  }
 }
 
 # A failed repair is kept under another name, so that make never takes it for a finished stage.
