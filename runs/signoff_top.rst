@@ -93,3 +93,48 @@ reported::
 The flow's own figures for top-38 after extraction: setup +34.5 ps at SS, hold +6.9 ps at FF in func,
 railoff and shift; chip pin to tile pins 212 to 220 ps, chip insertion at most 394 ps and skew 45.5 ps at
 SS; the flow's drop estimate VDD 1.13%, VDD_DISP 0.88%, VSS 1.59%, which sign-off's figures exceed.
+
+Timing audit and the tiles' scan arcs (top-40)
+==============================================
+
+The timing audit (``--only sdc,exceptions,clocks,constrained``) had not finished in any earlier top
+run. On top-40 (commit 76fdebd) it ran to its end in 4,600 s, beside five other sign-off runs on the
+machine::
+
+   PASS  exceptions   3 of 3 items passed, 4600 s
+   PASS  clocks       24 of 24 items passed, 4600 s
+   FAIL  constrained  23 of 26 items passed, 4602 s
+         fail endpoints/func: 96 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+   PASS  sdc          30 of 30 items passed, 4614 s
+
+* Time: the audit searches the paths from each of the 6,241 ports apart, once before and once after the
+  path exceptions, in each mode at SS. Its log showed about 300 ports a minute with the machine lightly
+  loaded and under 60 a minute while the other runs took every core, so the whole of it is time on a
+  busy machine, not a part of the constraints. The three modes run side by side, and the shift mode was
+  the last to end.
+* Unconstrained ports: the 96 always-on chain outputs of the tiles reach the top's ``scan_out`` ports
+  with no arc, because the tile's timing views were written in the functional mode, where ``scan_en`` is
+  held at 0 and the chain's last AND gate is constant. The top therefore timed neither these ports nor
+  the shift path out of the tiles, and the crossings check had taken them as asynchronous, which a
+  static crossing entry covered. The views are now written with the test inputs free (commit 62b68bc),
+  so that they hold the scan arcs beside the functional ones, and each top mode sets the inputs by its own
+  case analysis. The static crossing entry was removed, and the crossings check passed without it
+  (``10 of 10 items passed`` on top-41).
+
+Rehearsal from a clean checkout (top-41)
+========================================
+
+A whole ``make signoff`` from a clean checkout of 62b68bc passed the tile (SIGNOFF PASS) and, at the top,
+every check that had ended when it was stopped, except one::
+
+   FAIL  electrical   16 of 19 items passed, 347 s
+         fail slew/func/SS: 2 pins over; worst rebuffer13659/A 0.3378 ns (at most 0.32),
+              u_tile7/scan_out[11] 0.3377 ns (at most 0.32)
+
+The pin is the tile's new scan arc: ``u_tile7/scan_out[11]`` drove 31 um of route to the first buffer,
+which placement had put at the top's chain order rather than at the pin. The flow had written the
+violation to its own electrical report without stopping. The top's ECO stage now buffers every tile output
+whose slew exceeds 300 ps at the pin (two on top-42) and fails on any slew or load violation left (commit
+26ea88a). A global ``repair_design`` in that stage was tried first; it touched 5,400 nets and left setup at
+-32 ps, so it was dropped before any commit. The rehearsal was stopped with drc, the timing audit and
+mutants still running, and the closing run started from 26ea88a.
