@@ -137,4 +137,29 @@ violation to its own electrical report without stopping. The top's ECO stage now
 whose slew exceeds 300 ps at the pin (two on top-42) and fails on any slew or load violation left (commit
 26ea88a). A global ``repair_design`` in that stage was tried first; it touched 5,400 nets and left setup at
 -32 ps, so it was dropped before any commit. The rehearsal was stopped with drc, the timing audit and
-mutants still running, and the closing run started from 26ea88a.
+mutants still running.
+
+Second rehearsal (top-42)
+=========================
+
+A whole ``make signoff`` from a clean checkout of 26ea88a passed the tile again and, at the top, every
+check but two. ``ir`` was open on the pending ``VDD_DISP`` row alone (``drop/VDD`` 1.7293% at u_tile1,
+``drop/VSS`` 1.3153% at u_tile7, both within 2.0%). The timing audit ended in 2,080 s with
+``constrained 26 of 26 items passed``, and the mutants in 2,220 s with 30 of 30 caught (all) and 19 of 20
+(control). DRC failed on one rule::
+
+   FAIL  drc          3 of 4 items passed, 2297 s
+         fail rule/V4.S.1-2-3: 55 of 'Min. spacing between V4 : 33nm' at (63.08, 90.42) in muon_sorter,
+              (61.36, 90.42) in muon_sorter, (67.88, 90.42) in muon_sorter and 52 more; stock blocks have none
+         note: the deck ran on 238 of the die's 1188 windows; --seed draws others
+
+Every marker lies 18 to 48 nm inside the spine-side edge of a south-row tile, between two V4 cuts on
+the track of a tile pin: the tile's own cut where its wire leaves the pin for M4, and a cut of the top's
+route at the pin. The tile's abstract has no cut layers, so the top's router could not see the tile's
+cuts. The views stage now writes every signal via cut of the tile within 0.3 um of its edges into the
+abstract as an obstruction on its cut layer (944 cuts, commit 0107f49). The top routed on it with no
+violation (top-43), and the closing run started from 0107f49.
+
+The flat timing check of that rehearsal's netlists passed in every mode and corner: insertion from the
+tile pin at most 161.9 ps and from the chip pin at most 424.3 ps, skew 42.9 ps at SS; setup +41.2 ps,
+hold +8.4 ps at FF.
