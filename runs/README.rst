@@ -436,6 +436,35 @@ that decided something are listed below the table.
      - 303 tracks over the adjusted capacity, at most 2 in a gcell
      - 0 (router)
      - not recorded
+   * - top-41
+     - 62b68bc, on tile-10 with views written with the test inputs free
+     - 6_final, GDS; first rehearsal from a clean checkout (signoff_top.rst): electrical failed on one
+       tile output's slew, stopped before drc
+     - +40.0
+     - 0
+     - +9.2
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - top-42
+     - 26ea88a, clean checkout
+     - 6_final, GDS; tile outputs over 300 ps buffered at the pin; second rehearsal: every check but drc
+       (55 V4 spacing markers) and the open VDD_DISP row passed
+     - +40.0
+     - 0
+     - +9.2
+     - not recorded
+     - 0 (router)
+     - 4369 (the top's own cells)
+   * - tile-11, top-43
+     - 0107f49, clean checkout
+     - 6_final, GDS, views with the tile's edge via cuts as obstructions; closing run (signoff_top.rst)
+     - +39.9
+     - 0
+     - +9.2
+     - not recorded
+     - 0 (router)
+     - tile 4336, top 4369
 
 Records
 -------

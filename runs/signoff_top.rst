@@ -158,7 +158,9 @@ the track of a tile pin: the tile's own cut where its wire leaves the pin for M4
 route at the pin. The tile's abstract has no cut layers, so the top's router could not see the tile's
 cuts. The views stage now writes every signal via cut of the tile within 0.3 um of its edges into the
 abstract as an obstruction on its cut layer (944 cuts, commit 0107f49). The top routed on it with no
-violation (top-43), and the closing run started from 0107f49.
+violation (top-43), and ``--only drc,routing,lvs`` on top-43 in the working build gave
+``PASS drc 3 of 3 items passed`` on the same windows, with routing and LVS passing. The closing run
+started from 0107f49.
 
 The flat timing check of that rehearsal's netlists passed in every mode and corner: insertion from the
 tile pin at most 161.9 ps and from the chip pin at most 424.3 ps, skew 42.9 ps at SS; setup +41.2 ps,
