@@ -1,4 +1,19 @@
 name,figure,value
+muon_sorter,bench_cycles_per_crossing,2
+muon_sorter,bench_latency_cycles,13
+muon_sorter,cell_area_um2,4368.43
+muon_sorter,core_area_um2,110076
+muon_sorter,die_area_um2,112787
+muon_sorter,excepted_endpoints,684
+muon_sorter,exceptions,8
+muon_sorter,hold_slack_ns,0.009182
+muon_sorter,max_delays_ns,0.924
+muon_sorter,period_ns,0.924
+muon_sorter,power_mw,155.61
+muon_sorter,setup_slack_ns,0.052601
+muon_sorter,synth_cells,15280
+muon_sorter,timed_endpoints,51874
+muon_sorter,wire_length_um,724227
 sorter_tile,bench_cycles_per_crossing,2
 sorter_tile,bench_latency_cycles,13
 sorter_tile,cell_area_um2,4336.33

@@ -165,3 +165,31 @@ started from 0107f49.
 The flat timing check of that rehearsal's netlists passed in every mode and corner: insertion from the
 tile pin at most 161.9 ps and from the chip pin at most 424.3 ps, skew 42.9 ps at SS; setup +41.2 ps,
 hold +8.4 ps at FF.
+
+Closing run (tile-11, top-43)
+=============================
+
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` ran from a clean checkout of commit 0107f49, with the
+build folder empty. The tile gave SIGNOFF PASS (27 checks passed, 6 not applicable), and so did
+``signoff run signoff/sorter_tile.toml --release`` on the same build (28 passed, with the record
+compared). The top's run ended::
+
+   PASS  lock, size, placement, design, structure, equiv, crossings, parasitics, electrical, corners,
+         slack (54 of 54 items), grid, rtl, macros, bench, power, coverage, lvs, routing, gatesim
+   OPEN  ir           2 of 3 items passed, 1479 s
+         fail drop/VDD_DISP: 5.2456 % (at most 2), 36.7 mV at u_tile6 (187.785, 66.873) [open: tool: ...]
+   PASS  exceptions, clocks, constrained (26 of 26 items), sdc, mutants, drc (3 of 3 items), levels,
+         goals (3 of 3 items)
+   SIGNOFF OPEN muon_sorter (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+         rebuilt, faults, record
+
+``drop/VDD`` read 1.7293% at u_tile1 and ``drop/VSS`` 1.3153% at u_tile7, within the top's 2.0%. The
+only open item is the pending ``VDD_DISP`` row, whose reason is a fault of the command: the check draws
+each tile's whole workload power (17.08 mW) from every supply net of the tile. The project's IR script
+takes that drop at the region's share of the tile power. Because a row stays open, the top is not signed
+off, and the top's ``--release`` run was not made, since the release bar allows nothing open.
+
+Sign-off's notes that bound what it judged: DRC ran its deck on 238 of the die's 1,188 windows; the rtl
+check rests 10 of 22,389 compare points on 20,000 random cycles rather than a proof; equivalence and rtl
+compare with ``scan_en`` at 0; slack times the tiles by their Liberty views, and flat timing is the
+project's own check.
