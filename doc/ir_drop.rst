@@ -99,7 +99,7 @@ The final figures come from the closing run of both levels. Sign-off's
 figures are at the workload's power, the 1.25 times figures are 1.25 times
 those, and the sums are the IR script's.
 
-.. list-table:: Closing run (run and commit to be filled from the closing run)
+.. list-table:: Closing run (top-43, commit 0107f49); the region draws 14.2% of a tile's power
    :header-rows: 1
    :widths: 14 26 20 20 20
 
@@ -110,53 +110,53 @@ those, and the sums are the IR script's.
      - limit at 1.25 times
    * - ``VDD``
      - tile, sign-off
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 0.358%
+     - 0.448%
      - 0.5%
    * - ``VDD``
      - top, sign-off
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 1.729%
+     - 2.162%
      - 2.5%
    * - ``VDD``
      - sum, IR script
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 2.088%
+     - 2.610%
      - 3.0%
    * - ``VDD_DISP``
      - tile, sign-off
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 0.251%
+     - 0.314%
      - 0.5%
    * - ``VDD_DISP``
      - top, sign-off (whole tile power)
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 5.246%
+     - 6.557%
      - pending, fault of the command
    * - ``VDD_DISP``
      - top at the region's share, IR script
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 0.746%
+     - 0.932%
      - 2.5%
    * - ``VDD_DISP``
      - sum, IR script
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 0.997%
+     - 1.246%
      - 3.0%
    * - ``VSS``
      - tile, sign-off
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 0.360%
+     - 0.449%
      - 0.5%
    * - ``VSS``
      - top, sign-off
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 1.315%
+     - 1.644%
      - 2.5%
    * - ``VSS``
      - sum, IR script
-     - to be filled from the closing run
-     - to be filled from the closing run
+     - 1.675%
+     - 2.094%
      - 3.0%
 
 .. list-table:: Worst places in the closing run
@@ -168,26 +168,26 @@ those, and the sums are the IR script's.
      - instance and place (um)
    * - ``VDD``
      - tile
-     - to be filled from the closing run
+     - clkbuf_leaf_20_clk (3.942, 31.05), 2.51 mV
    * - ``VDD``
      - top
-     - to be filled from the closing run
+     - u_tile1 (151.498, 210.147), 12.1 mV
    * - ``VDD_DISP``
      - tile
-     - to be filled from the closing run
+     - u_disp/clkbuf_leaf_10__04700_ (85.482, 8.91), 1.76 mV
    * - ``VDD_DISP``
      - top
-     - to be filled from the closing run
+     - u_tile6 (187.785, 66.873), 36.7 mV
    * - ``VSS``
      - tile
-     - to be filled from the closing run
+     - clkbuf_leaf_0_clk (4.212, 14.58), 2.52 mV
    * - ``VSS``
      - top
-     - to be filled from the closing run
+     - u_tile7 (53.487, 51.057), 9.21 mV
 
-The last figures recorded before the closing run are those of tile-9
-(commit 9c442cd) and top-38 (commit 02c68b5), on the 45-site array. The sums
-were added by hand from the two runs' sign-off figures in the way the IR
+Before the closing run, the figures of tile-9 (commit 9c442cd) and top-38
+(commit 02c68b5), on the first 45-site map, were these. Their sums were added
+by hand from the two runs' sign-off figures in the way the IR
 script adds them, because top-38's run had not written its report when they
 were taken.
 
