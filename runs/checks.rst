@@ -148,3 +148,26 @@ sorter_tile.place failed".
 
 Not timed: a run on the whole 15-core machine at the pinned 13 cores, which should be shorter than
 ci-parallel but was not measured here.
+
+Closing run
+-----------
+
+``make checks.final`` ran at the end of the closing run (clean checkout of 0107f49, tile-11 and top-43)
+on the final netlists and each level's sign-off parasitics:
+
+* clamp structure: 130 crossing nets, each read only by its clamp gate;
+* floorplan, pin sides and layers: 19 of 19 items at the tile and at the top;
+* SLVT share: tile 7.69%, the top's own cells 6.92%, chip 7.59%, against 28%;
+* flat timing in func, railoff and shift at SS and FF: insertion from the tile pin at most 161.9 ps,
+  from the chip pin at most 424.4 ps, skew at most 42.7 ps (SS); setup at least +41.2 ps, hold at least
+  +8.4 ps;
+* IR at 1.25 times (``scripts/ir_scaled.py`` on the two sign-off reports): VDD 2.610%, VDD_DISP 1.247%
+  (the top's 5.246% taken at the region's 14.2% share), VSS 2.094%, against 3%;
+* scan shift of the tile: 14 chains with the rail on and with it off;
+* scan shift of the top: 125 chains with the rail on and with it off;
+* four-state run (test clamped, 1,100 crossings, 130 region outputs of each tile forced unknown): 3,651
+  cycles checked from reset on, none with an unknown top output or ``list_key``, 1,100 of 1,100 prompt lists
+  matched the model, 2.00 cycles apart; the 5,538 cells named into ``u_disp`` are the cells on ``VDD_DISP``.
+
+Every check passed, and ``make signoff`` exited 0 after 116 minutes (the top's sign-off ends OPEN, which
+exits 0).
