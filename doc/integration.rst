@@ -433,18 +433,17 @@ them.
      - measured
    * - tile, each rail
      - 0.4%
-     - 0.36% (sign-off, tile-9)
+     - VDD 0.36%, VDD_DISP 0.25%, VSS 0.36% (sign-off, tile-11)
    * - top, ``VDD`` and ``VSS``
      - 2.0%
-     - 2.06% and 2.25% (sign-off, top-38), not met
+     - 1.73% and 1.32% (sign-off, top-43)
    * - sum at 1.25 times, ``VDD`` and ``VSS``
      - 3.0%
-     - 3.02% and 3.27% (tile-9 and top-38 sign-off figures added as
-       ``scripts/ir_scaled.py`` adds them), not met
+     - 2.61% and 2.09% (``scripts/ir_scaled.py``, closing run)
    * - sum at 1.25 times, ``VDD_DISP``
      - 3.0%
-     - 1.44% with the top's figure taken at the region's share of a tile's
-       power (tile-9 and top-38)
+     - 1.25% with the top's figure taken at the region's 14.2% share of a
+       tile's power (``scripts/ir_scaled.py``, closing run)
 
 The sign-off command's top-level check charges each tile's whole power to
 every supply net of the tile, which gives ``VDD_DISP`` seven times the
@@ -454,14 +453,10 @@ region's current. That figure stands as a fault of the command, and
 Not checked or not met
 ----------------------
 
-The design is not signed off. ``signoff/pending`` lists the open items:
-
-* static drop on ``VDD`` and ``VSS`` at the top, as in the table above
-* the top's ``VDD_DISP`` drop from the sign-off command, as above
-
-Top-38's 400 M5 end-of-line markers at the north row's candidate pins are
-gone in top-39, whose routing check passed. Top-39's other checks were not
-run.
+The design is not signed off. The tile's sign-off passes, and the top's ends
+open on the one row in ``signoff/pending``: the sign-off command's
+``VDD_DISP`` drop at the top (5.25%), which charges each tile's whole power to
+the net. ``doc/ir_drop.rst`` gives the project's figure in its place.
 
 These views and properties are handed over without a check of their own:
 
