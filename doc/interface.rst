@@ -415,7 +415,12 @@ edge 0 at the tile's candidate input registers.
 
 The list port carries 0 on every bit outside its two cycles. ``edge_out_*``
 and ``edge_kill_out`` matter only in the cycle after the launching edge of an
-accepted crossing, since the neighbour samples them at its next edge. The
+accepted crossing, since the neighbour samples them at its next edge. They
+keep their value between loads, so the wires to the neighbour switch only for
+crossings. ``edge_out_*`` are loaded at every strobe sampled out of reset,
+dropped strobes included, and ``edge_kill_out`` at edge 3 of each accepted
+crossing. Because ``rst`` is registered at the pin like the other inputs, the
+outputs take their reset values at the second edge with ``rst`` high. The
 ``par_*`` ports hold the active set between accepted strobes, and the
 ``ctl_*`` ports change only at the edges that the power control gives.
 
