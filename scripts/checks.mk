@@ -86,6 +86,16 @@ checks.scan:
 	$(CHECK_PYTHON) scripts/scan_sim.py $(TOP_FINAL) $(TILE_FINAL) --top muon_sorter --rail on --out $(CHECKS_BUILD)/scan/top_on
 	$(CHECK_PYTHON) scripts/scan_sim.py $(TOP_FINAL) $(TILE_FINAL) --top muon_sorter --rail off --out $(CHECKS_BUILD)/scan/top_off
 
+# HAND-OFF VIEWS
+# Each level's LEF and Liberty against its final netlist and DEF, and the corners' clock-to-output in order.
+checks.views:
+	$(CHECK_PYTHON) scripts/view_check.py --block sorter_tile --lef $(TILE_LEF) \
+	  --lib build/sorter_tile/views/sorter_tile_CORNER.lib --netlist $(TILE_FINAL) --def $(TILE_FINAL_DEF) \
+	  --config signoff/sorter_tile.toml
+	$(CHECK_PYTHON) scripts/view_check.py --block muon_sorter --lef build/muon_sorter/views/muon_sorter.lef \
+	  --lib build/muon_sorter/views/muon_sorter_CORNER.lib --netlist $(TOP_FINAL) --def $(TOP_FINAL_DEF) \
+	  --config signoff/muon_sorter.toml
+
 # FOUR-STATE NETLIST SIMULATION
 checks.four_state:
 	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
@@ -151,15 +161,21 @@ checks.bad.four_state:
 	  --tile-netlist $(CHECKS_BUILD)/bad/sorter_tile_open_clamp.v --test $(FOUR_STATE_TEST) --crossings 20 \
 	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/bad/four_state,^  UNKNOWN [0-9]+ bench\.dut\.(tx_disp_|u_tile[0-7]\.list_key))
 
+checks.bad.views:
+	$(call expect_failure,views,$(CHECK_PYTHON) scripts/view_check.py --block bad_view --lef tests/cases/bad_view.lef \
+	  --lib tests/cases/bad_view_CORNER.lib --netlist tests/cases/bad_view.v --def tests/cases/bad_view.def \
+	  --config tests/cases/bad_view.toml,^FAIL lib/corner_order .*fails at y)
+
 # The bad inputs that need no finished layout run in CI. The four-state one needs both final netlists, which CI
 # does not build, so it runs with checks.bad.
 checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan \
-  checks.bad.pair_units
+  checks.bad.pair_units checks.bad.views
 
 checks.bad: checks.bad.cases checks.bad.four_state
 
 # SIGN-OFF SCRIPTS OF THE FINISHED LAYOUT
-checks.final: checks.clamp.final checks.floorplan.final checks.slvt checks.flat_timing checks.ir checks.scan checks.four_state
+checks.final: checks.clamp.final checks.floorplan.final checks.slvt checks.views checks.flat_timing checks.ir checks.scan \
+  checks.four_state
 
 # CI
 # The steps run side by side, each in a make of its own with its own log. A step that reads the tile's synthesis
@@ -243,4 +259,4 @@ ci:
 .PHONY: report.cells checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.bad checks.bad.clamp checks.bad.floorplan \
   checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.pair_units \
-  checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
+  checks.bad.views checks.views checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
