@@ -92,3 +92,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first global placement"
+
+# TILE BENCH
+[[extra_bench]]
+top = "sorter_tile_tb"
+files = ["tb/sorter_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -31,6 +31,33 @@ bench: bench.list $(BENCH_BINARY)
 	  printf '%-12s %-11s %6.2f s\n' $$test "$${verdict:-no verdict}" $$seconds; \
 	done; exit $$failed
 
+# TILE BENCH
+# The tile's own bench, at its ports. It takes the clock gate cell's model, as the top's list does.
+TILE_BENCH_BUILD = build/tb/tile
+TILE_BENCH_RUNS = seed=1 seed=2
+TILE_BENCH_SOURCES = rtl/common/sorter_pkg.sv rtl/common/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(sort $(wildcard rtl/tile/*.sv)) tb/sorter_tile_tb.sv
+TILE_BENCH_BINARY = $(TILE_BENCH_BUILD)/sorter_tile_tb
+
+$(TILE_BENCH_BINARY): $(TILE_BENCH_SOURCES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module sorter_tile_tb $(TILE_BENCH_SOURCES) --Mdir $(@D) -o sorter_tile_tb > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+bench.tile: $(TILE_BENCH_BINARY)
+	@mkdir -p $(TILE_BENCH_BUILD)/runs
+	@failed=0; for run in $(TILE_BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(TILE_BENCH_BINARY) +$$run +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+20 \
+	    > $(TILE_BENCH_BUILD)/runs/$$run.log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(TILE_BENCH_BUILD)/runs/$$run.log | tail -1); \
+	  last=$$(grep -v '^- ' $(TILE_BENCH_BUILD)/runs/$$run.log | grep -v '^$$' | tail -1); \
+	  test "$$last" = "BENCH PASS" || { failed=1; verdict="BENCH FAIL"; }; \
+	  printf '%-12s %-11s %6.2f s\n' $$run "$${verdict:-no verdict}" $$seconds; \
+	done; exit $$failed
+
 # The model's own checks of the specification's examples, and the crossing files from it.
 model.check:
 	python3 model/test_model.py
@@ -38,5 +65,5 @@ model.check:
 cases:
 	python3 model/make_cases.py
 
-.PHONY: bench bench.list model.check cases FORCE
+.PHONY: bench bench.list bench.tile model.check cases FORCE
 FORCE:
