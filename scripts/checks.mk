@@ -97,11 +97,19 @@ checks.views:
 	  --config signoff/muon_sorter.toml
 
 # FOUR-STATE NETLIST SIMULATION
-checks.four_state:
+checks.four_state: checks.four_state.power_on
 	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
 	$(CHECK_PYTHON) scripts/four_state.py --top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL) \
 	  --tile-supplies $(TILE_SUPPLIES) --test $(FOUR_STATE_TEST) --crossings $(FOUR_STATE_CROSSINGS) \
 	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state
+
+# The region is powered up at the first write of 0 to DISP_OFF, with its registers unknown, and released under
+# traffic by the clamps test.
+checks.four_state.power_on:
+	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
+	$(CHECK_PYTHON) scripts/four_state.py --top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL) \
+	  --tile-supplies $(TILE_SUPPLIES) --test clamps --power-on \
+	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state_power_on
 
 # BAD INPUTS
 # Each check must fail on its bad input, and for the reason that the input was made for.
@@ -161,6 +169,15 @@ checks.bad.four_state:
 	  --tile-netlist $(CHECKS_BUILD)/bad/sorter_tile_open_clamp.v --test $(FOUR_STATE_TEST) --crossings 20 \
 	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/bad/four_state,^  UNKNOWN [0-9]+ bench\.dut\.(tx_disp_|u_tile[0-7]\.list_key))
 
+# A region register that never leaves its power-on state passes the clamped run and must fail the power-on run.
+checks.bad.four_state.power_on:
+	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) tests/cases/bad_four_state.py $(TILE_FINAL) $(CHECKS_BUILD)/bad/sorter_tile_held_register.v register
+	$(call expect_failure,four_state_power_on,$(CHECK_PYTHON) scripts/four_state.py --top-netlist $(TOP_FINAL) \
+	  --tile-netlist $(CHECKS_BUILD)/bad/sorter_tile_held_register.v --test clamps --power-on \
+	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/bad/four_state_power_on,^  UNKNOWN [0-9]+ bench\.dut\.tx_disp_valid)
+
 checks.bad.views:
 	$(call expect_failure,views,$(CHECK_PYTHON) scripts/view_check.py --block bad_view --lef tests/cases/bad_view.lef \
 	  --lib tests/cases/bad_view_CORNER.lib --netlist tests/cases/bad_view.v --def tests/cases/bad_view.def \
@@ -171,7 +188,7 @@ checks.bad.views:
 checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan \
   checks.bad.pair_units checks.bad.views
 
-checks.bad: checks.bad.cases checks.bad.four_state
+checks.bad: checks.bad.cases checks.bad.four_state checks.bad.four_state.power_on
 
 # SIGN-OFF SCRIPTS OF THE FINISHED LAYOUT
 checks.final: checks.clamp.final checks.floorplan.final checks.slvt checks.views checks.flat_timing checks.ir checks.scan \
@@ -257,6 +274,6 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: report.cells checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
-  checks.flat_timing checks.ir checks.scan checks.four_state checks.bad checks.bad.clamp checks.bad.floorplan \
-  checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.pair_units \
+  checks.flat_timing checks.ir checks.scan checks.four_state checks.four_state.power_on checks.bad checks.bad.clamp checks.bad.floorplan \
+  checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.four_state.power_on checks.bad.pair_units \
   checks.bad.views checks.views checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))

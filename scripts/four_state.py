@@ -14,6 +14,7 @@ PORT_RESET_EDGES = 3    # cfg_clk edges of cfg_rst_n low before cfg_ack is held 
 WORKLOAD_CROSSINGS = 1100   # the bench's workload run, one crossing every second cycle
 TIME_LIMIT = 3600       # s
 TILES = 8
+SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
 
 
 def supply_region(path):
@@ -37,6 +38,9 @@ def main():
     parser.add_argument("--tile-supplies", help="tile netlist with supply pins, to hold the forced region to VDD_DISP")
     parser.add_argument("--test", default="clamped", help="testbench test that keeps DISP_OFF at 1 and scan_disp_off at 0")
     parser.add_argument("--crossings", type=int, default=WORKLOAD_CROSSINGS)
+    parser.add_argument("--power-on", action="store_true",
+                        help="power the region up when DISP_OFF first falls: the forces end there, with every region "
+                             "register still unknown")
     parser.add_argument("--simulator", required=True, help="command that takes -f FILELIST --top TOP")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
@@ -48,6 +52,10 @@ def main():
             raise netlist.CheckError("no output of the displaced region found in %s" % options.tile_netlist)
         named = {name for name, cell in tile.cells.items()
                  if "u_disp" in cell.scope[:-1] or cell.scope[-1].startswith("u_disp/")}
+        registers = sorted((name, pin) for name in named for pin in ("Q", "QN")
+                           if tile.cells[name].master.startswith(SEQUENTIAL) and pin in tile.macros[tile.cells[name].master].pins)
+        if options.power_on and not registers:
+            raise netlist.CheckError("no register of the displaced region found in %s" % options.tile_netlist)
         if options.tile_supplies:
             powered = supply_region(options.tile_supplies)
             if named != powered:
@@ -82,6 +90,26 @@ def main():
             path = ".".join(scan_sim.verilog_name(part) for part in tile.cells[cell].scope)
             lines.append("    force bench.dut.u_tile%d.%s.%s = 1'bx;" % (index, path, pin))
     lines.append("  end")
+
+    # POWER-ON
+    # The region's registers are never clocked while the rail is off, so they are still unknown when the forces
+    # end. Each tile counts those that are known, and the run is void unless none is.
+    if options.power_on:
+        lines += ["  integer powered_tiles = 0;", "  integer known_registers = 0;"]
+        for index in range(TILES):
+            tile_path = "bench.dut.u_tile%d" % index
+            lines.append("  reg powered_%d = 1'b0;" % index)
+            lines.append("  always @(negedge bench.clk) if (armed && !powered_%d && %s.ctl_disp_off === 1'b0) begin"
+                         % (index, tile_path))
+            lines.append("    powered_%d = 1'b1;" % index)
+            lines.append("    powered_tiles = powered_tiles + 1;")
+            for cell, pin in registers:
+                path = ".".join(scan_sim.verilog_name(part) for part in tile.cells[cell].scope)
+                lines.append("    if (!$isunknown(%s.%s.%s)) known_registers = known_registers + 1;" % (tile_path, path, pin))
+            for cell, pin in forced:
+                path = ".".join(scan_sim.verilog_name(part) for part in tile.cells[cell].scope)
+                lines.append("    release %s.%s.%s;" % (tile_path, path, pin))
+            lines.append("  end")
     watched = ["bench.dut.%s" % scan_sim.verilog_name(port) for port in outputs]
     watched += ["bench.dut.u_tile%d.list_key" % index for index in range(TILES)]
     lines.append("  always @(posedge bench.cfg_clk) if (bench.cfg_rst_n === 1'b0) port_reset_edges = port_reset_edges + 1;")
@@ -104,6 +132,8 @@ def main():
     lines.append("    $display(\"FOURSTATE prompt lists %0d from edge %0d to %0d\", bench.prompt_strobes,"
                  " bench.first_prompt_edge, bench.last_prompt_edge);")
     lines.append("    if (unknown_cycles != 0 || checked_cycles == 0) $error(\"four-state: unknown outputs or nothing checked\");")
+    if options.power_on:
+        lines.append("    $display(\"FOURSTATE power-on tiles %0d known registers %0d\", powered_tiles, known_registers);")
     lines.append("  end")
     lines.append("endmodule")
     wrapper = os.path.join(options.out, "four_state_top.sv")
@@ -142,7 +172,10 @@ def main():
     if options.tile_supplies:
         print("the %d cells named into u_disp are the cells on VDD_DISP" % len(named))
     print("cycles checked from reset on %d, cycles with an unknown top output or list_key %d" % (checked, unknown))
-    print("prompt lists compared with the model %d of %d crossings, %.2f cycles apart" % (compared, options.crossings, interval))
+    if options.power_on:
+        print("prompt lists compared with the model %d" % compared)
+    else:
+        print("prompt lists compared with the model %d of %d crossings, %.2f cycles apart" % (compared, options.crossings, interval))
     for line in re.findall(r"^UNKNOWN .*$", text, re.M)[:10]:
         print("  " + line)
     errors = re.findall(r"^.*(?:error|Error|ERROR).*$", text, re.M)
@@ -153,14 +186,31 @@ def main():
         faults.append("simulator exit %d, testbench %s" % (result.returncode, verdicts[-1] if verdicts else "gave no verdict"))
     if unknown or checked == 0:
         faults.append("%d cycles with unknown outputs" % unknown)
-    if compared != options.crossings:
+    if options.power_on:
+        power = re.search(r"FOURSTATE power-on tiles (\d+) known registers (\d+)", text)
+        if not power:
+            netlist.fail_run("the simulation gave no power-on count, see %s" % log)
+        powered, known = int(power.group(1)), int(power.group(2))
+        print("tiles powered up %d of %d, region registers known at power-on %d of %d"
+              % (powered, TILES, known, TILES * len(registers)))
+        if powered != TILES:
+            faults.append("%d of %d tiles powered up" % (powered, TILES))
+        if known:
+            faults.append("%d region registers known before power-on" % known)
+        if compared == 0:
+            faults.append("no prompt list compared")
+    elif compared != options.crossings:
         faults.append("%d prompt lists compared for %d crossings" % (compared, options.crossings))
     elif interval > 2.0:
         faults.append("crossings %.2f cycles apart, not every second cycle" % interval)
     if faults:
         print("FAIL: %s, see %s" % ("; ".join(faults), log))
         return 1
-    print("PASS: every top output and list_key known from reset on, and every prompt list matched the model")
+    if options.power_on:
+        print("PASS: every top output and list_key known from reset on, through the region's power-on and release, "
+              "and every list matched the model")
+    else:
+        print("PASS: every top output and list_key known from reset on, and every prompt list matched the model")
     return 0
 
 

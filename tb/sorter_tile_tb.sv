@@ -76,7 +76,7 @@ module sorter_tile_tb;
   end
 
   // MODEL STATE
-  logic rst_q = 1'b0;                 // the tile's pin registers, as the documents give them
+  logic rst_q = 1'b0;                 // pin registers of the tile
   logic accepted_q = 1'b0;
   logic off_q = 1'b1;
   logic region_rst_q = 1'b0;
@@ -116,6 +116,8 @@ module sorter_tile_tb;
   logic [EDGE_CANDS-1:0]           learn_edge_out_data = '0;  // loaded words whose valid bit is 0
   logic [EDGE_CANDS-1:0]           expect_edge_kill_out = '0;
   string                           list_note = "";
+  int                              edge_out_origin = 0;       // edge of the last load or reset
+  int                              edge_kill_origin = 0;
 
   // STATISTICS
   int accepted_count = 0;
@@ -123,13 +125,13 @@ module sorter_tile_tb;
   int reset_strobe_count = 0;
   int reset_count = 0;
   int release_count = 0;
-  int cancel_count = 0;
+  int clamp_count = 0;
   int prompt_entries = 0;
   int disp_lists_open = 0;
   int disp_entries_open = 0;
   int disp_lists_clamped = 0;
   int edge_kills = 0;
-  int lost_lists = 0;
+  int lost_crossings = 0;                 // crossings in flight at a reset
 
   // CANCELLATION AND RANKING
   function automatic logic pair_matches(input logic [CAND_BITS-1:0] low, input logic [CAND_BITS-1:0] high,
@@ -264,8 +266,10 @@ module sorter_tile_tb;
     if (reset_edge) begin
       expect_edge_out_valid = '0;
       expect_edge_out_data = '0;
+      edge_out_origin = edge_count;
     end else if (cand_strobe) begin
       edge_out_load = 1'b1;
+      edge_out_origin = edge_count;
       expect_edge_out_valid = cand_valid[EDGE_CANDS-1:0];
       expect_edge_out_data = cand_data[EDGE_CANDS*CAND_BITS-1:0];
       learn_edge_out_data = ~cand_valid[EDGE_CANDS-1:0];
@@ -284,7 +288,7 @@ module sorter_tile_tb;
       age = edge_count - slot_start[i];
       if (reset_edge) begin
         if (age <= DISP_EDGE)
-          lost_lists++;
+          lost_crossings++;
         slot_alive[i] = 1'b0;
         continue;
       end
@@ -301,6 +305,7 @@ module sorter_tile_tb;
         EDGE_KILL_EDGE: begin
           judge_pairs(i);
           expect_edge_kill_out = slot_kill[i][MEMBERS-1:TILE_CANDS];
+          edge_kill_origin = slot_start[i];
           if (expect_edge_kill_out != '0)
             edge_kills++;
         end
@@ -336,8 +341,10 @@ module sorter_tile_tb;
         default: ;
       endcase
     end
-    if (reset_edge)
+    if (reset_edge) begin
       expect_edge_kill_out = '0;
+      edge_kill_origin = edge_count;
+    end
     if (accepted) begin
       slot = edge_count % SLOTS;
       slot_alive[slot] = 1'b1;
@@ -386,38 +393,46 @@ module sorter_tile_tb;
   logic checking = 1'b0;
   int mismatch_count = 0;
 
-  task automatic mismatch(input string port, input logic [255:0] expected, input logic [255:0] seen);
+  task automatic mismatch(input string port, input logic [255:0] expected, input logic [255:0] seen,
+                         input string note);
     mismatch_count++;
     $display("edge %0d: %s expected %0h, seen %0h (%s)", edge_count, port, expected, seen,
-             reset_edge ? "in reset" : (list_note == "" ? "between lists" : list_note));
+             reset_edge ? "in reset" : note);
   endtask
 
   // Called at the falling edge after each clk edge, when the tile's registers have settled.
   task automatic check_outputs();
+    string list_text;
+    string edge_out_text;
+    string kill_text;
     if (reset_edge)
       checking = 1'b1;
     if (!checking)
       return;
+    list_text = list_note == "" ? "no list due" : list_note;
+    edge_out_text = $sformatf("%s at edge %0d", edge_out_load ? "loaded" : "held since its load or reset",
+                              edge_out_origin);
+    kill_text = $sformatf("last load for the crossing with edge 0 at %0d, or reset", edge_kill_origin);
     for (int p = 0; p < EDGE_CANDS; p++)
       if (learn_edge_out_data[p])
         expect_edge_out_data[CAND_BITS*p +: CAND_BITS] = edge_out_data[CAND_BITS*p +: CAND_BITS];
     learn_edge_out_data = '0;
     if (list_strobe !== expect_list_strobe)
-      mismatch("list_strobe", 256'(expect_list_strobe), 256'(list_strobe));
+      mismatch("list_strobe", 256'(expect_list_strobe), 256'(list_strobe), list_text);
     if (list_disp !== expect_list_disp)
-      mismatch("list_disp", 256'(expect_list_disp), 256'(list_disp));
+      mismatch("list_disp", 256'(expect_list_disp), 256'(list_disp), list_text);
     if (list_valid !== expect_list_valid)
-      mismatch("list_valid", 256'(expect_list_valid), 256'(list_valid));
+      mismatch("list_valid", 256'(expect_list_valid), 256'(list_valid), list_text);
     if (list_data !== expect_list_data)
-      mismatch("list_data", 256'(expect_list_data), 256'(list_data));
+      mismatch("list_data", 256'(expect_list_data), 256'(list_data), list_text);
     if (list_key !== expect_list_key)
-      mismatch("list_key", 256'(expect_list_key), 256'(list_key));
+      mismatch("list_key", 256'(expect_list_key), 256'(list_key), list_text);
     if (edge_out_valid !== expect_edge_out_valid)
-      mismatch("edge_out_valid", 256'(expect_edge_out_valid), 256'(edge_out_valid));
+      mismatch("edge_out_valid", 256'(expect_edge_out_valid), 256'(edge_out_valid), edge_out_text);
     if (edge_out_data !== expect_edge_out_data)
-      mismatch("edge_out_data", 256'(expect_edge_out_data), 256'(edge_out_data));
+      mismatch("edge_out_data", 256'(expect_edge_out_data), 256'(edge_out_data), edge_out_text);
     if (edge_kill_out !== expect_edge_kill_out)
-      mismatch("edge_kill_out", 256'(expect_edge_kill_out), 256'(edge_kill_out));
+      mismatch("edge_kill_out", 256'(expect_edge_kill_out), 256'(edge_kill_out), kill_text);
     if (mismatch_count != 0)
       finish_fail();
   endtask
@@ -545,8 +560,8 @@ module sorter_tile_tb;
   endtask
 
   // POWER CONTROL
-  // A register serve needs a whole request and acknowledge on cfg_clk, so ctl_disp_off changes at
-  // most once per SERVE_SPACING edges. The tile sees DISP_OFF two edges after the serve edge W.
+  // Two serves are a whole four-phase handshake apart, about six cfg_clk cycles or 130 clk cycles, so
+  // ctl_disp_off changes at most once per SERVE_SPACING edges. The tile samples it at W+2.
   function automatic bit serve_allowed();
     return edge_count - 1 - last_serve >= SERVE_SPACING && edge_count - reset_end >= 3 && !rst;
   endfunction
@@ -569,7 +584,7 @@ module sorter_tile_tb;
   task automatic set_clamps();
     last_serve = edge_count - 1;
     ctl_disp_off = 1'b1;
-    cancel_count++;
+    clamp_count++;
   endtask
 
   task automatic open_clamps();
@@ -598,8 +613,6 @@ module sorter_tile_tb;
         par_disp_weights = DISP_WEIGHTS_RESET;
       end
     end
-    if (!ctl_disp_off)
-      ctl_disp_off = 1'b1;
     rst = 1'b0;
     reset_end = edge_count + 1;
   endtask
@@ -689,12 +702,12 @@ module sorter_tile_tb;
 
     $display("edges %0d, strobes accepted %0d, dropped %0d, in reset %0d", edge_count, accepted_count,
              dropped_count, reset_strobe_count);
-    $display("resets %0d with %0d lists lost, releases %0d, DISP_OFF writes %0d", reset_count, lost_lists,
-             release_count, cancel_count);
+    $display("resets %0d with %0d crossings lost, DISP_OFF writes of 0 %0d and of 1 %0d", reset_count,
+             lost_crossings, release_count, clamp_count);
     $display("prompt lists with entries %0d, displaced lists open %0d (%0d with entries), clamped %0d, edge kills %0d",
              prompt_entries, disp_lists_open, disp_entries_open, disp_lists_clamped, edge_kills);
     if (prompt_entries < 100 || disp_entries_open < 100 || disp_lists_clamped < 100 || edge_kills < 50 ||
-        lost_lists < 50 || dropped_count < 100 || reset_strobe_count < 20) begin
+        lost_crossings < 50 || dropped_count < 100 || reset_strobe_count < 20) begin
       $display("too little exercised at edge %0d", edge_count);
       finish_fail();
     end
