@@ -72,3 +72,16 @@ VDD, 0.360% VSS, 0.251% VDD_DISP, tile-10) add to 2.09% on VDD and 1.68% on VSS,
 2.61% and 2.10% at 1.25 times, against 3%. The closing run's figures replace these in the README. The
 flow's figures of top-40 after extraction: setup +42.1 ps at SS, hold +7.5 ps at FF, 303 tracks over the
 global router's adjusted capacity, at most 2 in a gcell.
+
+Retry of the open row
+---------------------
+
+The ``VDD_DISP`` row was tried again on signoff 1.6d with ``signoff run signoff/muon_sorter.toml --only
+power,ir -j 4`` on the closing run's build (commit 0107f49, top-43), in 8.6 minutes. The check still draws
+each tile's whole power from every supply net of the tile::
+
+    note: each sorter_tile counts with the 17.08 mW of its own run
+    fail drop/VDD_DISP: 5.2456 % (at most 2), 36.7 mV at u_tile6 (187.785, 66.873)
+
+``drop/VDD`` (1.7293% at ``u_tile1``) and ``drop/VSS`` (1.3153% at ``u_tile7``) are the closing run's
+figures, so nothing else moved. The row stays open with the same reason.
