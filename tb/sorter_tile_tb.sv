@@ -117,7 +117,7 @@ module sorter_tile_tb;
   logic [EDGE_CANDS-1:0]           expect_edge_kill_out = '0;
   string                           list_note = "";
   int                              edge_out_origin = 0;       // edge of the last load or reset
-  int                              edge_kill_origin = 0;
+  string                           edge_kill_note = "";
 
   // STATISTICS
   int accepted_count = 0;
@@ -305,7 +305,8 @@ module sorter_tile_tb;
         EDGE_KILL_EDGE: begin
           judge_pairs(i);
           expect_edge_kill_out = slot_kill[i][MEMBERS-1:TILE_CANDS];
-          edge_kill_origin = slot_start[i];
+          edge_kill_note = $sformatf("loaded at edge %0d for the crossing with edge 0 at %0d", edge_count,
+                                     slot_start[i]);
           if (expect_edge_kill_out != '0)
             edge_kills++;
         end
@@ -343,7 +344,7 @@ module sorter_tile_tb;
     end
     if (reset_edge) begin
       expect_edge_kill_out = '0;
-      edge_kill_origin = edge_count;
+      edge_kill_note = $sformatf("reset at edge %0d", edge_count);
     end
     if (accepted) begin
       slot = edge_count % SLOTS;
@@ -404,7 +405,6 @@ module sorter_tile_tb;
   task automatic check_outputs();
     string list_text;
     string edge_out_text;
-    string kill_text;
     if (reset_edge)
       checking = 1'b1;
     if (!checking)
@@ -412,7 +412,6 @@ module sorter_tile_tb;
     list_text = list_note == "" ? "no list due" : list_note;
     edge_out_text = $sformatf("%s at edge %0d", edge_out_load ? "loaded" : "held since its load or reset",
                               edge_out_origin);
-    kill_text = $sformatf("last load for the crossing with edge 0 at %0d, or reset", edge_kill_origin);
     for (int p = 0; p < EDGE_CANDS; p++)
       if (learn_edge_out_data[p])
         expect_edge_out_data[CAND_BITS*p +: CAND_BITS] = edge_out_data[CAND_BITS*p +: CAND_BITS];
@@ -432,7 +431,7 @@ module sorter_tile_tb;
     if (edge_out_data !== expect_edge_out_data)
       mismatch("edge_out_data", 256'(expect_edge_out_data), 256'(edge_out_data), edge_out_text);
     if (edge_kill_out !== expect_edge_kill_out)
-      mismatch("edge_kill_out", 256'(expect_edge_kill_out), 256'(edge_kill_out), kill_text);
+      mismatch("edge_kill_out", 256'(expect_edge_kill_out), 256'(edge_kill_out), edge_kill_note);
     if (mismatch_count != 0)
       finish_fail();
   endtask
