@@ -479,8 +479,8 @@ Records
 * ``top_eol.rst``: top-39, the end-of-line markers at the candidate pins and the abstract script's fix.
 * ``top_ir.rst``: top-40, the top's static drop, the M7 straps over the tiles' pin middles and the
   bump map.
-* ``mutants.rst``: the survivors of the tile and top mutant runs, the two tests added for them, and
-  why the rest cannot be caught.
+* ``mutants.rst``: the survivors of the tile and top mutant runs, the two tests added for them, the
+  tile's own bench that catches three more, and why the rest cannot be caught.
 * ``checks.rst``: the project's own checks on the final netlists and their bad inputs, the four-state
   check over the workload on the hand-off build, and the read-back of the hand-off SDC files.
 * ``top_layout.rst``: top-1 to top-6, the spine height, the supply vias at the tile edges and the first

@@ -5,6 +5,8 @@ The tile and top sign-off runs on the bench of d654a28 left ten survivors, six a
 at the top. The bars were met at both levels, but every survivor needs a better test or a reason
 why no test can catch it. We added two tests to the bench and its cases, which catch the three top
 survivors that a legal input can reach. The other seven change no chip output in any legal use.
+A later bench at the tile's own ports catches three of those seven (tile 5, 23 and 100), because a
+tile port value that the top masks is still part of the tile's interface.
 
 Fixes
 -----
@@ -38,6 +40,112 @@ grows from 540 to 1,188 crossings under its two sets, and ``CASE_WORDS`` in the 
     edge 2992: prompt list of crossing 2980 (record 503, edge 0 at 2980) under set 0
 
 The ``boundaries`` run takes 0.33 s instead of 0.12 s, and the bench's runs 5.5 s together.
+
+Tile bench
+----------
+
+``tb/sorter_tile_tb.sv`` drives ``sorter_tile`` at its own ports. After every edge it compares every
+output except the scan chains with a cycle model written from the specification and the interface
+document (Tile ports, Strobes and resets, DISP_OFF and the release sequence). It stands in
+``signoff/sorter_tile.toml`` as an extra bench with the runs ``+seed=1`` and ``+seed=2``, and
+``make bench.tile`` builds and runs it. The model holds these rules:
+
+* From the second edge with ``rst`` high until the first edge that samples it low, every output
+  has its reset value, and no list or kill of a crossing accepted before the reset appears after
+  it. A strobe sampled at a reset edge is not accepted and does not load ``edge_out_*``.
+* ``list_strobe`` is 1 after edge 7 and ``list_disp`` after edge 8 of each accepted crossing, and
+  the list port is 0 on every bit in all other cycles. A strobe right after an accepted one is
+  dropped.
+* ``edge_out_*`` load the S0 words at every strobe sampled out of reset, dropped ones included, and
+  hold between loads. Words whose valid bit is 0 are only held, since their value is don't-care.
+  ``edge_kill_out`` loads the kills of E at edge 3 and holds.
+* The displaced list is all 0 with ``list_disp`` at 1 while the clamps are set. It opens from the
+  displaced list of the first crossing accepted after the last region reset edge.
+* Both entries of both lists, with objects and keys, follow from the matching rule, the kill mask
+  with ``edge_kill_in`` at edge 4, and the win counts, under ``par_*`` taken at edge 1.
+
+The stimulus raises ``rst`` 0 to 12 edges after an isolated crossing, so that it meets each of the
+crossing's launches. This is done with idle, alternate, held and random strobes around it, each with
+the clamps set and released. Random traffic with random resets follows. The candidate, edge and kill
+inputs take new random values in every cycle, so a register that loads too often shows. Each run
+makes about 23,000 edges, 6,600 accepted and 3,300 dropped strobes, 165 core resets and 150
+releases. In 16 more releases ``ctl_disp_off`` returns to 1 so that the tile first samples it 3 to 10
+edges after the release crossing's edge 0, on both sides of the edge where the clamps open.
+
+The ``ctl_*`` ports follow the power control only. The region reset rises in the cycle that
+``ctl_disp_off`` falls and lasts four edges. After a core reset, ``ctl_disp_off`` returns to 1 one or two
+edges after the first reset edge. Two changes of ``ctl_disp_off`` are at least 100 edges apart,
+because each needs its own register serve and a whole handshake on ``cfg_clk`` lies between two
+serves. This spacing is our estimate, since the documents give no figure for it. ``par_*`` change only
+after the edge of an accepted strobe, as the top drives them. ``scan_en``, ``scan_disp_off`` and the
+scan inputs stay at 0.
+
+We removed the reset of ``list_valid`` from a copy of the tile RTL outside the repository, and both
+runs failed::
+
+    edge 2829: list_valid expected 0, seen 3 (in reset)
+    BENCH FAIL
+
+On the tile RTL both runs pass under Verilator, in 0.16 s of wall time each.
+
+``signoff run signoff/sorter_tile.toml -j 4 --only design,bench,coverage,mutants`` on commit 1846088
+kept the same draw. It passed design, bench, coverage and mutants::
+
+    lines 100 % (at least 90), 196 of 196 covered
+    branches 98.485 % (at least 90), 65 of 66 covered; not rtl/tile/sorter_tile.sv:345 (cond_then)
+    all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The missing branch is the ``scan_en`` arm of the clamp select, which no run reaches, because
+``scan_en`` is never raised. The tile's mutants took 200 s. The verdicts of the six survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 64
+
+   * - tile
+     - f879e9f
+     - 1846088
+     - first failing line (``sorter_tile_tb``, ``+seed=1``)
+   * - 4
+     - survived
+     - survived
+     -
+   * - 5
+     - survived
+     - caught
+     - ``edge 8: edge_kill_out expected 0, seen 1 (reset at edge 7)``
+   * - 7
+     - survived
+     - survived
+     -
+   * - 23
+     - survived
+     - caught
+     - ``edge 2410: list_valid expected 0, seen 3 (in reset)``
+   * - 100
+     - survived
+     - caught
+     - ``edge 8: edge_out_data expected 0, seen a228b18f...`` (held since the reset at edge 7)
+   * - 106
+     - survived
+     - survived
+     -
+
+Mutants 5 and 100 fail at the first edge after the first reset, where the outputs must hold their
+reset values until the next load. They had been judged equivalent because the neighbour tile reads
+these outputs only in the cycle after a load. The interface now gives the hold between loads as
+behaviour of the port, and the bench checks it in every cycle.
+
+The bench leaves these unchecked:
+
+* the scan outputs and every scan path, and ``scan_disp_off`` at 1;
+* the value of an ``edge_out_data`` word whose valid bit was 0 at its load (only its hold is checked);
+* a ``par_*`` register that loads outside edge 1, since the bench holds ``par_*`` between accepted
+  strobes as the top does;
+* a core reset during the four edges of a region reset. The chip can do this, but the interface does
+  not give ``ctl_disp_rst`` at the tile for it, so the bench never drives it;
+* the netlists, because the sign-off run above did not include gatesim.
 
 Survivors
 ---------
@@ -80,10 +188,8 @@ Survivors
    * - tile
      - 5
      - ``cancel_matrix.sv:99``, hold value of ``edge_kill`` bit 0 stuck at 1
-     - Equivalent in legal use. ``edge_kill_out`` changes only in cycles after an edge that did not load
-       it. Every tile leaves reset and takes strobes in the same cycles, so the neighbour registers
-       ``edge_kill_in`` only at its edge 4, right after the load at edge 3, and the interface gives
-       ``edge_kill_out`` meaning only in that cycle.
+     - ``sorter_tile_tb``, by the hold of ``edge_kill_out`` between loads. No chip output changes,
+       because the neighbour registers ``edge_kill_in`` only at its edge 4, right after the load.
    * - tile
      - 7
      - ``clock_gate.sv:9``, ``clk`` inverted at the region clock gate
@@ -94,17 +200,15 @@ Survivors
    * - tile
      - 23
      - ``sorter_tile.sv:377``, ``list_valid`` not reset
-     - Not caught. In the first reset cycle ``list_valid`` can carry the pair of a crossing in stage 6 or
-       7, against the tile port's reset value of 0. The top's list input registers pass it on, but the
-       merge unit's list-type flags are reset in the same cycles, so no chip output changes. Only a bench
-       at the tile's own ports can catch it, and the tile has none (see below).
+     - ``sorter_tile_tb``, by the reset value of ``list_valid``. In the first reset cycle it can carry
+       the pair of a crossing in stage 6 or 7. The merge unit's list-type flags are reset in the same
+       cycles, so no chip output changes.
    * - tile
      - 100
      - ``sorter_tile.sv:83``, ``sector0_data_s0`` loaded in every cycle
-     - Equivalent in legal use. ``cand_s1`` and the neighbour's edge registers read ``sector0_data_s0``
-       only at edge 1 of an accepted crossing, the edge after the strobe that loaded it, so the extra
-       loads never reach them. ``edge_out_data`` changes only in cycles that the interface leaves
-       free.
+     - ``sorter_tile_tb``, by the hold of ``edge_out_data`` between loads. No chip output changes,
+       because ``cand_s1`` and the neighbour's edge registers read ``sector0_data_s0`` only at edge 1 of
+       an accepted crossing, the edge after the strobe that loaded it.
    * - tile
      - 106
      - ``win_sorter.sv:60``, ``u_disp``, ``first_ahead_s4`` loaded in every cycle
@@ -112,7 +216,9 @@ Survivors
        ``count_s5`` at edge 5).
 
 The reasons for equivalence were worked out from the RTL and the specification. They were not
-proved by a tool.
+proved by a tool. The tile bench does not reach the three that remain. Tile 4 needs the clamps open
+while ``out_valid`` still holds its region reset value, tile 106 needs two accepted strobes one
+cycle apart, and tile 7 needs timing with delays.
 
 Counts
 ------
@@ -123,31 +229,34 @@ Counts
    * - level, draw
      - before (bench of d654a28)
      - after (this bench)
+     - with the tile bench (1846088)
    * - tile, all
      - 26 of 30
      - 26 of 30
+     - 28 of 30
    * - tile, control
      - 18 of 20
      - 18 of 20
+     - 19 of 20
    * - top, all
      - 27 of 30
      - 30 of 30
+     - not run
    * - top, control
      - 19 of 20
      - 19 of 20
+     - not run
 
 The after column comes from ``signoff run signoff/sorter_tile.toml -j 4 --only
 lock,design,bench,coverage,mutants`` and the same for ``muon_sorter``, on commit f879e9f. Both runs
 kept the same draw and numbers. The tile's six survivors are those in the table, and the top's only
 survivor is 90. The top's mutants took 523 s at ``-j 4`` (562 s before), the tile's 207 s.
+The last column is the tile's run in Tile bench above. The top's run was not repeated, since
+neither its RTL nor its bench changed.
 
 Open points
 -----------
 
-* The tile is tested only through the top (``dut.u_tile0`` and the other tiles), so a tile port
-  value that the top masks is never checked. Tile 23 is such a case. A short bench at the tile's own
-  ports, listed as an extra bench in the tile's sign-off configuration, would catch it. It was not
-  written here.
 * A check of the tile ports from the top bench does not stand, so the bench was left as it is. We
   tried one that holds every tile's list and edge outputs at 0 after each edge from R+5 to H+4, in
   two forms: direct references to ``dut.u_tile0`` and the other tiles, and a probe module bound
@@ -166,8 +275,8 @@ Open points
   The direct references would not resolve in the top's other builds either. The netlist that the
   top's gate-level run simulates names the tiles ``u_u_tile0`` to ``u_u_tile7``, and the top's
   mutant build flattens the tiles, so no ``sorter_tile`` scope is left. Tile 23 therefore waits
-  for the tile's own bench. The top's sign-off run was not repeated, because the bench did not
-  change.
+  for the tile's own bench, which now catches it (Tile bench above). The top's sign-off run was not
+  repeated, because the bench did not change.
 * The bench's lower bound on W takes the request synchronizer to have two flops, as the
   specification's other synchronizers have. The interface document gives only the upper bound of
   four edges after C2.
