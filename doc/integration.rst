@@ -470,13 +470,20 @@ These views and properties are handed over without a check of their own:
   gates in the RTL, placed in the always-on domain. There is no power switch
   on the chip and no retention, so the region's state is lost with its rail
   and the release resets it.
-* The four-state run forces the outputs of the region's cells unknown. It
-  does not model an unpowered cell, such as the loading of its inputs.
-* The top's LEF and Liberty views are used by nothing in the project and are
-  not checked. The top's LEF keeps every shape (84 MB in the hand-off build).
-* The tile's Liberty views are used by the top's flow. No check compares
-  them with the tile itself. The project's flat timing check times both
-  levels without them.
+* The four-state runs force the outputs of the region's cells unknown while
+  the rail is off. One keeps the clamps set throughout, and the other powers
+  the region up at the first write of 0 to DISP_OFF, with every region
+  register still unknown, and releases it under traffic. Neither models an
+  unpowered cell's electrical behaviour, such as the loading of its inputs,
+  or a rail that goes off again after the first power-up.
+* ``make checks.views`` holds each level's LEF and Liberty views to its
+  final netlist and DEF: outline, signal pins and directions, supply pins,
+  an arc on every pin that the design reads, and clock-to-output ordered
+  SS, TT, FF at every output. It does not compare the views' delays with
+  the layout. The top's views are used by nothing else in the project, and
+  the top's LEF keeps every shape (81 MB).
+* The tile's Liberty views are used by the top's flow. The project's flat
+  timing check times both levels without them.
 * Sign-off reads ``constraints/`` and its own extraction, not the hand-off
   SDC files, SPEF or netlists with supply pins. The SDC files were read back
   once, as above.
