@@ -465,6 +465,16 @@ that decided something are listed below the table.
      - not recorded
      - 0 (router)
      - tile 4336, top 4369
+   * - tile-12, top-44
+     - df6e909, clean checkout
+     - 6_final, GDS, views with the test inputs free at the top; second closing run (signoff_top.rst),
+       GDS files byte for byte those of tile-11 and top-43
+     - +39.9
+     - 0
+     - +9.2
+     - not recorded
+     - 0 (router)
+     - tile 4336, top 4369
 
 Records
 -------

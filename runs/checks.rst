@@ -33,6 +33,23 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
      - ``tests/cases/bad_four_state.py`` ties the control pin of clamp gate u_disp_clamp/_003_ high
        (``make checks.bad.four_state``, 20 crossings): 315 cycles with unknown outputs, tx_disp_valid
        unknown, "displaced outputs unknown" from the testbench
+   * - four-state power-on run (``make checks.four_state.power_on``)
+     - clamps test with the region's 8 x 130 outputs forced unknown until each tile's ``ctl_disp_off``
+       first falls, where none of the 7,304 region register outputs is known yet and the forces end:
+       5,534 cycles checked from reset on, none with an unknown top output or list_key, 1,369 prompt lists
+       and every displaced list matched the model through two releases (working build of df6e909, the
+       closing layout, 90 s)
+     - ``tests/cases/bad_four_state.py ... register`` makes ``u_disp/out_valid[0]`` shift its own QN back
+       in for good (``make checks.bad.four_state.power_on``): 2,023 cycles with unknown outputs,
+       tx_disp_valid unknown from the first release on, "displaced outputs unknown" from the testbench.
+       The clamped run passes on the same netlist (20 crossings), since its clamps never open
+   * - hand-off views (``make checks.views``)
+     - tile and top: LEF size equals the DEF's die, the LEF's and each Liberty's pins and directions equal
+       the final netlist's ports, supply pins equal the DEF's, every pin but the 20 listed unread inputs
+       has an arc, and clock-to-output falls from SS to TT to FF at every output (366 tile outputs, FF/SS
+       0.53 to 0.62; 944 top outputs, 0.47 to 0.60)
+     - ``tests/cases/bad_view*``: a LEF without output y and an FF view with the SS clock-to-output; fails
+       on ``lef/pins`` and ``lib/corner_order``
    * - flat timing, insertion and skew (``make checks.flat_timing``)
      - every mode at SS and FF passes: tile pin to flop at most 162 ps, chip pin to flop at most 419 ps,
        skew 34.9 ps (SS); setup at least +41.2 ps, hold at least +8.2 ps (FF), edge links +118.9 ps
@@ -149,6 +166,11 @@ sorter_tile.place failed".
 Not timed: a run on the whole 15-core machine at the pinned 13 cores, which should be shorter than
 ci-parallel but was not measured here.
 
+``.ci/run`` ran once more from a clean clone of df6e909 with an empty HOME, held to 6 cores with
+``taskset`` while a whole ``make signoff`` ran beside it (run ci-6). It passed all ten steps in 591 s,
+with the tile's bench step (now with the tile's own testbench in its coverage and mutants) at 513 s
+and the top's at 591 s.
+
 Closing run
 -----------
 
@@ -171,3 +193,20 @@ on the final netlists and each level's sign-off parasitics:
 
 Every check passed, and ``make signoff`` exited 0 after 116 minutes (the top's sign-off ends OPEN, which
 exits 0).
+
+Second closing run
+------------------
+
+``make checks.final`` ran again at the end of the second closing run (clean checkout of df6e909, tile-12
+and top-44, the same GDS as tile-11 and top-43). Every check that the first closing run made gave the same
+figures: clamp structure 130 nets, floorplan 19 of 19 items at each level, SLVT 7.69%, 6.92% and 7.59%, flat
+timing (insertion at most 161.9 and 424.4 ps, skew 42.7 ps, setup at least +41.2 ps, hold at least +8.4 ps),
+IR at 1.25 times VDD 2.610%, VDD_DISP 1.247%, VSS 2.094%, scan shift of 14 and 125 chains with the rail on
+and off, and the clamped four-state run (3,651 cycles, 1,100 of 1,100 prompt lists). The two new checks
+passed:
+
+* views: 13 of 13 items at each level (``PASS: sorter_tile views``, ``PASS: muon_sorter views``);
+* four-state power-on run: 8 of 8 tiles powered up with 0 of 7,304 region register outputs known, 5,534
+  cycles checked from reset on with no unknown output, 1,369 prompt lists and every displaced list matched.
+
+``make signoff`` exited 0 after 106 minutes, with two DRC draws and a CI run beside it for part of the time.

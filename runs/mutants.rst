@@ -251,8 +251,9 @@ The after column comes from ``signoff run signoff/sorter_tile.toml -j 4 --only
 lock,design,bench,coverage,mutants`` and the same for ``muon_sorter``, on commit f879e9f. Both runs
 kept the same draw and numbers. The tile's six survivors are those in the table, and the top's only
 survivor is 90. The top's mutants took 523 s at ``-j 4`` (562 s before), the tile's 207 s.
-The last column is the tile's run in Tile bench above. The top's run was not repeated, since
-neither its RTL nor its bench changed.
+The last column is the tile's run in Tile bench above. The top's run was not repeated then, since
+neither its RTL nor its bench changed. The second closing run (df6e909, ``runs/signoff_top.rst``) gave
+the last column's counts at the tile and 30 of 30 and 19 of 20 at the top, with the same survivors.
 
 Open points
 -----------

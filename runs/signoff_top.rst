@@ -193,3 +193,60 @@ Sign-off's notes that bound what it judged: DRC ran its deck on 238 of the die's
 check rests 10 of 22,389 compare points on 20,000 random cycles rather than a proof; equivalence and rtl
 compare with ``scan_en`` at 0; slack times the tiles by their Liberty views, and flat timing is the
 project's own check.
+
+Second closing run (tile-12, top-44)
+====================================
+
+The round after release 1.0 changed no layout input. It added the tile's own testbench (an extra bench
+in the tile's configuration), wrote the top's timing views with the test inputs free, and added the
+views check and the four-state power-on run to ``make checks.final``. ``make signoff
+SIGNOFF_FLAGS="-j 8 --record"`` ran again from a clean checkout of df6e909 with an empty build folder.
+The flow rebuilt both layouts with the same GDS files (equal sha256 to those of the 0107f49 run), and
+every recorded figure came out equal, so ``runs/signoff.csv`` did not change.
+
+* Tile: SIGNOFF PASS (27 passed). Mutants 28 of 30 (all) and 19 of 20 (control), against 26 and 18
+  before, with survivors 4, 7 and 106. Sign-off notes that the design's own bench alone gives 86.7% and
+  90.0%, which is what binds at a release. ``--release`` on the same build: SIGNOFF PASS (28 passed).
+* Top: SIGNOFF OPEN, 28 passed, ``ir`` open on the pending ``VDD_DISP`` row alone::
+
+      OPEN  ir           2 of 3 items passed, 925 s
+            fail drop/VDD_DISP: 5.2456 % (at most 2), 36.7 mV at u_tile6 (187.785, 66.873) [open: tool: ...]
+      PASS  mutants      2 of 2 items passed, 1886 s
+            note: survivor 90 (control): rtl/tile/win_sorter.sv:57: u_tile7.stage_valid[2] stuck at 1 ...
+      PASS  drc          3 of 3 items passed, 2076 s
+            note: the deck ran on 238 of the die's 1188 windows; --seed draws others
+      SIGNOFF OPEN muon_sorter (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+            rebuilt, faults, record
+
+DRC on other windows
+--------------------
+
+Sign-off's DRC of the top runs the deck on a fifth of the die's 10 um windows, drawn by the run's seed.
+Two more draws ran on the GDS of top-43, which top-44 equals: ``signoff run signoff/muon_sorter.toml
+--only drc --seed 2 -j 6`` and the same with ``--seed 3``, each in its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - result
+     - markers in the stock classes (not judged)
+     - time at -j 6
+   * - default (closing runs)
+     - 238 of 1,188
+     - 3 of 3 items passed
+     - 258,995 in 14 rules
+     - 2,076 s at -j 8, beside other checks
+   * - seed 2
+     - 238 of 1,188
+     - 3 of 3 items passed
+     - 261,167 in 13 rules
+     - 1,536 s
+   * - seed 3
+     - 238 of 1,188
+     - 3 of 3 items passed
+     - 256,894 in 13 rules
+     - 1,508 s
+
+The draws can share windows, and their union was not counted, so some windows have still not been run.
