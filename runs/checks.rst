@@ -43,6 +43,12 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
        in for good (``make checks.bad.four_state.power_on``): 2,023 cycles with unknown outputs,
        tx_disp_valid unknown from the first release on, "displaced outputs unknown" from the testbench.
        The clamped run passes on the same netlist (20 crossings), since its clamps never open
+   * - tile bench on the netlist (``make checks.tile_bench``)
+     - ``tb/sorter_tile_tb.sv`` on the final tile netlist (cell models, four-state, registers unknown at
+       start), runs ``+seed=1`` and ``+seed=2``: both end BENCH PASS, 23,000 edges each, 5.6 s together
+       (working build, tile netlist equal by sha256 to that of the second closing run)
+     - the held-register copy of the power-on case: ``edge 63: list_valid expected 3, seen X (displaced
+       list of the crossing with edge 0 at 55, open)``
    * - hand-off views (``make checks.views``)
      - tile and top: LEF size equals the DEF's die, the LEF's and each Liberty's pins and directions equal
        the final netlist's ports, supply pins equal the DEF's, every pin but the 20 listed unread inputs

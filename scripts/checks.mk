@@ -86,6 +86,15 @@ checks.scan:
 	$(CHECK_PYTHON) scripts/scan_sim.py $(TOP_FINAL) $(TILE_FINAL) --top muon_sorter --rail on --out $(CHECKS_BUILD)/scan/top_on
 	$(CHECK_PYTHON) scripts/scan_sim.py $(TOP_FINAL) $(TILE_FINAL) --top muon_sorter --rail off --out $(CHECKS_BUILD)/scan/top_off
 
+# TILE BENCH ON THE NETLIST
+# Sign-off runs the tile's own bench at RTL alone, so it runs here on the final tile netlist, four-state.
+TILE_BENCH_NETLIST_RUNS = --run +seed=1 --run +seed=2
+
+checks.tile_bench:
+	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
+	$(CHECK_PYTHON) scripts/netlist_bench.py --netlist $(TILE_FINAL) $(TILE_BENCH_NETLIST_RUNS) \
+	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/tile_bench
+
 # HAND-OFF VIEWS
 # Each level's LEF and Liberty against its final netlist and DEF, and the corners' clock-to-output in order.
 checks.views:
@@ -178,6 +187,15 @@ checks.bad.four_state.power_on:
 	  --tile-netlist $(CHECKS_BUILD)/bad/sorter_tile_held_register.v --test clamps --power-on \
 	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/bad/four_state_power_on,^  UNKNOWN [0-9]+ bench\.dut\.tx_disp_valid)
 
+# The held region register of the power-on case must fail the tile bench too, at its first open displaced list.
+checks.bad.tile_bench:
+	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/bad
+	$(CHECK_PYTHON) tests/cases/bad_four_state.py $(TILE_FINAL) $(CHECKS_BUILD)/bad/sorter_tile_held_register.v register
+	$(call expect_failure,tile_bench,$(CHECK_PYTHON) scripts/netlist_bench.py \
+	  --netlist $(CHECKS_BUILD)/bad/sorter_tile_held_register.v --run +seed=1 --simulator '$(four_state_sim)' \
+	  --out $(CHECKS_BUILD)/bad/tile_bench,list_valid expected [0-9]+$(comma) seen X)
+
 checks.bad.views:
 	$(call expect_failure,views,$(CHECK_PYTHON) scripts/view_check.py --block bad_view --lef tests/cases/bad_view.lef \
 	  --lib tests/cases/bad_view_CORNER.lib --netlist tests/cases/bad_view.v --def tests/cases/bad_view.def \
@@ -188,11 +206,11 @@ checks.bad.views:
 checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan \
   checks.bad.pair_units checks.bad.views
 
-checks.bad: checks.bad.cases checks.bad.four_state checks.bad.four_state.power_on
+checks.bad: checks.bad.cases checks.bad.four_state checks.bad.four_state.power_on checks.bad.tile_bench
 
 # SIGN-OFF SCRIPTS OF THE FINISHED LAYOUT
 checks.final: checks.clamp.final checks.floorplan.final checks.slvt checks.views checks.flat_timing checks.ir checks.scan \
-  checks.four_state
+  checks.four_state checks.tile_bench
 
 # CI
 # The steps run side by side, each in a make of its own with its own log. A step that reads the tile's synthesis
@@ -276,4 +294,4 @@ ci:
 .PHONY: report.cells checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.four_state.power_on checks.bad checks.bad.clamp checks.bad.floorplan \
   checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.four_state.power_on checks.bad.pair_units \
-  checks.bad.views checks.views checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
+  checks.bad.tile_bench checks.tile_bench checks.bad.views checks.views checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
