@@ -222,8 +222,9 @@ DRC on other windows
 --------------------
 
 Sign-off's DRC of the top runs the deck on a fifth of the die's 10 um windows, drawn by the run's seed.
-Two more draws ran on the GDS of top-43, which top-44 equals: ``signoff run signoff/muon_sorter.toml
---only drc --seed 2 -j 6`` and the same with ``--seed 3``, each in its own output folder.
+Four more draws ran on the GDS of top-43, which top-44 equals: ``signoff run signoff/muon_sorter.toml
+--only drc --seed 2 -j 6``, the same with ``--seed 3``, and ``--seed 4`` and ``--seed 5`` at ``-j 5``,
+each in its own output folder.
 
 .. list-table::
    :header-rows: 1
@@ -248,5 +249,15 @@ Two more draws ran on the GDS of top-43, which top-44 equals: ``signoff run sign
      - 3 of 3 items passed
      - 256,894 in 13 rules
      - 1,508 s
+   * - seed 4
+     - 238 of 1,188
+     - 3 of 3 items passed
+     - 260,051 in 13 rules
+     - 2,144 s at -j 5, beside seed 5
+   * - seed 5
+     - 238 of 1,188
+     - 3 of 3 items passed
+     - 257,643 in 13 rules
+     - 2,124 s at -j 5, beside seed 4
 
 The draws can share windows, and their union was not counted, so some windows have still not been run.
