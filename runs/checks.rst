@@ -175,7 +175,7 @@ ci-parallel but was not measured here.
 ``.ci/run`` ran once more from a clean clone of df6e909 with an empty HOME, held to 6 cores with
 ``taskset`` while a whole ``make signoff`` ran beside it (run ci-6). It passed all ten steps in 591 s,
 with the tile's bench step (now with the tile's own testbench in its coverage and mutants) at 513 s
-and the top's at 591 s.
+and the top's at 591 s. The same run at 5a40a95, with the machine otherwise idle, passed in 628 s.
 
 Closing run
 -----------
