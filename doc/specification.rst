@@ -261,6 +261,39 @@ The register map, with the access and reset value of every field, is given in
 the interface document (Registers), together with the outcome wherever an
 access meets a crossing, a dropped strobe or a reset.
 
+Sector masks (new in 1.2)
+-------------------------
+
+Release 1.2 adds a way to take one sector out of the sort, for the time that
+its regional track finder's link sends bad candidates. Two registers hold the
+masks, because the register port brings only ``cfg_wdata[11:0]`` into the
+chip: SECTOR_MASK_NORTH at word address 0x07 for tiles 0 to 3, and
+SECTOR_MASK_SOUTH at 0x08 for tiles 4 to 7. Each has bits 11:0, read and
+write, and is reset to 0 by the core reset like the window and weight
+registers. A register port reset alone leaves them.
+
+Bit 3j+s of SECTOR_MASK_NORTH masks sector s (S0, S1 or S2) of tile k = j, and
+bit 3j+s of SECTOR_MASK_SOUTH masks sector s of tile k = 4+j. A masked
+sector's three candidates, ``rx_valid`` bits 9k+3s to 9k+3s+2, reach the
+tile with their valid bit at 0: they are not ranked and kill no other
+candidate. A masked S0 is also invalid as the edge candidates of tile k-1
+(tile 7 for tile 0), since those are the tile's own registered S0 inputs.
+``rx_data`` passes unchanged; the data bits of an invalid candidate are not
+read. A strobe's acceptance, STROBE_ERRORS and the list timing do not depend
+on the masks.
+
+The masks act on ``rx_valid`` ahead of the tiles' candidate input registers,
+which sample it at edge 0. Rule, the same as for the windows and weights: a
+crossing uses the mask values written by every access served at an edge
+before its edge 0. A write served at edge 0 itself first applies to the next
+crossing. With W the serve edge, a crossing whose edge 0 is W+1 or later uses
+the new value, and one whose edge 0 is W or earlier uses the old one. All
+eight tiles and both lists of a crossing therefore see one value of each
+register. The two registers take effect independently: a change to both
+takes two writes, and any crossing whose edge 0 falls between the two serve
+edges uses the new value of the first register written and the old value of
+the second.
+
 Power control
 -------------
 
@@ -381,6 +414,9 @@ RTL freeze
 
 The RTL is frozen at commit f138527, the last change under ``rtl/``. Later
 RTL changes need a reason from a sign-off report, a review or a failing test.
+Release 1.1's RTL stays as it is. Release 1.2's sector masks are a patch to
+it (``eco/sector_mask/``), applied to a copy at build time and laid into the
+released top database as a functional ECO; the tiles are unchanged.
 The tile's outline follows from its synthesized area: die 98.334 x 82.620 um,
 core 96.174 x 80.460 um. The top's die is given in the floorplan document
 with the run that set it.
