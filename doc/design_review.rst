@@ -228,7 +228,8 @@ Review of the landed design
 ---------------------------
 
 A later reading of the landed RTL, flow and records (nothing was run for it)
-gave four findings.
+gave R-1 to R-4. R-5 was found afterwards in the integration notes (new in
+1.2).
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +268,62 @@ gave four findings.
        commit. The IR sum comes from ``scripts/ir_scaled.py`` on the sign-off
        reports.
      - ``make checks.ir`` in ``make signoff``. The README table.
+   * - R-5
+     - The integration notes named tile-9 and top-38, rebuilt at 6a884f3, as
+       the hand-off build, and quoted top-38's clock insertion and skew
+       (394 ps, 45.5 ps at SS). Release 1.1 is tile-12 and top-44 (df6e909,
+       the layout of 0107f49), whose flat timing gives 424.4 ps and 42.7 ps.
+     - medium
+     - The notes name release 1.1's run for every figure that it made. The
+       few figures last read on the older build say so, and release 1.2's
+       figures are left to the ECO's run record.
+     - Reading the integration notes against ``runs/README.rst``,
+       ``runs/checks.rst`` and the README's figures.
+
+Review of the release 1.2 plan (new in 1.2)
+-------------------------------------------
+
+Release 1.2 adds two sector mask registers and lays them into release 1.1's
+top database as a functional ECO. Its plan was reviewed in the same way, from
+the requirements, the plan and the released design, and was fixed for both
+findings. The runs that cover them are planned and have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - A single 24-bit mask register at one address. Writing 0x007000 to
+       take tile 4's sectors out did nothing, because the released top brings
+       only ``cfg_wdata[11:0]`` into the register port's bus register. Bits
+       12 to 23 had no write path, tiles 4 to 7 could never be masked, and a
+       read returned 0 there.
+     - high
+     - Two 12-bit registers, SECTOR_MASK_NORTH at 0x07 for tiles 0 to 3 and
+       SECTOR_MASK_SOUTH at 0x08 for tiles 4 to 7, which take effect
+       independently. The ``cfg_clk`` domain, its port buffers and its chain
+       stay as released.
+     - Planned: the patched testbench's per-sector run, which masks each of
+       the 24 sectors alone through its register and reads both registers
+       back, on the patched RTL and on the ECO netlist.
+   * - ER-2
+     - The plan called the change one that needs no new masks. The released
+       top has no spare cells and its finish stage fills every free site, so
+       the new flops, gates and read-path cells go into sites freed from fill
+       and change the base layers in all eight candidate bands and along the
+       spine. A ``[frozen]`` table that keeps the placement does not show
+       by itself that the base layers change.
+     - high
+     - Release 1.2 is stated as an all-layer ECO that needs a new mask set,
+       with release 1.1's placement and clock tree frozen. A metal-only
+       change would need spare cells in a later base.
+     - Planned: the ``[frozen]`` items of the ECO's sign-off, with
+       ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``nets_rerouted`` recorded against the estimate made before the first
+       ECO run. The integration notes (Release 1.2 layout) state which
+       layers change.

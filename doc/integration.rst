@@ -1,20 +1,25 @@
 Integration notes
 =================
 
-The muon sorter is one die of 432.4 x 260.8 um. Eight copies of the hardened
-tile ``sorter_tile`` sit in two rows about a spine that holds the merge unit,
-the register block and the clock and reset roots. It has two clocks, ``clk``
-for the trigger data and ``cfg_clk`` for the register port, asynchronous to
-each other, and three supplies, of which ``VDD_DISP`` feeds only the
-displaced regions of the tiles and may be switched off by the board. The
-ports and registers are specified in the interface document, and the
+The muon sorter is one die of 432.4 x 260.8 um (top-44). Eight copies of the
+hardened tile ``sorter_tile`` sit in two rows about a spine that holds the
+merge unit, the register block and the clock and reset roots. It has two
+clocks, ``clk`` for the trigger data and ``cfg_clk`` for the register port,
+asynchronous to each other, and three supplies, of which ``VDD_DISP`` feeds
+only the displaced regions of the tiles and may be switched off by the board.
+The ports and registers are specified in the interface document, and the
 floorplan document derives the pin placement, the bump plan and the budgets.
 These notes give what the chip integration needs to place, feed, time and
 program the die.
 
-Figures name the run that produced them (``runs/README.rst``). The hand-off
-build is tile-9 and top-38 rebuilt from a clean checkout of 6a884f3 with
-four layout threads. Its flow figures equal those of tile-9 and top-38.
+Release 1.1 is commit df6e909, built by the second closing run, tile-12 and
+top-44 in ``runs/README.rst``, a whole ``make signoff`` from a clean
+checkout. That run wrote the same GDS files as the closing run of
+0107f49 (tile-11 and top-43), and every recorded figure of the two is equal.
+Each figure below names its run. A few were last read on an earlier build,
+tile-9 and top-38 rebuilt from 6a884f3, before the top's layout changes of
+top-39 to top-43, and they say so. Release 1.2 (new in 1.2) is an ECO on
+release 1.1's top. The 1.2 figures are given in runs/eco_sector_mask.rst.
 
 Hand-off views
 --------------
@@ -73,6 +78,8 @@ source commit as ``git describe`` gives it.
 
 The top's netlist, SPEF, LEF and timing views hold the tile as a macro. The
 tile's own netlist, parasitics and views are the ones in the tile's folder.
+For release 1.2 (new in 1.2) the top's views are written from the ECO's
+database, and the tile's folder is that of release 1.1.
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 Times in the SDC and Liberty files are in ps and capacitances in fF, as in
@@ -82,13 +89,14 @@ The constraints in ``constraints/`` read the mode from ``SIGNOFF_MODE`` and
 take the port budgets from the sign-off tool's helper, which counts each port
 delay from the mean clock arrival at the level's registers. The hand-off SDC
 files need neither. The timer writes each delay against the register clock
-pin that it found nearest that mean at SS and FF (``-reference_pin``). In the
-hand-off build the tile's reference is a flop of ``u_disp`` in func and shift
-and an always-on flop in railoff, where the region's clock gate is held off.
-Read back on the final layouts with their SPEF, each of the six files gave the
-same worst setup and hold slack as ``constraints/`` in its mode (hand-off
-build). The written files carry no comments, so the reason for each exception
-is found in ``constraints/``.
+pin that it found nearest that mean at SS and FF (``-reference_pin``). On the
+build of 6a884f3 the tile's reference was a flop of ``u_disp`` in func and
+shift and an always-on flop in railoff, where the region's clock gate is held
+off. Read back on that build's layouts with their SPEF, each of the six files
+gave the same worst setup and hold slack as ``constraints/`` in its mode
+(``runs/checks.rst``). Neither was repeated on release 1.1. The written files
+carry no comments, so the reason for each exception is found in
+``constraints/``.
 
 The timing views leave out the driving cell of the clock port. With it, every
 arc of a view would carry that cell's delay, and the top would read hold into
@@ -98,12 +106,40 @@ scan arcs (``scan_in`` into the chains, the chains' last flops to
 ``scan_out``) beside the functional ones. The level above sets those inputs
 by case analysis in each of its modes.
 
+Release 1.2 layout (new in 1.2)
+-------------------------------
+
+Release 1.2 adds the two sector mask registers (interface document,
+Registers) as a functional ECO on release 1.1's top database. That top has no
+spare cells, and its finish stage fills every free site. The new cells (the
+mask registers, the gates on ``rx_valid`` and the changed read path) are
+therefore placed in sites freed from fill, in all eight bands between the
+tiles' candidate edges and the die edges and along the spine. The base layers
+change there, so release 1.2 is an all-layer change and needs a new mask set.
+
+Kept from release 1.1:
+
+* the outline, the ports and their pins, positions and order;
+* the place of every cell that the ECO does not remove (it removes only the
+  read-path cells that it replaces);
+* the clock tree, which the new registers join at its existing leaves;
+* the tiles: their RTL, netlist, GDS, LEF and Liberty, and the tile's
+  sign-off.
+
+Routing changes only where the new cells connect, by incremental global and
+detailed routing on the released database. The supplies, the bumps and the
+port budgets are those of release 1.1. The ``rx_valid`` path gains one gate,
+which the top's share of the 0.415 ns input budget must absorb. The 1.2
+figures are given in runs/eco_sector_mask.rst.
+
 Pins
 ----
 
 Signal pins lie on the die edges only. The table gives the map as read from
-the DEF of the hand-off build, with positions along the edge from the die's
-south-west corner.
+the DEF of the build of 6a884f3, with positions along the edge from the die's
+south-west corner. ``runs/checks.rst`` records the same map on the layout of
+d05a8f9, but it was not read again from the DEF of release 1.1. Release 1.2
+keeps the pins of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +197,11 @@ south-west corner.
 
 The west and east pins alternate between M4 and M6 within the spine band.
 ``rx_strobe`` sits on the edge from which its longest path to the eight
-``cand_strobe`` pins is shortest (334 um), which the top's floorplan script
-works out.
+``cand_strobe`` pins is shortest (334 um in top-39), which the top's
+floorplan script works out.
 
-The tile is 98.3 x 82.6 um. Its pins are on M5, two tracks apart. In the
+The tile is 98.3 x 82.6 um. Its pins are on M5, two tracks apart, at the
+positions below, read from the same build as the chip's map. In the
 south row the tiles are mirrored about the x axis, so their north edge faces
 the die's south edge and the x positions stay as below.
 
@@ -201,8 +238,8 @@ the die's south edge and the x positions stay as below.
      - x = 85.8 to 96.3
 
 The tile's supply pins are its M6 straps. ``VDD`` and ``VSS`` run over the
-whole tile and ``VDD_DISP`` over the displaced region alone, the east 45% of
-the tile, where the top's M7 straps reach them.
+whole tile and ``VDD_DISP`` over the displaced region alone, on the tile's
+east side, where the top's M7 straps reach them.
 
 Clocks and resets
 -----------------
@@ -226,12 +263,16 @@ Clocks and resets
      - asynchronous to ``clk``
 
 Both clocks carry 28 ps of setup and 8 ps of hold uncertainty and a 5% derate
-on cells and nets. At SS the flow measured 394 ps of insertion from the
-``clk`` pin to any flop and 45.5 ps of skew (top-38), and 151 to 163 ps from a
-tile's pin to its flops (hand-off build). The chip's port budgets below count
-from the mean arrival at the top's own registers, 381 ps at SS and 219 ps at
-FF (hand-off build), so the link receivers and serializers must be clocked
-from a tree balanced to it.
+on cells and nets. In release 1.1 the flat timing check of ``make
+checks.final`` (tile-12 and top-44) measured at most 424.4 ps of insertion
+from the ``clk`` pin to any flop, 42.7 ps of skew and at most 161.9 ps from a
+tile's pin to its flops, all at SS. Release 1.2's insertion and skew are given
+in runs/eco_sector_mask.rst (new in 1.2).
+
+The chip's port budgets below count from the mean arrival at the top's own
+registers, so the link receivers and serializers must be clocked from a tree
+balanced to it. That mean was read as 381 ps at SS and 219 ps at FF on the
+build of 6a884f3 and has not been read on release 1.1.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released
 at any time, since each passes a two-flop synchronizer in its own domain.
@@ -246,11 +287,14 @@ alone.
   high.
 * A core reset returns every register to its reset value. DISP_OFF becomes 1,
   so the clamps are set and ``VDD_DISP`` may be off. Software must write the
-  windows, the weights and, for displaced lists, the release again.
+  windows, the weights and, for displaced lists, the release again. In
+  release 1.2 both sector masks return to 0 as well, so every sector passes
+  until they are written again (new in 1.2).
 * Until the core reset has acted, the outputs and the clamps are not
   defined. The four-state run checks every output from the point where
   ``rst_n`` has been low for eight ``clk`` edges and ``cfg_rst_n`` for three
-  ``cfg_clk`` edges, and found none unknown from then on (hand-off build).
+  ``cfg_clk`` edges. In release 1.1 (``make checks.final`` of tile-12 and
+  top-44) it found none unknown in the 3,651 cycles checked.
 
 At power-up both resets must stay low until both clocks run. ``VDD_DISP`` may
 then be absent and may come up in any order with ``VDD``.
@@ -300,6 +344,57 @@ of 1 during a pending release cancels it and keeps the clamps set. After a
 core reset DISP_OFF reads 1, so steps 5 and 6 are needed again before the
 displaced list passes. For tests with ``VDD_DISP`` off, ``scan_disp_off`` at 1
 holds the clamps set and the region clock off whatever the registers hold.
+
+Sector masks (new in 1.2)
+-------------------------
+
+In release 1.2 a sector can be taken out of the sort while its regional
+track finder's link sends bad candidates, and put back later, with the
+crossings running. Sector s (0, 1, 2 for S0, S1, S2) of tile k is bit 3j+s of
+SECTOR_MASK_NORTH (0x07, j = k) for tiles 0 to 3 and of SECTOR_MASK_SOUTH
+(0x08, j = k-4) for tiles 4 to 7. W is the ``clk`` edge at which the core
+serves the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - step
+     - access
+     - result
+   * - 1
+     - read the sector's register
+     - bits 11:0 hold the row's mask
+   * - 2
+     - write it back with bit 3j+s set (to take the sector out) or cleared
+       (to put it back) and every other bit as read
+     - The first crossing that sees the change is the first whose edge 0 is
+       W+1 or later.
+   * - 3
+     - wait for ``cfg_ack``
+     - Every crossing strobed after ``cfg_ack`` rises sees the change. One
+       strobed while the request was pending may or may not.
+   * - 4
+     - read the register back
+     - the value written
+
+A write replaces all 12 bits of a row, so the read keeps the other sectors
+as they are. Only writes and the core reset change the masks, so the value
+read stays current up to the write. A change to both rows takes two writes,
+and the crossings between their serve edges see the new value of the first
+and the old value of the second. Where that matters, the strobes must pause
+from the first ``cfg_req`` to the second ``cfg_ack``.
+
+A masked sector's candidates are not ranked and kill nothing, so a muon
+that a neighbouring sector also saw stays in the lists through the
+neighbour's copy.
+After a core reset both masks are 0 and must be written again.
+
+A driver written for release 1.1 may write 0x07 or 0x08, which release 1.1
+ignored and read as 0. On release 1.2 such a write masks every sector whose
+bit it sets, and a read returns the register. A release 1.1 driver must be
+checked for such writes, for example in a sweep over the whole address range,
+before it runs on release 1.2.
 
 Port budgets
 ------------
@@ -415,7 +510,8 @@ The bumps lie on a 50 um pitch in 9 columns by 5 rows, a block of four over
 each tile. The ``VDD_DISP`` bumps are the eight sites over the regions, in the
 two rows beside the spine, each with two ``VSS`` sites beside it.
 ``signoff/muon_sorter.bumps.toml``, written by the top's floorplan, lists the
-feed points.
+feed points. These are the sites of release 1.1 (top-44), unchanged since
+top-40, and release 1.2 keeps them.
 
 The limit is 3% static drop on each rail at 1.25 times the workload's power.
 The drops of the two levels add and scale with the current, so we share the
@@ -433,17 +529,22 @@ them.
      - measured
    * - tile, each rail
      - 0.4%
-     - VDD 0.36%, VDD_DISP 0.25%, VSS 0.36% (sign-off, tile-11)
+     - VDD 0.36%, VDD_DISP 0.25%, VSS 0.36% (sign-off, tile-12)
    * - top, ``VDD`` and ``VSS``
      - 2.0%
-     - 1.73% and 1.32% (sign-off, top-43)
+     - 1.73% and 1.32% (sign-off, top-44)
    * - sum at 1.25 times, ``VDD`` and ``VSS``
      - 3.0%
-     - 2.61% and 2.09% (``scripts/ir_scaled.py``, closing run)
+     - 2.61% and 2.09% (``scripts/ir_scaled.py`` in ``make checks.final``,
+       tile-12 and top-44)
    * - sum at 1.25 times, ``VDD_DISP``
      - 3.0%
      - 1.25% with the top's figure taken at the region's 14.2% share of a
-       tile's power (``scripts/ir_scaled.py``, closing run)
+       tile's power (``scripts/ir_scaled.py`` in ``make checks.final``,
+       tile-12 and top-44)
+
+These are release 1.1's figures. Release 1.2's drop is given in
+runs/eco_sector_mask.rst (new in 1.2).
 
 The sign-off command's top-level check charges each tile's whole power to
 every supply net of the tile, which gives ``VDD_DISP`` seven times the
@@ -453,10 +554,12 @@ region's current. That figure stands as a fault of the command, and
 Not checked or not met
 ----------------------
 
-The design is not signed off. The tile's sign-off passes, and the top's ends
-open on the one row in ``signoff/pending``: the sign-off command's
-``VDD_DISP`` drop at the top (5.25%), which charges each tile's whole power to
-the net. ``doc/ir_drop.rst`` gives the project's figure in its place.
+The design is not signed off. In release 1.1 the tile's sign-off passes, and
+the top's ends open on the one row in ``signoff/pending``: the sign-off
+command's ``VDD_DISP`` drop at the top (5.25% in top-44), which charges each
+tile's whole power to the net. ``doc/ir_drop.rst`` gives the project's figure
+in its place. The sign-off of release 1.2's ECO and what it leaves open are
+given in runs/eco_sector_mask.rst (new in 1.2).
 
 These views and properties are handed over without a check of their own:
 
@@ -481,7 +584,7 @@ These views and properties are handed over without a check of their own:
   an arc on every pin that the design reads, and clock-to-output ordered
   SS, TT, FF at every output. It does not compare the views' delays with
   the layout. The top's views are used by nothing else in the project, and
-  the top's LEF keeps every shape (81 MB).
+  the top's LEF keeps every shape.
 * The tile's Liberty views are used by the top's flow. The project's flat
   timing check times both levels without them.
 * Sign-off reads ``constraints/`` and its own extraction, not the hand-off

@@ -4,12 +4,13 @@ Muon sorter interface
 The chip takes candidates from the link receivers on its north and south
 edges and sends the two lists to the serializers from the ends of the spine.
 Everything on those paths is on ``clk``. The register port has its own clock,
-``cfg_clk``, and is the only way to change the windows, the weights and the
-power control. This document gives what is seen at the ports of both levels
-and at the registers, and the outcome wherever two requests can meet on one
-register or resource. The rules behind it (formats, pipeline, strobe rule,
-parameter rule, power control and resets) are in the specification, and the
-budgets are in the floorplan document and the integration notes.
+``cfg_clk``, and is the only way to change the windows, the weights, the
+sector masks (new in 1.2) and the power control. This document gives what is
+seen at the ports of both levels and at the registers, and the outcome
+wherever two requests can meet on one register or resource. The rules
+behind it (formats, pipeline, strobe rule, parameter rule, power control and
+resets) are in the specification, and the budgets are in the floorplan
+document and the integration notes.
 
 Edges are ``clk`` edges unless they are named as ``cfg_clk`` edges. Edge 0 of
 a crossing is the edge that samples its accepted ``rx_strobe``, and W is the
@@ -75,7 +76,8 @@ Reset values are given for outputs. The core reset (``rst_n``) sets the
      - in
      - ``clk``
      - north for tiles 0 to 3, south for tiles 4 to 7
-     - bit 9k+c is the valid bit of candidate c of tile k
+     - bit 9k+c is the valid bit of candidate c of tile k, cleared for a
+       masked sector (new in 1.2)
      - 
    * - ``rx_data``
      - 5184
@@ -470,10 +472,11 @@ clear of STROBE_ERRORS also clears the strobes dropped in between.
 Registers
 ---------
 
-Addresses are word addresses on ``cfg_addr[7:0]``. Unmapped addresses read 0
-and ignore writes. Bits that are not listed read 0 and ignore writes. A read
-served at edge W returns each field as the edges before W left it, so a change
-made at W itself is seen by the next read.
+Addresses are word addresses on ``cfg_addr[7:0]``. Addresses 0x00 to 0x08 are
+mapped, and every other address reads 0 and ignores writes. Release 1.1 left
+0x07 and 0x08 unmapped as well (new in 1.2). Bits that are not listed read 0
+and ignore writes. A read served at edge W returns each field as the edges
+before W left it, so a change made at W itself is seen by the next read.
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +581,20 @@ made at W itself is seen by the next read.
      - read, write clears
      - 0
      - set by the first dropped strobe
+   * - 0x07
+     - SECTOR_MASK_NORTH
+     - SECTOR_MASK_NORTH
+     - 11:0
+     - read, write
+     - 0
+     - new in 1.2: 1 masks a sector of tiles 0 to 3 (below)
+   * - 0x08
+     - SECTOR_MASK_SOUTH
+     - SECTOR_MASK_SOUTH
+     - 11:0
+     - read, write
+     - 0
+     - new in 1.2: 1 masks a sector of tiles 4 to 7 (below)
 
 A write of any value to STROBE_ERRORS clears both fields. The window and
 weight registers hold the programmed values. The tiles use the active set,
@@ -589,6 +606,40 @@ follows the acknowledge of a DISP_OFF write therefore always sees that write's
 effect: CLAMPED = 1 after a write of 1, and CLAMPED = 1 with RELEASING = 1 after
 a write of 0 that starts a release, until the release completes and both read
 0.
+
+Sector masks (new in 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Bit 3j+s masks sector s (S0, S1, S2 for s = 0, 1, 2) of tile k, where k = j
+in SECTOR_MASK_NORTH and k = 4+j in SECTOR_MASK_SOUTH. It clears
+``rx_valid`` bits 9k+3s to 9k+3s+2 on their way to the tile. The table gives
+the sectors S0, S1 and S2 of each group of bits in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - bits
+     - SECTOR_MASK_NORTH (0x07), ``rx_valid`` bits
+     - SECTOR_MASK_SOUTH (0x08), ``rx_valid`` bits
+   * - 2:0
+     - tile 0: 0 to 2, 3 to 5, 6 to 8
+     - tile 4: 36 to 38, 39 to 41, 42 to 44
+   * - 5:3
+     - tile 1: 9 to 11, 12 to 14, 15 to 17
+     - tile 5: 45 to 47, 48 to 50, 51 to 53
+   * - 8:6
+     - tile 2: 18 to 20, 21 to 23, 24 to 26
+     - tile 6: 54 to 56, 57 to 59, 60 to 62
+   * - 11:9
+     - tile 3: 27 to 29, 30 to 32, 33 to 35
+     - tile 7: 63 to 65, 66 to 68, 69 to 71
+
+A masked sector's candidates are not ranked and kill no other candidate. A
+masked S0 is also missing from the edge candidates of tile k-1 (tile 7 for
+tile 0). ``rx_data`` is not masked. The masks change neither the acceptance
+of a strobe nor STROBE_ERRORS nor the list timing, so a crossing with every
+sector masked still gives both list strobes, with every valid bit 0.
 
 Where requests meet
 -------------------
@@ -618,6 +669,50 @@ Parameter writes and crossings in flight
   a pause of the strobes between the first ``cfg_req`` and the last
   ``cfg_ack``.
 * A dropped strobe loads no active set.
+
+Sector mask writes and crossings (new in 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The masks act on ``rx_valid`` ahead of the tiles' candidate input registers,
+which sample it at edge 0, so each crossing takes one value of each register
+for all eight tiles and both lists. With W the serve edge of a mask write,
+the first crossing that uses the new value is the first whose edge 0 is W+1
+or later. Every crossing whose edge 0 is W or earlier uses the old value. For
+a crossing C with edge 0 at E:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - serve edge W
+     - C uses
+     - first crossing with the new value
+   * - E-1
+     - new value
+     - C
+   * - E
+     - old value
+     - the next accepted crossing after C
+   * - E+1
+     - old value
+     - the next accepted crossing after C, whose edge 0 is E+2 or later
+
+* Seen from the ports the outcome is that of the parameter writes above. A
+  crossing strobed before ``cfg_req`` rises uses the old value, and one
+  strobed after ``cfg_ack`` rises uses the new value. For a crossing strobed in
+  between, the order is free.
+* A crossing already past edge 0 keeps the masking it took there, so no write
+  splits a crossing.
+* The two registers switch on their own serve edges. When the register
+  written first is served at W1 and the other at a later W2, every crossing
+  whose edge 0 lies from W1+1 to W2 uses the new value of the first and the
+  old value of the second. To change both rows at one crossing, the strobes
+  must pause from the first ``cfg_req`` to the second ``cfg_ack``.
+* A core reset clears both registers, and a mask write served before it is
+  undone by it, as for every other register (table below). From the strobe
+  at F on, every sector passes until the masks are written again.
+* A register port reset alone leaves both registers and the traffic as they
+  are. A mask write in flight during it follows the table below.
 
 DISP_OFF and the release sequence
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -726,8 +821,9 @@ First cycle after each reset
 
 * Core reset. A strobe sampled at F is accepted in every tile and in the
   register block, and its crossing uses the reset values of the windows and
-  weights. Its displaced list is empty, because DISP_OFF resets to 1. A request
-  whose synchronized copy is high at F is served at F or at the next edge.
+  weights and, new in 1.2, of the sector masks, so no sector is masked. Its
+  displaced list is empty, because DISP_OFF resets to 1. A request whose
+  synchronized copy is high at F is served at F or at the next edge.
 * Region reset. The first crossing whose edge 0 comes after the last edge of
   the region reset is the one that releases the clamps. A strobe at that last
   edge belongs to the crossings before it.
