@@ -38,3 +38,45 @@ eco.src: $(ECO_SRC)/PATCHED
 eco.synth: $(ECO_BUILD)/synth/muon_sorter.v
 .PHONY: eco.src eco.synth
 -include eco/sector_mask/bench.mk
+
+# ECO ON THE RELEASED TOP DATABASE
+ECO_START = build/muon_sorter/db/6_final.odb
+ECO_START_DEF = build/muon_sorter/final/muon_sorter.def
+ECO_ENV = FLOW_BLOCK=muon_sorter FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SDC_muon_sorter) FLOW_HOME=$(FLOW_HOME) \
+  TILE_VIEWS=$(TILE_VIEWS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_BUILD)/eco/patch.tcl
+
+$(ECO_BUILD)/keys/patch: $(ECO_BUILD)/synth/muon_sorter.v $(ECO_START_DEF) FORCE
+	$(call stage_key,$@,$(ECO_BUILD)/keys/synth $(ECO_BUILD)/synth/muon_sorter.v $(ECO_START_DEF) $(ECO_DIR)/eco_patch.py scripts/netlist.py,patch)
+$(ECO_BUILD)/eco/patch.tcl: $(ECO_BUILD)/keys/patch
+	@echo "== sector mask: patch from the synthesized cones"
+	@mkdir -p $(@D)
+	@$(CHECK_PYTHON) $(ECO_DIR)/eco_patch.py $(ECO_BUILD)/synth/muon_sorter.v $(ECO_START_DEF) \
+	  $(TILE_VIEWS)/sorter_tile.lef $@.tmp $(@D)/patch.rpt && mv $@.tmp $@
+
+$(ECO_BUILD)/keys/final: $(ECO_BUILD)/eco/patch.tcl $(ECO_START) FORCE
+	$(call stage_key,$@,$(ECO_BUILD)/keys/patch $(ECO_START) $(ECO_DIR)/eco.tcl $(muon_sorter_SCRIPTS),threads=$(PNR_THREADS))
+$(ECO_BUILD)/db/6_final.odb: $(ECO_BUILD)/keys/final
+	@echo "== sector mask: ECO on the released top"
+	@mkdir -p $(ECO_BUILD)/db $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/final
+	@rm -f $@
+	@start=$$(date +%s); $(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.tcl,$(ECO_BUILD)/logs/eco.log); \
+	  echo "   $$(($$(date +%s) - start)) s"; grep -h '^eco:' $(ECO_BUILD)/logs/eco.log
+	@test -s $@
+	@echo "== sector mask: GDS"
+	@MACRO_GDS=$(abspath $(TILE_GDS)) MACRO_LEF=$(abspath $(TILE_VIEWS)/sorter_tile.lef) \
+	  $(PYTHON_EXE) flow/common/stream_gds.py $(ECO_BUILD)/final/muon_sorter.def $(ECO_BUILD)/final/muon_sorter.gds \
+	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+$(ECO_BUILD)/keys/views: $(ECO_BUILD)/db/6_final.odb FORCE
+	$(call stage_key,$@,$(ECO_BUILD)/keys/final $(muon_sorter_SCRIPTS) flow/muon_sorter/views.tcl)
+$(ECO_BUILD)/views/muon_sorter_FF.lib: $(ECO_BUILD)/keys/views
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	  echo "== sector mask: views $$corner"; \
+	  $(ECO_ENV) FLOW_CORNER=$$corner $(call pnr_run,flow/muon_sorter/views.tcl,$(ECO_BUILD)/logs/7_views_$$corner.log) || exit 1; \
+	done
+
+eco.patch: $(ECO_BUILD)/eco/patch.tcl
+eco.final: $(ECO_BUILD)/db/6_final.odb
+eco.views: $(ECO_BUILD)/views/muon_sorter_FF.lib
+.PHONY: eco.patch eco.final eco.views
