@@ -1,6 +1,6 @@
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py	2026-12-21 00:03:02.456007718 +0000
-+++ b/model/make_cases.py	2026-12-21 00:07:18.687044533 +0000
++++ b/model/make_cases.py	2026-12-21 00:23:07.308881135 +0000
 @@ -3,6 +3,7 @@
  
  import argparse
@@ -17,17 +17,13 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  # CANDIDATE BUILDING
-@@ -332,6 +334,132 @@
+@@ -332,6 +334,135 @@
      return crossings
  
  
-+def chip_sector(index):
-+    """Sector 0 to 23 of a chip candidate, in azimuth order, which is also its bit in the two mask registers."""
-+    return index // model.PER_SECTOR
-+
-+
 +def masks_of(sector):
-+    """Mask register values that take one chip sector out."""
++    """Mask register values that take one chip sector out. Chip sector 3k+s is sector s of tile k, in azimuth
++    order."""
 +    bits = 1 << sector
 +    return bits & 0xFFF, bits >> 12
 +
@@ -92,8 +88,13 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        for tile in range(model.TILES):
 +            s2 = model.TILE_CANDS * ((tile - 1) % model.TILES) + 6 + rng.randrange(model.PER_SECTOR)
 +            s0 = model.TILE_CANDS * tile + rng.randrange(model.PER_SECTOR)
-+            high, low = (15, rng.randrange(11, 15))
-+            s0_quality, s2_quality = (high, low) if mode < 2 else (low, high) if mode == 2 else (13, 13)
++            weaker = rng.randrange(11, 15)
++            if mode < 2:
++                s0_quality, s2_quality = 15, weaker
++            elif mode == 2:
++                s0_quality, s2_quality = weaker, 15
++            else:
++                s0_quality = s2_quality = 13
 +            words[s0] = set_quality(words[s0], s0_quality)
 +            valid[s0] = 1
 +            copy_into(rng, valid, words, s0, s2, s2_quality, "address" if (number + tile) % 3 == 0 else "window")
@@ -131,18 +132,20 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +            raise SystemExit(f"{name}: sets {first} and {second} give the same lists in every crossing")
 +
 +
++def shown(valid, words, params, candidates):
++    """Whether one of the candidates reaches the prompt list, known by bits 43:0 of its object."""
++    payload = (1 << 44) - 1
++    objects = {obj & payload for obj in model.crossing(valid, words, params)[0][1]}
++    return any(valid[i] and words[i] & payload in objects for i in candidates)
++
++
 +def check_edges_freed(crossings, parameter_sets):
-+    """Stops unless masking S0 of tile k alone brings an S2 candidate of tile k-1 into the prompt list of some
-+    crossing, tile 7 for tile 0."""
++    """Stops unless masking S0 of tile k alone (set k+1) brings an S2 candidate of tile k-1 into the prompt list
++    of some crossing, tile 7 for tile 0."""
 +    for tile in range(model.TILES):
-+        s2 = range(model.TILE_CANDS * ((tile - 1) % model.TILES) + 6, model.TILE_CANDS * ((tile - 1) % model.TILES) + 9)
-+
-+        def shown(valid, words, params):
-+            objects = model.crossing(valid, words, params)[0][1]
-+            payloads = {obj & ((1 << 44) - 1) for obj in objects}
-+            return any(valid[i] and words[i] & ((1 << 44) - 1) in payloads for i in s2)
-+
-+        if not any(shown(valid, words, parameter_sets[1 + tile]) and not shown(valid, words, parameter_sets[0])
++        first = model.TILE_CANDS * ((tile - 1) % model.TILES) + 6
++        s2 = range(first, first + model.PER_SECTOR)
++        if not any(shown(valid, words, parameter_sets[1 + tile], s2) and not shown(valid, words, parameter_sets[0], s2)
 +                   for valid, words in crossings):
 +            raise SystemExit(f"mask_edges: S0 of tile {tile} masked never frees an S2 candidate of the tile before")
 +
@@ -150,7 +153,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  # FILE WRITING
  
  def words_of(value, count):
-@@ -348,12 +476,17 @@
+@@ -348,12 +479,17 @@
      return [valid_bits] + words_of(data, LIST_WORDS)
  
  
@@ -171,7 +174,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      for valid, words in crossings:
          body += words_of(bits_to_int(valid), VALID_WORDS)
          body += words_of(sum(w << (model.CAND_BITS * i) for i, w in enumerate(words)), DATA_WORDS)
-@@ -401,7 +534,38 @@
+@@ -401,7 +537,38 @@
      for name, (seed, parameter_sets, build) in cases.items():
          rng = random.Random(seed)
          total += write_case(out / f"{name}.hex", seed, parameter_sets, build(rng))
