@@ -1,6 +1,6 @@
 diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 --- a/tb/muon_sorter_tb.sv	2026-12-21 00:03:02.455933349 +0000
-+++ b/tb/muon_sorter_tb.sv	2026-12-21 00:14:21.282928009 +0000
++++ b/tb/muon_sorter_tb.sv	2026-12-21 00:23:35.126982877 +0000
 @@ -12,8 +12,8 @@
    localparam int PROMPT_LATENCY = 12;
    localparam int DISP_LATENCY = 13;
@@ -279,7 +279,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
          write_register(8'(a), value);
          read_check(8'(a), "written");
        end
-@@ -1206,6 +1281,387 @@
+@@ -1206,6 +1281,389 @@
      $display("cfg_ack after %0d to %0d cfg_clk cycles", ack_cycles_min, ack_cycles_max);
    endtask
  
@@ -555,8 +555,10 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 +  endtask
 +
 +  // A mask access raised during a core reset and held across its end. It is served at F or F+1, on the reset
-+  // values, and traffic runs throughout.
-+  task automatic mask_access_across_core_reset(input bit write, input logic [7:0] address, input logic [11:0] mask);
++  // values, and traffic runs throughout. The reset ends 100 or 101 cycles after it begins, to put the first
++  // crossing at F in one case and at F+1 in the other.
++  task automatic mask_access_across_core_reset(input bit write, input logic [7:0] address, input logic [11:0] mask,
++                                               input int reset_cycles);
 +    logic [31:0] rdata;
 +    int index;
 +    traffic_on = 1'b1;
@@ -569,7 +571,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 +        fork
 +          cfg_access(write, address, {20'd0, mask}, rdata);
 +          begin
-+            ticks(100);
++            ticks(reset_cycles);
 +            core_reset_end();
 +            if (write) begin
 +              if (address == ADDR_SECTOR_MASK_NORTH)
@@ -642,16 +644,16 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 +
 +    // core reset in mid-traffic, with each register written and read across its end
 +    program_set(3);
-+    mask_access_across_core_reset(1'b1, ADDR_SECTOR_MASK_NORTH, north);
++    mask_access_across_core_reset(1'b1, ADDR_SECTOR_MASK_NORTH, north, 100);
 +    read_masks("north written across the end of a core reset");
 +    program_set(3);
-+    mask_access_across_core_reset(1'b0, ADDR_SECTOR_MASK_NORTH, 12'h0);
++    mask_access_across_core_reset(1'b0, ADDR_SECTOR_MASK_NORTH, 12'h0, 101);
 +    read_masks("north read across the end of a core reset");
 +    program_set(3);
-+    mask_access_across_core_reset(1'b1, ADDR_SECTOR_MASK_SOUTH, south);
++    mask_access_across_core_reset(1'b1, ADDR_SECTOR_MASK_SOUTH, south, 101);
 +    read_masks("south written across the end of a core reset");
 +    program_set(3);
-+    mask_access_across_core_reset(1'b0, ADDR_SECTOR_MASK_SOUTH, 12'h0);
++    mask_access_across_core_reset(1'b0, ADDR_SECTOR_MASK_SOUTH, 12'h0, 100);
 +    read_masks("south read across the end of a core reset");
 +
 +    // register port reset in mid-traffic, which leaves both registers
@@ -667,7 +669,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
    initial begin
      void'($value$plusargs("test=%s", test_name));
      clamp_forced = 1'b0;
-@@ -1222,6 +1678,13 @@
+@@ -1222,6 +1680,13 @@
        "resets": test_resets();
        "registers": test_registers();
        "cfgbus": test_cfgbus();
