@@ -26,6 +26,7 @@ FLAT_CORNERS = SS FF
 # with DISP_OFF left at its reset value.
 FOUR_STATE_TEST ?= clamped
 FOUR_STATE_CROSSINGS ?= 1100
+FOUR_STATE_BENCH ?= tb/muon_sorter_tb.sv
 
 # CLAMP STRUCTURE
 checks.clamp:
@@ -110,7 +111,7 @@ checks.four_state: checks.four_state.power_on
 	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
 	$(CHECK_PYTHON) scripts/four_state.py --top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL) \
 	  --tile-supplies $(TILE_SUPPLIES) --test $(FOUR_STATE_TEST) --crossings $(FOUR_STATE_CROSSINGS) \
-	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state
+	  --bench $(FOUR_STATE_BENCH) --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state
 
 # The region is powered up at the first write of 0 to DISP_OFF, with its registers unknown, and released under
 # traffic by the clamps test.
@@ -118,7 +119,7 @@ checks.four_state.power_on:
 	@test -n '$(four_state_sim)' || { echo "tools/tools.mk defines no four_state_sim"; exit 1; }
 	$(CHECK_PYTHON) scripts/four_state.py --top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL) \
 	  --tile-supplies $(TILE_SUPPLIES) --test clamps --power-on \
-	  --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state_power_on
+	  --bench $(FOUR_STATE_BENCH) --simulator '$(four_state_sim)' --out $(CHECKS_BUILD)/four_state_power_on
 
 # BAD INPUTS
 # Each check must fail on its bad input, and for the reason that the input was made for.

@@ -42,6 +42,7 @@ def main():
                         help="power the region up when DISP_OFF first falls: the forces end there, with every region "
                              "register still unknown")
     parser.add_argument("--simulator", required=True, help="command that takes -f FILELIST --top TOP")
+    parser.add_argument("--bench", default="tb/muon_sorter_tb.sv", help="the top's testbench")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
@@ -143,7 +144,7 @@ def main():
     file_list = os.path.join(options.out, "files.f")
     with open(file_list, "w") as handle:
         for path in models + [empty, "rtl/common/sorter_pkg.sv", options.tile_netlist, options.top_netlist,
-                              "tb/muon_sorter_tb.sv", wrapper]:
+                              options.bench, wrapper]:
             handle.write(path + "\n")
         handle.write("+test=%s\n" % options.test)
         handle.write("+crossings=%d\n" % options.crossings)

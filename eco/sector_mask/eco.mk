@@ -80,3 +80,30 @@ eco.patch: $(ECO_BUILD)/eco/patch.tcl
 eco.final: $(ECO_BUILD)/db/6_final.odb
 eco.views: $(ECO_BUILD)/views/muon_sorter_FF.lib
 .PHONY: eco.patch eco.final eco.views
+
+# PROJECT CHECKS ON THE ECO DATABASE
+# The release's checks, pointed at the ECO's netlist, DEF, views and sign-off run. The tile's files are
+# release 1.1's.
+ECO_CHECKS_BUILD = build/checks_eco
+ECO_CHECK_FILES = TOP_FINAL=$(ECO_BUILD)/final/muon_sorter.v TOP_FINAL_DEF=$(ECO_BUILD)/final/muon_sorter.def \
+  TOP_SPEF_DIR=build/signoff/muon_sorter_eco/parasitics CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+  FOUR_STATE_BENCH=$(ECO_SRC)/tb/muon_sorter_tb.sv
+
+eco.checks.views: $(ECO_BUILD)/views/muon_sorter_FF.lib
+	$(CHECK_PYTHON) scripts/view_check.py --block muon_sorter --lef $(ECO_BUILD)/views/muon_sorter.lef \
+	  --lib $(ECO_BUILD)/views/muon_sorter_CORNER.lib --netlist $(ECO_BUILD)/final/muon_sorter.v \
+	  --def $(ECO_BUILD)/final/muon_sorter.def --config signoff/muon_sorter_eco.toml
+
+eco.checks.ir:
+	$(CHECK_PYTHON) scripts/ir_scaled.py --top build/signoff/muon_sorter_eco/report.json
+
+eco.checks: $(ECO_SRC)/PATCHED
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_FILES) checks.floorplan.final checks.slvt checks.flat_timing \
+	  checks.scan checks.four_state || status=1; \
+	$(MAKE) --no-print-directory eco.checks.views || status=1; \
+	$(MAKE) --no-print-directory eco.checks.ir || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS: the project's checks on the ECO database"; \
+	else echo "FAIL: the project's checks on the ECO database"; fi; exit $$status
+
+.PHONY: eco.checks eco.checks.views eco.checks.ir
