@@ -27,7 +27,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(sort $(patsubst %,rtl/tile/%,$
 # SYNTHESIS OF THE PATCHED TOP
 # The same script, constraints and tile views as release 1.1's top.
 $(ECO_BUILD)/keys/synth: $(ECO_SRC)/PATCHED $(TILE_FILES) FORCE
-	$(call stage_key,$@,tools/synth.tcl $(ECO_SRC)/PATCHED $(ECO_RTL) $(SDC_muon_sorter) $(TILE_FILES),threads=$(SYNTH_THREADS))
+	$(call stage_key,$@,tools/synth.tcl $(ECO_RTL) $(SDC_muon_sorter) $(TILE_FILES),threads=$(SYNTH_THREADS))
 $(ECO_BUILD)/synth/muon_sorter.v: $(ECO_BUILD)/keys/synth
 	@echo "== sector mask: synthesis of the patched top"
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -46,7 +46,7 @@ ECO_ENV = FLOW_BLOCK=muon_sorter FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(SDC_muon_sor
   TILE_VIEWS=$(TILE_VIEWS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_BUILD)/eco/patch.tcl
 
 $(ECO_BUILD)/keys/patch: $(ECO_BUILD)/synth/muon_sorter.v $(ECO_START_DEF) FORCE
-	$(call stage_key,$@,$(ECO_BUILD)/keys/synth $(ECO_BUILD)/synth/muon_sorter.v $(ECO_START_DEF) $(ECO_DIR)/eco_patch.py scripts/netlist.py,patch)
+	$(call stage_key,$@,$(ECO_BUILD)/synth/muon_sorter.v $(ECO_START_DEF) $(ECO_DIR)/eco_patch.py scripts/netlist.py,patch)
 $(ECO_BUILD)/eco/patch.tcl: $(ECO_BUILD)/keys/patch
 	@echo "== sector mask: patch from the synthesized cones"
 	@mkdir -p $(@D)
@@ -107,3 +107,15 @@ eco.checks: $(ECO_SRC)/PATCHED
 	else echo "FAIL: the project's checks on the ECO database"; fi; exit $$status
 
 .PHONY: eco.checks eco.checks.views eco.checks.ir
+
+# WHOLE ECO RUN
+# Starts from the build that make signoff leaves: release 1.1's top database and the tile's own sign-off
+# run. The ECO, its views and GDS, its sign-off and the project's checks on it.
+signoff.eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco.final eco.views || status=1; \
+	signoff run signoff/muon_sorter_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco.checks || status=1; \
+	exit $$status
+
+.PHONY: signoff.eco

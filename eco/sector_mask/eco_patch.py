@@ -339,7 +339,9 @@ def write(patch, out_tcl, out_report):
             tcl_word(resolve(patch, name, flop["d"])), tcl_word(flop["qn"]), tcl_word(flop["clock"]),
             tcl_word(flop["enable"]), tcl_word(flop["scan_in"]))
         x, y = flop["position"]
-        lines.append("  {%s %s %.3f %.3f {%s}}" % (tcl_word(name), flop["master"], x, y, pins))
+        # The database keeps the brackets of an escaped register name escaped, as the release's flops have them.
+        db_name = name.replace("[", "\\[").replace("]", "\\]")
+        lines.append("  {%s %s %.3f %.3f {%s}}" % (tcl_word(db_name), flop["master"], x, y, pins))
     lines.append("}")
     lines.append("set eco_reconnect {")
     for inst, pin, token in patch.reconnect:

@@ -52,7 +52,14 @@
       "+test=railoff",
       "+test=resets",
       "+test=registers",
-      "+test=cfgbus"
+      "+test=cfgbus",
+      "+test=mask_sectors",
+      "+test=mask_edges",
+      "+test=mask_random",
+      "+test=mask_timing",
+      "+test=mask_resets",
+      "+test=mask_railoff",
+      "+test=mask_shift"
     ]
   },
   "spec": "doc/specification.rst",
