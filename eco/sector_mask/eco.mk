@@ -119,3 +119,4 @@ signoff.eco:
 	exit $$status
 
 .PHONY: signoff.eco
+-include eco/sector_mask/netlist.mk
