@@ -3,7 +3,7 @@
 # files from tests/cases as release 1.1's bench does.
 ECO_BENCH_BUILD = $(ECO_WORK)/tb
 ECO_BENCH_BINARY = $(ECO_BENCH_BUILD)/verilator/muon_sorter_tb
-ECO_MASK_TESTS = mask_sectors mask_edges mask_random mask_timing mask_resets mask_railoff mask_shift
+ECO_MASK_TESTS = mask_sectors mask_edges mask_random mask_timing mask_resets mask_railoff mask_shift masks
 ECO_BENCH_TESTS = $(BENCH_TESTS) $(ECO_MASK_TESTS)
 
 ECO_BAD_PATCH = tests/cases/bad_sector_mask_stuck.patch

@@ -53,13 +53,7 @@
       "+test=resets",
       "+test=registers",
       "+test=cfgbus",
-      "+test=mask_sectors",
-      "+test=mask_edges",
-      "+test=mask_random",
-      "+test=mask_timing",
-      "+test=mask_resets",
-      "+test=mask_railoff",
-      "+test=mask_shift"
+      "+test=masks"
     ]
   },
   "spec": "doc/specification.rst",

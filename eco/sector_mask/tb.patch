@@ -1,6 +1,6 @@
 diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
---- a/tb/muon_sorter_tb.sv	2026-12-21 00:03:02.455933349 +0000
-+++ b/tb/muon_sorter_tb.sv	2026-12-21 00:23:35.126982877 +0000
+--- a/tb/muon_sorter_tb.sv	2026-12-21 00:44:58.033951518 +0000
++++ b/tb/muon_sorter_tb.sv	2026-12-21 00:54:09.282185302 +0000
 @@ -12,8 +12,8 @@
    localparam int PROMPT_LATENCY = 12;
    localparam int DISP_LATENCY = 13;
@@ -21,16 +21,18 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
  
    // CLOCKS
    real period_ns = 0.924;
-@@ -102,6 +104,8 @@
+@@ -102,6 +104,10 @@
      string name;
      if ($value$plusargs("test=%s", name) && name == "registers")
        watchdog_ns = 200000;
 +    if ($value$plusargs("test=%s", name) && name.substr(0, 4) == "mask")
 +      watchdog_ns = 150000;
++    if ($value$plusargs("test=%s", name) && name == "masks")
++      watchdog_ns = 600000;
      void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
      #(watchdog_ns * 1ns);
      fail($sformatf("watchdog: test %s still running at %0d ns", test_name, watchdog_ns));
-@@ -112,6 +116,7 @@
+@@ -112,6 +118,7 @@
    logic [31:0] case_words [CASE_WORDS];
    int crossing_count;
    int set_count;
@@ -38,7 +40,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
  
    task automatic load_case(input string name);
      string folder;
-@@ -122,8 +127,10 @@
+@@ -122,8 +129,10 @@
      for (int i = 0; i < CASE_WORDS; i++)
        case_words[i] = '0;
      $readmemh(path, case_words);
@@ -50,7 +52,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
      if (crossing_count == 0 || set_count == 0 || set_count > MAX_SETS)
        fail($sformatf("crossing file %s unreadable: %0d crossings, %0d sets", path, crossing_count, set_count));
      else
-@@ -131,11 +138,13 @@
+@@ -131,11 +140,13 @@
    endtask
  
    function automatic int set_word(int set, int index);
@@ -66,7 +68,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
    endfunction
  
    function automatic logic [OUT_LIST+LIST_BITS-1:0] expected_list(int record, int set, bit displaced);
-@@ -149,8 +158,11 @@
+@@ -149,8 +160,11 @@
  
    // CORE DOMAIN TIME
    int edge_number = 0;
@@ -79,7 +81,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
  
    task automatic tick();
      @(posedge clk);
-@@ -167,6 +179,8 @@
+@@ -167,6 +181,8 @@
    logic [9:0]  shadow_phi;
    logic [7:0]  shadow_prompt_weights;
    logic [11:0] shadow_disp_weights;
@@ -88,7 +90,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
    int          expected_errors;
    bit          expected_sticky;
    bit          status_clamped;
-@@ -178,6 +192,8 @@
+@@ -178,6 +194,8 @@
      shadow_phi = '0;
      shadow_prompt_weights = 8'h1F;
      shadow_disp_weights = 12'h11F;
@@ -97,7 +99,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
      expected_errors = 0;
      expected_sticky = 1'b0;
      status_clamped = 1'b1;
-@@ -187,7 +203,8 @@
+@@ -187,7 +205,8 @@
    function automatic int shadow_set();
      for (int s = 0; s < set_count; s++)
        if (set_word(s, 0) == int'(shadow_eta) && set_word(s, 1) == int'(shadow_phi) &&
@@ -107,7 +109,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
          return s;
      return -1;
    endfunction
-@@ -313,6 +330,7 @@
+@@ -313,6 +332,7 @@
    logic [OUT_LIST+LIST_BITS-1:0] held_disp = '0;
    logic [MAX_SETS-1:0] prompt_sets [int];
    int set_floor = 0;
@@ -115,7 +117,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
    int prompt_strobes = 0;
    int first_prompt_edge = -1;
    int last_prompt_edge = -1;
-@@ -396,6 +414,7 @@
+@@ -396,6 +416,7 @@
      int e0;
      int mode;
      int which;
@@ -123,7 +125,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
      bit strobe_expected;
      bit empty;
      seen = {tx_disp_valid, tx_disp_data};
-@@ -446,13 +465,18 @@
+@@ -446,13 +467,18 @@
                           n, e0, pending_record[e0] % crossing_count, s, mode, list_text(model), list_text(seen)));
          end
      end else begin
@@ -144,7 +146,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
          if (model !== '0 && (clamp_new[which] ? empty : !empty))
            clamp_reached[which] = 1'b1;
        end
-@@ -630,6 +654,8 @@
+@@ -630,6 +656,8 @@
        ADDR_PROMPT_WEIGHTS: return {24'd0, shadow_prompt_weights};
        ADDR_DISP_WEIGHTS: return {20'd0, shadow_disp_weights};
        ADDR_STROBE_ERRORS: return {expected_sticky, 15'd0, 16'(expected_errors)};
@@ -153,7 +155,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
        default: return '0;
      endcase
    endfunction
-@@ -643,13 +669,42 @@
+@@ -643,13 +671,42 @@
        fail($sformatf("read %02h (%s): %08h, expected %08h", address, what, rdata, expected));
    endtask
  
@@ -197,7 +199,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
      release_start = (address == ADDR_CONTROL && data[0] == 1'b0 && shadow_disp_off == 1'b1);
      clamp_start = (address == ADDR_CONTROL && data[0] == 1'b1 && shadow_disp_off == 1'b0);
      fork
-@@ -661,6 +716,8 @@
+@@ -661,6 +718,8 @@
            ADDR_PHI_WINDOW: shadow_phi = data[9:0];
            ADDR_PROMPT_WEIGHTS: shadow_prompt_weights = data[7:0];
            ADDR_DISP_WEIGHTS: shadow_disp_weights = data[11:0];
@@ -206,7 +208,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
            default: ;
          endcase
          if (address inside {ADDR_ETA_WINDOW, ADDR_PHI_WINDOW, ADDR_PROMPT_WEIGHTS, ADDR_DISP_WEIGHTS}) begin
-@@ -671,6 +728,18 @@
+@@ -671,6 +730,18 @@
            par_new[index] = new_set;
            par_changes++;
          end
@@ -225,7 +227,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
          if (release_start || clamp_start) begin
            index = clamp_changes;
            clamp_lo[index] = release_start ? last_req_edge + 6 : last_req_edge - 6;
-@@ -729,6 +798,10 @@
+@@ -729,6 +800,10 @@
        write_register(ADDR_PROMPT_WEIGHTS, set_word(set, 2));
      if (set_word(set, 3) != int'(shadow_disp_weights))
        write_register(ADDR_DISP_WEIGHTS, set_word(set, 3));
@@ -236,7 +238,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
    endtask
  
    // TRAFFIC
-@@ -863,8 +936,8 @@
+@@ -863,8 +938,8 @@
        end
      join
      drain();
@@ -247,7 +249,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
    endtask
  
    task automatic test_clamps();
-@@ -1065,10 +1138,10 @@
+@@ -1065,10 +1140,10 @@
  
    task automatic test_registers();
      logic [31:0] rdata;
@@ -260,7 +262,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
        read_check(8'(a), "reset value");
  
      // write and read back
-@@ -1076,14 +1149,16 @@
+@@ -1076,14 +1151,16 @@
        write_register(unmapped[i], 32'hFFFF_FFFF);
        read_check(unmapped[i], "unmapped");
      end
@@ -279,7 +281,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
          write_register(8'(a), value);
          read_check(8'(a), "written");
        end
-@@ -1206,6 +1281,389 @@
+@@ -1206,6 +1283,415 @@
      $display("cfg_ack after %0d to %0d cfg_clk cycles", ack_cycles_min, ack_cycles_max);
    endtask
  
@@ -666,10 +668,36 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 +    mask_access_after_port_reset(1'b0, ADDR_SECTOR_MASK_NORTH, 12'h0);
 +  endtask
 +
++  // The seven mask runs in one simulation, each from a reset of both domains, for a runner that takes a
++  // limited list of runs. The rail-off and shift settings go last and are put back after use.
++  task automatic restart();
++    ticks(DISP_LATENCY + 4);
++    core_reset_begin();
++    startup();
++  endtask
++
++  task automatic test_masks();
++    test_mask_sectors();
++    restart();
++    test_mask_edges();
++    restart();
++    test_mask_random();
++    restart();
++    test_mask_timing();
++    restart();
++    test_mask_resets();
++    restart();
++    test_mask_railoff();
++    scan_disp_off = 1'b0;
++    clamp_forced = 1'b0;
++    restart();
++    test_mask_shift();
++  endtask
++
    initial begin
      void'($value$plusargs("test=%s", test_name));
      clamp_forced = 1'b0;
-@@ -1222,6 +1680,13 @@
+@@ -1222,6 +1708,14 @@
        "resets": test_resets();
        "registers": test_registers();
        "cfgbus": test_cfgbus();
@@ -680,6 +708,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 +      "mask_resets": test_mask_resets();
 +      "mask_railoff": test_mask_railoff();
 +      "mask_shift": test_mask_shift();
++      "masks": test_masks();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      ticks(4);
