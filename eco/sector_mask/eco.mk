@@ -119,4 +119,19 @@ signoff.eco:
 	exit $$status
 
 .PHONY: signoff.eco
+
+# PICTURES
+# Tile 4's candidate band and the spine, with the new cells marked, for the documents.
+ECO_BAND_AREA = 326,0,432,14
+ECO_SPINE_AREA = 0,85,432,175
+eco.pictures: $(ECO_BUILD)/db/6_final.odb
+	@mkdir -p doc/images $(ECO_BUILD)/pictures
+	$(CHECK_PYTHON) $(ECO_DIR)/new_cells.py $(ECO_START_DEF) $(ECO_BUILD)/final/muon_sorter.def $(ECO_BUILD)/pictures/new_cells.txt
+	klayout -zz -r $(ECO_DIR)/picture.py -rd gds=$(ECO_BUILD)/final/muon_sorter.gds \
+	  -rd layout_def=$(ECO_BUILD)/final/muon_sorter.def -rd cells=$(ECO_BUILD)/pictures/new_cells.txt \
+	  -rd band=$(ECO_BAND_AREA) -rd spine=$(ECO_SPINE_AREA) -rd tile_lef_path=$(TILE_VIEWS)/sorter_tile.lef \
+	  -rd out=doc/images/eco > $(ECO_BUILD)/pictures/klayout.log 2>&1 || { cat $(ECO_BUILD)/pictures/klayout.log; exit 1; }
+	@test -s doc/images/eco_band.png && test -s doc/images/eco_spine.png
+
+.PHONY: eco.pictures
 -include eco/sector_mask/netlist.mk

@@ -53,6 +53,48 @@ proc worst {side args} {
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# Arrival at the nets of the tiles' cand_valid pins, latest at the setup side and earliest at the hold side,
+# from the drivers of those nets: the top's share of the rx budget.
+proc pin_arrival {pin side} {
+    set worst ""
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+            if {$path eq "NULL"} continue
+            set value [expr {[$path arrival] * 1e12}]
+            if {$worst eq "" || ($side eq "max" && $value > $worst) || ($side eq "min" && $value < $worst)} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+report_worst_slack -max > /dev/null
+set drivers {}
+foreach pin [get_pins u_tile*/cand_valid*] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] $driver
+    }
+}
+foreach side {max min} {
+    set worst ""
+    set worst_pin ""
+    dict for {name driver} $drivers {
+        set value [pin_arrival $driver $side]
+        if {$value eq ""} continue
+        if {$worst eq "" || ($side eq "max" && $value > $worst) || ($side eq "min" && $value < $worst)} {
+            set worst $value
+            set worst_pin $name
+        }
+    }
+    if {$worst eq ""} {
+        puts "error: no arrival at the drivers of the cand_valid pins"
+        puts "FAIL (the check could not run)"
+        exit 2
+    }
+    puts [format "cand_valid %s arrival: %.1f ps at %s, %d drivers" $side $worst $worst_pin [dict size $drivers]]
+}
+
 set mask_flops [get_cells u_register_block.sector_mask_*]
 set east_flops [get_cells {u_register_block.sector_mask_north_q[9]* u_register_block.sector_mask_north_q[1[01]]* u_register_block.sector_mask_south_q[012]*}]
 set read_flops [get_cells {u_register_block.core_rdata*}]
