@@ -113,12 +113,43 @@ eco.checks: $(ECO_SRC)/PATCHED
 # run. The ECO, its views and GDS, its sign-off and the project's checks on it.
 signoff.eco:
 	@status=0; \
-	$(MAKE) --no-print-directory eco.final eco.views || status=1; \
+	$(MAKE) --no-print-directory eco.final eco.views handoff.eco || status=1; \
 	signoff run signoff/muon_sorter_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco.checks || status=1; \
 	exit $$status
 
 .PHONY: signoff.eco
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The top's views from the ECO's database, as make handoff writes release 1.1's; the tile's are release 1.1's.
+ECO_HANDOFF = $(HANDOFF)/muon_sorter_eco
+$(ECO_BUILD)/keys/handoff: $(ECO_BUILD)/db/6_final.odb FORCE
+	$(call stage_key,$@,$(ECO_BUILD)/keys/final $(muon_sorter_SCRIPTS) scripts/handoff.tcl $(SDC_muon_sorter),$(HANDOFF_MODES))
+$(ECO_BUILD)/handoff/muon_sorter_supplies.v: $(ECO_BUILD)/keys/handoff
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "== sector mask: hand-off constraints $$mode"; \
+	  $(ECO_ENV) HANDOFF_MODE=$$mode HANDOFF_DIR=$(@D) \
+	    $(call pnr_run,scripts/handoff.tcl,$(ECO_BUILD)/logs/8_handoff_$$mode.log) || exit 1; \
+	  test -s $(@D)/muon_sorter_$$mode.sdc || { echo "no muon_sorter_$$mode.sdc written"; exit 1; }; \
+	done
+	@test -s $@
+
+handoff.eco: $(ECO_BUILD)/handoff/muon_sorter_supplies.v eco.views
+	@echo "== sector mask: hand-off"
+	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_BUILD)/final/muon_sorter.gds $(ECO_BUILD)/final/muon_sorter.def $(ECO_BUILD)/final/muon_sorter.v \
+	  $(ECO_BUILD)/final/muon_sorter.spef $(ECO_BUILD)/views/muon_sorter.lef \
+	  $(foreach corner,SS TT FF,$(ECO_BUILD)/views/muon_sorter_$(corner).lib) \
+	  $(ECO_BUILD)/handoff/muon_sorter_supplies.v $(foreach mode,$(HANDOFF_MODES),$(ECO_BUILD)/handoff/muon_sorter_$(mode).sdc) \
+	  $(ECO_HANDOFF)/
+	@for file in $(HANDOFF_UPF_muon_sorter); do sed 's#^\(\s*load_upf\s\+\)upf/#\1#' $$file > $(ECO_HANDOFF)/$$(basename $$file); done
+	@git describe --always --dirty --abbrev=12 > $(ECO_HANDOFF)/COMMIT
+	@cd $(ECO_HANDOFF) && sha256sum -- * > ../muon_sorter_eco.sha256 && mv ../muon_sorter_eco.sha256 MANIFEST.sha256
+	@echo "   $$(wc -l < $(ECO_HANDOFF)/MANIFEST.sha256) files in $(ECO_HANDOFF), from $$(cat $(ECO_HANDOFF)/COMMIT)"
+
+handoff: handoff.eco
+.PHONY: handoff.eco
 
 # PICTURES
 # Tile 4's candidate band and the spine, with the new cells marked, for the documents.
