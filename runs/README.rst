@@ -475,10 +475,32 @@ that decided something are listed below the table.
      - not recorded
      - 0 (router)
      - tile 4336, top 4369
+   * - eco-1 to eco-6
+     - 01eae2a and before, on release 1.1's top-44 database
+     - sector mask ECO stage (eco_sector_mask.rst): cones copied, placement anchors and repair of the new
+       logic worked out
+     - -656.0 to +16.5
+     - not recorded
+     - +9.1 to +9.2
+     - none (incremental)
+     - 0 (router)
+     - not recorded
+   * - eco-7
+     - 620ae26 to 252f07a, on top-44
+     - ECO stage, GDS, views; escaped names for the mask flops; first whole sign-off of the ECO was stopped
+       on its bench list (18 runs, at most 12), the second (eco_sector_mask.rst) is the ECO's run
+     - +16.5 (the stage's own extraction)
+     - 0
+     - +9.1
+     - none (incremental)
+     - 0 (router)
+     - not recorded
 
 Records
 -------
 
+* ``eco_sector_mask.rst``: release 1.2, the sector mask ECO on top-44 (eco-1 to eco-7), its estimate,
+  sign-off and checks, and the paths that it changes.
 * ``tile_eco.rst``: tile-1 to tile-4, the repair on extracted parasitics, the clock checks, the port
   buffers and the clamps held against repair.
 * ``tile_pins.rst``: tile-5 to tile-8, the tile's pins on M5 alone, the interleaved edge pins, the exact

@@ -54,7 +54,7 @@ proc worst {side args} {
 }
 
 # Arrival at the nets of the tiles' cand_valid pins, latest at the setup side and earliest at the hold side,
-# from the drivers of those nets: the top's share of the rx budget.
+# from the drivers of those nets: the top's share of the rx budget. It is read last.
 proc pin_arrival {pin side} {
     set worst ""
     foreach vertex [$pin vertices] {
@@ -69,6 +69,31 @@ proc pin_arrival {pin side} {
     }
     return $worst
 }
+set mask_flops [get_cells u_register_block.sector_mask_*]
+set east_flops [get_cells {u_register_block.sector_mask_north_q[9]* u_register_block.sector_mask_north_q[1[01]]* u_register_block.sector_mask_south_q[012]*}]
+set read_flops [get_cells {u_register_block.core_rdata*}]
+puts "mode $mode, corner $corner, [llength $mask_flops] mask flops"
+foreach side {max min} {
+    set kind [dict get {max setup min hold} $side]
+    puts "rx_valid $kind: [worst $side -from [get_ports rx_valid*]]"
+    puts "rx_data $kind: [worst $side -from [get_ports rx_data*]]"
+    puts "rx_strobe $kind: [worst $side -from [get_ports rx_strobe]]"
+    if {[llength $mask_flops]} {
+        puts "mask to tiles $kind: [worst $side -from $mask_flops -through [get_pins u_tile*/cand_valid*]]"
+        puts "mask write $kind: [worst $side -to $mask_flops]"
+        puts "mask write east $kind: [worst $side -to $east_flops]"
+        puts "mask read $kind: [worst $side -from $mask_flops -to $read_flops]"
+        puts "mask read east $kind: [worst $side -from $east_flops -to $read_flops]"
+    }
+    puts "read data $kind: [worst $side -to $read_flops]"
+}
+
+# Each mask flop into the tiles' candidate registers, hold side.
+foreach flop $mask_flops {
+    puts "mask flop hold: [worst min -from $flop -through [get_pins u_tile*/cand_valid*]]"
+}
+# The mask flops' own arcs are switched off first, so that the arrival is the rx inputs' alone.
+if {[llength $mask_flops]} { set_disable_timing $mask_flops }
 report_worst_slack -max > /dev/null
 set drivers {}
 foreach pin [get_pins u_tile*/cand_valid*] {
@@ -92,25 +117,7 @@ foreach side {max min} {
         puts "FAIL (the check could not run)"
         exit 2
     }
-    puts [format "cand_valid %s arrival: %.1f ps at %s, %d drivers" $side $worst $worst_pin [dict size $drivers]]
+    puts [format "cand_valid %s arrival from rx_valid: %.1f ps at %s, %d drivers" $side $worst $worst_pin [dict size $drivers]]
 }
 
-set mask_flops [get_cells u_register_block.sector_mask_*]
-set east_flops [get_cells {u_register_block.sector_mask_north_q[9]* u_register_block.sector_mask_north_q[1[01]]* u_register_block.sector_mask_south_q[012]*}]
-set read_flops [get_cells {u_register_block.core_rdata*}]
-puts "mode $mode, corner $corner, [llength $mask_flops] mask flops"
-foreach side {max min} {
-    set kind [dict get {max setup min hold} $side]
-    puts "rx_valid $kind: [worst $side -from [get_ports rx_valid*]]"
-    puts "rx_data $kind: [worst $side -from [get_ports rx_data*]]"
-    puts "rx_strobe $kind: [worst $side -from [get_ports rx_strobe]]"
-    if {[llength $mask_flops]} {
-        puts "mask to tiles $kind: [worst $side -from $mask_flops -through [get_pins u_tile*/cand_valid*]]"
-        puts "mask write $kind: [worst $side -to $mask_flops]"
-        puts "mask write east $kind: [worst $side -to $east_flops]"
-        puts "mask read $kind: [worst $side -from $mask_flops -to $read_flops]"
-        puts "mask read east $kind: [worst $side -from $east_flops -to $read_flops]"
-    }
-    puts "read data $kind: [worst $side -to $read_flops]"
-}
 puts "DONE"
