@@ -1,6 +1,6 @@
 diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 --- a/tb/muon_sorter_tb.sv	2026-12-21 00:44:58.033951518 +0000
-+++ b/tb/muon_sorter_tb.sv	2026-12-21 00:54:09.282185302 +0000
++++ b/tb/muon_sorter_tb.sv	2026-12-21 01:22:15.696286842 +0000
 @@ -12,8 +12,8 @@
    localparam int PROMPT_LATENCY = 12;
    localparam int DISP_LATENCY = 13;
@@ -281,7 +281,7 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
          write_register(8'(a), value);
          read_check(8'(a), "written");
        end
-@@ -1206,6 +1283,415 @@
+@@ -1206,6 +1283,412 @@
      $display("cfg_ack after %0d to %0d cfg_clk cycles", ack_cycles_min, ack_cycles_max);
    endtask
  
@@ -668,8 +668,9 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 +    mask_access_after_port_reset(1'b0, ADDR_SECTOR_MASK_NORTH, 12'h0);
 +  endtask
 +
-+  // The seven mask runs in one simulation, each from a reset of both domains, for a runner that takes a
-+  // limited list of runs. The rail-off and shift settings go last and are put back after use.
++  // Six mask runs in one simulation, each from a reset of both domains, for a runner that takes a limited
++  // list of runs. The rail-off setting goes last. The shift settings run alone, because scan_en shifts the
++  // chains of a netlist.
 +  task automatic restart();
 +    ticks(DISP_LATENCY + 4);
 +    core_reset_begin();
@@ -688,16 +689,12 @@ diff -ruN a/tb/muon_sorter_tb.sv b/tb/muon_sorter_tb.sv
 +    test_mask_resets();
 +    restart();
 +    test_mask_railoff();
-+    scan_disp_off = 1'b0;
-+    clamp_forced = 1'b0;
-+    restart();
-+    test_mask_shift();
 +  endtask
 +
    initial begin
      void'($value$plusargs("test=%s", test_name));
      clamp_forced = 1'b0;
-@@ -1222,6 +1708,14 @@
+@@ -1222,6 +1705,14 @@
        "resets": test_resets();
        "registers": test_registers();
        "cfgbus": test_cfgbus();
