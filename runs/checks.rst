@@ -216,3 +216,99 @@ passed:
   cycles checked from reset on with no unknown output, 1,369 prompt lists and every displaced list matched.
 
 ``make signoff`` exited 0 after 106 minutes, with two DRC draws and a CI run beside it for part of the time.
+
+Release 1.2: patched bench on the ECO netlist
+---------------------------------------------
+
+``make eco.netlist_bench`` runs the patched bench on the ECO's final top netlist linked with the tile's
+final netlist (eco-7 and release 1.1's tile, sha256 2d8cd7cc... and 48f2f83f...), on the kit's cell
+models, four-state from unknown registers. Only the package comes from the RTL. A wrapper around the bench
+reports every change of ``scan_en`` away from 0, and the run then fails. Two runs are left out:
+
+* mask_shift raises ``scan_en``, so the netlist's chains shift. A trial run failed at its first crossing
+  with ``HELD scan_en left 0`` and ``edge 1016: tx_prompt_strobe 1, expected 0``. The shift settings
+  are checked at RTL only.
+* masks repeats the other six mask runs. It passed once on its own (8.8 s).
+
+The other 17 runs pass, in 82 s together with the machine loaded by the ECO's sign-off (52 s in the first
+run at 21fa8e1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - seconds
+   * - mask_sectors, mask_timing, mask_edges, mask_random, mask_resets, mask_railoff
+     - BENCH PASS
+     - 4.4, 5.3, 3.6, 4.1, 3.4, 3.3
+   * - registers (131,137 crossings)
+     - BENCH PASS
+     - 24.6
+   * - workload, boundaries, invalid, params, clamps, clamped, railoff, resets, weights0, cfgbus
+     - BENCH PASS
+     - 2.2 to 5.2
+
+The bad input (``make eco.netlist_bench.bad``) is a copy of the ECO netlist written by
+``tests/cases/bad_eco_mask_gate.py``. It ties the mask input of ``sector_mask_eco_05888``, the AND gate in
+front of ``u_tile5`` ``cand_valid[3]`` (sector 16), to 1. mask_sectors fails where sector 16 is masked
+alone::
+
+    edge 16794: prompt list of crossing 16782 (record 12, edge 0 at 16782) under set 17
+
+Of the other mask runs on the same copy, mask_random, mask_timing and mask_railoff fail, and mask_edges
+(S0 only) and mask_resets pass.
+
+``scripts/netlist_bench.py`` took the options for the top in this release. Called with the tile netlist
+alone, as ``make checks.tile_bench`` calls it, it still passes both seeds of the tile's bench, and the
+held-register copy still fails with ``list_valid expected 3, seen X``.
+
+Release 1.2 in CI
+-----------------
+
+CI has three more steps: ``eco.src``, then ``ci.bench.muon_sorter_eco`` (lock, design, bench, coverage and
+mutants of ``signoff/muon_sorter_eco.toml`` on the patched copy) and ``eco.model.check``. Each step was run
+alone through ``make ci.step.*`` while the ECO's whole sign-off ran beside it (load average 10 to 16 on 15
+cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``-j``
+     - seconds
+     - CPU seconds
+   * - ``ci.bench.muon_sorter_eco`` (patches of 252f07a)
+     - 4
+     - 568, of which mutants 565
+     - 2,080
+   * - ``ci.bench.muon_sorter_eco``
+     - 3
+     - 786, of which mutants 784
+     - 2,240
+   * - ``eco.model.check``
+     - none
+     - 0.3
+     - 0.2
+
+The top's and the ECO's benches now take 3 sign-off cores each, the 6 that the top's had alone. The whole
+CI was not run, because it would have needed more cores than were free. In ci-parallel the steps used
+3,880 CPU seconds on 6 cores, and the ECO's step adds about 2,200, so we expect the run to grow from about
+630 s to about 1,000 s on 6 cores, inside the 20-minute aim. The top's bench at ``-j 3`` was not timed.
+``eco.bench.bad`` is not in CI: it builds a second Verilator model of the patched top (166 s and about 330
+CPU seconds at ``-j 4``) to show again what the mutants check already shows.
+
+The ECO's mutants met both bars, 30 of 30 over all modules and 19 of 20 in control logic, in both runs.
+The only survivor is release 1.1's top 90 (``win_sorter.sv:57``, see mutants.rst). The draw put two
+mutants in the new logic, both caught: 3, bit 2 of the address stuck at 0 in the read decode of
+SECTOR_MASK_NORTH, and 4, ``u_tile4.cand_valid[2]`` stuck at 0 behind its mask gate. Since the draw
+reaches so little of the new logic, we also built mutants of it by hand in copies of the patched RTL and
+ran the 18 runs in the simulator:
+
+* each of the 72 candidates never masked: all caught by mask_sectors;
+* each of the 24 sectors always masked: all caught by workload and mask_sectors;
+* a mask register loaded by every access to its address, SECTOR_MASK_SOUTH without reset, its read
+  returning SECTOR_MASK_NORTH, the two registers swapped at the tiles, SECTOR_MASK_SOUTH written at 0x07,
+  and its bit 11 never written: each caught by at least six runs.
+
+No mutant of the new logic survived, so the patched bench was not changed.

@@ -227,14 +227,19 @@ CI_STEPS = \
   ci.early.muon_sorter \
   checks.clamp \
   checks.floorplan \
-  checks.bad.cases
+  checks.bad.cases \
+  eco.src \
+  ci.bench.muon_sorter_eco \
+  eco.model.check
 CI_AFTER_PLACE = sorter_tile.equivalence ci.early.sorter_tile ci.early.muon_sorter checks.clamp checks.floorplan
+CI_AFTER_ECO_SRC = ci.bench.muon_sorter_eco eco.model.check
 CI_LOGS = $(CHECKS_BUILD)/ci
 
 # Sign-off cores by step. With the layout's 4 threads, the runs that overlap take about 13 cores. The top's
-# bench gets the most, because its mutants are the longest step.
+# and the ECO's benches share the 6 cores that the top's had alone, because their mutants are the longest steps.
 CI_BENCH_JOBS_sorter_tile ?= 2
-CI_BENCH_JOBS_muon_sorter ?= 6
+CI_BENCH_JOBS_muon_sorter ?= 3
+CI_BENCH_JOBS_muon_sorter_eco ?= 3
 CI_EARLY_JOBS ?= 2
 
 tools.present:
@@ -247,6 +252,9 @@ tools.present:
 ci.bench.%:
 	signoff run signoff/$*.toml -j $(CI_BENCH_JOBS_$*) --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
+# The ECO's bench, coverage and mutants run on the patched copy, which its own step writes first.
+ci.bench.muon_sorter_eco: eco.src
+
 ci.early.sorter_tile: sorter_tile.place
 	signoff run signoff/sorter_tile.toml -j $(CI_EARLY_JOBS) --early $(TILE_PLACED_DEF) --out build/signoff/sorter_tile.early
 
@@ -254,6 +262,7 @@ ci.early.muon_sorter: muon_sorter.synth
 	signoff run signoff/muon_sorter.toml -j $(CI_EARLY_JOBS) --early $(TOP_SYNTH) --out build/signoff/muon_sorter.early
 
 $(addprefix ci.step.,$(CI_AFTER_PLACE)): ci.step.sorter_tile.place
+$(addprefix ci.step.,$(CI_AFTER_ECO_SRC)): ci.step.eco.src
 
 $(addprefix ci.step.,$(CI_STEPS)): ci.step.%:
 	@mkdir -p $(CI_LOGS)

@@ -1,7 +1,8 @@
 # PATCHED BENCH ON THE ECO NETLIST
 # The ECO's final top netlist with the tile's final netlist, on the kit's cell models, four-state from unknown
-# registers. mask_shift is left out because it raises scan_en, which shifts the netlist's scan flops where the
-# RTL has no scan path. Every other run keeps scan_en at 0, and the wrapper fails a run that moves it.
+# registers. mask_shift is left out because it raises scan_en, which shifts the netlist's scan flops where the RTL
+# has no scan path, and masks because it repeats the other mask runs. Every run here keeps scan_en at 0, and the
+# wrapper fails a run that moves it.
 ECO_FINAL = $(ECO_BUILD)/final/muon_sorter.v
 ECO_NETLIST_BUILD = $(ECO_WORK)/netlist_bench
 ECO_NETLIST_TESTS = mask_sectors mask_timing registers mask_edges mask_random mask_resets mask_railoff \
