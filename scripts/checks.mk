@@ -235,11 +235,11 @@ CI_AFTER_PLACE = sorter_tile.equivalence ci.early.sorter_tile ci.early.muon_sort
 CI_AFTER_ECO_SRC = ci.bench.muon_sorter_eco eco.model.check
 CI_LOGS = $(CHECKS_BUILD)/ci
 
-# Sign-off cores by step. With the layout's 4 threads, the runs that overlap take about 13 cores. The top's
-# and the ECO's benches share the 6 cores that the top's had alone, because their mutants are the longest steps.
+# Sign-off cores by step. With the layout's 4 threads, the runs that overlap take about 13 cores. The ECO's
+# bench takes most of the 6 cores that the top's had alone, because its mutants are the longest step.
 CI_BENCH_JOBS_sorter_tile ?= 2
-CI_BENCH_JOBS_muon_sorter ?= 3
-CI_BENCH_JOBS_muon_sorter_eco ?= 3
+CI_BENCH_JOBS_muon_sorter ?= 1
+CI_BENCH_JOBS_muon_sorter_eco ?= 5
 CI_EARLY_JOBS ?= 2
 
 tools.present:
@@ -254,6 +254,12 @@ ci.bench.%:
 
 # The ECO's bench, coverage and mutants run on the patched copy, which its own step writes first.
 ci.bench.muon_sorter_eco: eco.src
+
+# Release 1.1's top runs its lock, design and bench checks alone. Its RTL and bench are locked, and the ECO's
+# step runs every one of its bench runs on the patched RTL, which holds it whole, and draws the mutants and
+# coverage there.
+ci.bench.muon_sorter:
+	signoff run signoff/muon_sorter.toml -j $(CI_BENCH_JOBS_muon_sorter) --only lock,design,bench --out build/signoff/muon_sorter.ci
 
 ci.early.sorter_tile: sorter_tile.place
 	signoff run signoff/sorter_tile.toml -j $(CI_EARLY_JOBS) --early $(TILE_PLACED_DEF) --out build/signoff/sorter_tile.early
