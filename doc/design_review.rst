@@ -286,7 +286,8 @@ Review of the release 1.2 plan (new in 1.2)
 Release 1.2 adds two sector mask registers and lays them into release 1.1's
 top database as a functional ECO. Its plan was reviewed in the same way, from
 the requirements, the plan and the released design, and was fixed for both
-findings. The runs that cover them are planned and have not been made yet.
+findings. The runs that cover them were made on the ECO (eco-7,
+``runs/eco_sector_mask.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +309,12 @@ findings. The runs that cover them are planned and have not been made yet.
        SECTOR_MASK_SOUTH at 0x08 for tiles 4 to 7, which take effect
        independently. The ``cfg_clk`` domain, its port buffers and its chain
        stay as released.
-     - Planned: the patched testbench's per-sector run, which masks each of
-       the 24 sectors alone through its register and reads both registers
-       back, on the patched RTL and on the ECO netlist.
+     - The patched testbench's ``mask_sectors`` run, which masks each of the
+       24 sectors alone through its register and reads both registers back.
+       It passes on the patched RTL (``make eco.bench`` and, inside the
+       ``masks`` run, the ECO's sign-off bench, coverage, mutants and
+       netlist runs) and on the ECO netlist (``make eco.netlist_bench``). A
+       copy with one mask bit stuck fails it (``make eco.bench.bad``).
    * - ER-2
      - The plan called the change one that needs no new masks. The released
        top has no spare cells and its finish stage fills every free site, so
@@ -322,8 +326,10 @@ findings. The runs that cover them are planned and have not been made yet.
      - Release 1.2 is stated as an all-layer ECO that needs a new mask set,
        with release 1.1's placement and clock tree frozen. A metal-only
        change would need spare cells in a later base.
-     - Planned: the ``[frozen]`` items of the ECO's sign-off, with
-       ``cells_added``, ``cells_removed``, ``cells_moved`` and
-       ``nets_rerouted`` recorded against the estimate made before the first
-       ECO run. The integration notes (Release 1.2 layout) state which
-       layers change.
+     - The ``[frozen]`` items of the ECO's sign-off (ports, pins, pin order,
+       outline, placement and clock tree kept, 53 removed cells and 24 new
+       clock sinks excepted) pass, and ``cells_added``, ``cells_removed``,
+       ``cells_moved`` and ``nets_rerouted`` meet the goals set from the
+       estimate (``runs/eco_sector_mask.rst``, which says that the ECO stage
+       had been run while it was developed before the estimate was written).
+       The integration notes (Release 1.2 layout) state which layers change.

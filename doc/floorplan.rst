@@ -465,6 +465,51 @@ The tile also keeps 6 ps more hold margin than it needs alone, because hold
 inside a block reads a few ps worse in flat timing than in the block's own
 run. The flat timing across the hierarchy is the project's own check.
 
+The rx budget as laid out (new in 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 puts an AND gate from the sector masks on every ``rx_valid`` bit,
+after the port buffer and its hold buffer and ahead of the tile pin. The
+table restates the ``cand_valid`` budget from flat timing of both levels
+with the sign-off parasitics, release 1.1 (top-44) against the ECO (eco-7,
+``runs/eco_sector_mask.rst``). The top's share is the latest arrival at the
+tile pins' nets from the ``rx_valid`` inputs alone, less the 415 ps input
+delay and the mean arrival at the top's registers (383.6 ps and 382.8 ps at
+SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rx_valid`` to the tiles' candidate registers
+     - release 1.1
+     - release 1.2
+   * - latest arrival at a tile pin's net, SS
+     - 884.0 ps
+     - 909.3 ps
+   * - top's share of the input path, SS
+     - 85.4 ps
+     - 111.5 ps
+   * - earliest arrival at a tile pin's net, FF
+     - 223.6 ps
+     - 235.3 ps
+   * - worst setup slack, SS
+     - +203.6 ps
+     - +184.8 ps
+   * - worst hold slack, FF
+     - +20.0 ps
+     - +27.4 ps
+
+The gate costs 25.3 ps at the latest arrival, less than the 35 to 40 ps
+planned, because the worst input moved from ``rx_valid[40]`` to
+``rx_valid[30]``. The top's share was already 85 ps in release 1.1 rather
+than the 45 ps planned above, since the hold buffers on the ``rx`` inputs sit
+on this path too. Measured against the tiles' mean arrival, ``cand_valid``
+arrives up to 542 ps after it in release 1.2 (516 ps in release 1.1), over
+the tile's 460 ps input budget. The tile's own path from ``cand_valid`` to
+its candidate registers is short, so flat timing, the project's check of
+this budget, still leaves 184.8 ps at SS. ``rx_data`` and ``rx_strobe`` are
+unchanged by the ECO.
+
 IR drop
 -------
 

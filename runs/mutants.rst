@@ -282,3 +282,23 @@ Open points
   specification's other synchronizers have. The interface document gives only the upper bound of
   four edges after C2.
 * Tile 7's half-cycle paths are left to the timing checks, which these runs did not include.
+
+Release 1.2 (sector masks)
+--------------------------
+
+The ECO's sign-off draws its mutants from the patched RTL with the patched bench (release 1.1's eleven
+runs and ``masks``). In the ECO's closing run (``eco_sector_mask.rst``) 30 of 30 were caught over all
+modules and 19 of 20 in control logic, 2 others of each draw proved equivalent. The survivor is release
+1.1's top 90 (``win_sorter.sv:57``, above). Two of the drawn mutants fell in the new logic, both caught: the
+read decode of SECTOR_MASK_NORTH and ``u_tile4.cand_valid[2]`` stuck at 0.
+
+Because the draw reaches so little of the new logic, faults of it were also built by hand in copies of
+the patched RTL and run in the simulator; each was caught:
+
+* each of the 72 candidates never masked (``mask_sectors``);
+* each of the 24 sectors always masked (``workload`` and ``mask_sectors``);
+* a mask register written on any access, the south register not reset, the south read returning the north
+  register, the two registers swapped, the south register written at 0x07, and bit 11 never written (six
+  runs or more each).
+
+These hand-built faults are not kept as ``[[fault]]`` entries, so sign-off does not repeat them.
