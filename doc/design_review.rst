@@ -276,7 +276,7 @@ gave R-1 to R-4. R-5 was found afterwards in the integration notes (new in
      - medium
      - The notes name release 1.1's run for every figure that it made. The
        few figures last read on the older build say so, and release 1.2's
-       figures are left to the ECO's run record.
+       figures name the ECO's closing run (d15723d).
      - Reading the integration notes against ``runs/README.rst``,
        ``runs/checks.rst`` and the README's figures.
 

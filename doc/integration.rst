@@ -19,7 +19,9 @@ checkout. That run wrote the same GDS files as the closing run of
 Each figure below names its run. A few were last read on an earlier build,
 tile-9 and top-38 rebuilt from 6a884f3, before the top's layout changes of
 top-39 to top-43, and they say so. Release 1.2 (new in 1.2) is an ECO on
-release 1.1's top. The 1.2 figures are given in runs/eco_sector_mask.rst.
+release 1.1's top, eco-7 in ``runs/README.rst``, and its figures below come
+from the ECO's closing run at d15723d (``make signoff.eco``,
+``runs/eco_sector_mask.rst``).
 
 Hand-off views
 --------------
@@ -129,8 +131,12 @@ Kept from release 1.1:
 Routing changes only where the new cells connect, by incremental global and
 detailed routing on the released database. The supplies, the bumps and the
 port budgets are those of release 1.1. The ``rx_valid`` path gains one gate,
-which the top's share of the 0.415 ns input budget must absorb. The 1.2
-figures are given in runs/eco_sector_mask.rst.
+which the top's share of the 0.415 ns input budget must absorb. In the ECO's
+closing run the gate delayed the latest ``rx_valid`` arrival at a tile pin by
+25.3 ps at SS, and flat timing keeps +184.8 ps of setup and +27.4 ps of hold
+on those paths; the floorplan document restates the budget. The ECO added
+496 cells (261 from the patched netlist and 235 buffers), removed 53, moved
+none and routed 863 nets again, as sign-off's ``frozen`` check counts them.
 
 Pins
 ----
@@ -266,8 +272,10 @@ Both clocks carry 28 ps of setup and 8 ps of hold uncertainty and a 5% derate
 on cells and nets. In release 1.1 the flat timing check of ``make
 checks.final`` (tile-12 and top-44) measured at most 424.4 ps of insertion
 from the ``clk`` pin to any flop, 42.7 ps of skew and at most 161.9 ps from a
-tile's pin to its flops, all at SS. Release 1.2's insertion and skew are given
-in runs/eco_sector_mask.rst (new in 1.2).
+tile's pin to its flops, all at SS. The flat timing of release 1.2's ECO
+(``make eco.checks`` in the ECO's closing run at d15723d) gives the same three
+figures, since the 24 mask flops hang on existing leaves of the spine tree (new
+in 1.2).
 
 The chip's port budgets below count from the mean arrival at the top's own
 registers, so the link receivers and serializers must be clocked from a tree
@@ -543,8 +551,10 @@ them.
        tile's power (``scripts/ir_scaled.py`` in ``make checks.final``,
        tile-12 and top-44)
 
-These are release 1.1's figures. Release 1.2's drop is given in
-runs/eco_sector_mask.rst (new in 1.2).
+These are release 1.1's figures. Release 1.2's ECO keeps the grid and the
+tiles, and its closing run at d15723d read ``VDD`` 1.73% and ``VSS`` 1.32% at
+the top, ``VDD_DISP`` 5.25% as the command charges it, and the same sums at
+1.25 times (``make eco.checks``) (new in 1.2).
 
 The sign-off command's top-level check charges each tile's whole power to
 every supply net of the tile, which gives ``VDD_DISP`` seven times the
@@ -558,8 +568,9 @@ The design is not signed off. In release 1.1 the tile's sign-off passes, and
 the top's ends open on the one row in ``signoff/pending``: the sign-off
 command's ``VDD_DISP`` drop at the top (5.25% in top-44), which charges each
 tile's whole power to the net. ``doc/ir_drop.rst`` gives the project's figure
-in its place. The sign-off of release 1.2's ECO and what it leaves open are
-given in runs/eco_sector_mask.rst (new in 1.2).
+in its place. Release 1.2's ECO
+ends its sign-off open on the same row under its own name, with the same
+5.2456% (new in 1.2).
 
 These views and properties are handed over without a check of their own:
 

@@ -291,10 +291,16 @@ cores):
      - 0.3
      - 0.2
 
-The top's and the ECO's benches now take 3 sign-off cores each, the 6 that the top's had alone. The whole
-CI was not run, because it would have needed more cores than were free. In ci-parallel the steps used
-3,880 CPU seconds on 6 cores, and the ECO's step adds about 2,200, so we expect the run to grow from about
-630 s to about 1,000 s on 6 cores, inside the 20-minute aim. The top's bench at ``-j 3`` was not timed.
+With the top's and the ECO's benches at 3 sign-off cores each, the ECO's step would have added about
+2,200 CPU seconds to the 3,880 of ci-parallel, about 1,000 s on 6 cores. Release 1.1's top is locked, and
+the ECO's step runs every one of its bench runs on the patched RTL, which holds it whole, with coverage
+and mutants. So the release's top now runs lock, design and bench alone at ``-j 1``, and the ECO's step
+takes ``-j 5``.
+
+``.ci/run`` from a clean clone of 81d467a with an empty HOME, held to 6 cores with ``taskset`` while the
+ECO's project checks ran beside it (run ci-7), passed all 13 steps in 730 s (12 min 12 s wall for the
+script, with the package step): the release top's bench step in 117 s, the tile's in 528 s and the
+ECO's in 730 s.
 ``eco.bench.bad`` is not in CI: it builds a second Verilator model of the patched top (166 s and about 330
 CPU seconds at ``-j 4``) to show again what the mutants check already shows.
 

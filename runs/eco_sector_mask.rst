@@ -83,7 +83,7 @@ and FF. They decided the placement and repair of the new logic.
      - +16.5 ps
      - 9.1 ps
 
-The setup figure of the stage is its own extraction's, without the 5% derate of sign-off. Its worst path
+The setup figure is the stage's own extraction's, which differs from sign-off's. Its worst path
 from eco-6 on is the write of a mask register from the register port's bus registers at the west end of
 the spine to tile 4's flops at the east end, about 340 um.
 
@@ -249,8 +249,9 @@ DEF under ``[frozen]``. Three whole runs were made:
   ``masks`` holds the other six. That run was stopped, since its remaining checks would run again.
 * The third, ``make signoff.eco SIGNOFF_FLAGS="-j 8 --record"`` at commit d15723d, is the ECO's closing
   run. It ran on the build of release 1.1 that the tile-12 and top-44 run left (the same GDS files: tile
-  ``c7b35d21...0fad3``, top ``a69ddbe8...0d49d``), took 51 minutes for sign-off after the hand-off views, and
-  recorded its figures in ``runs/signoff.csv``.
+  ``c7b35d21...0fad3``, top ``a69ddbe8...0d49d``), exited 0 after 96 minutes (about 47 of sign-off after the hand-off views
+  and 47 of the project's checks, with CI and path runs beside it on 15 cores), and recorded its figures
+  in ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -308,3 +309,52 @@ listed under the ECO's name too. ``VDD`` reads 1.7297% and ``VSS`` 1.3154% (rele
 Release 1.2's top GDS is ``77245b40b860dde67213e9f21cf1b68130b5a1e72be96089113b4d496a6dfaf3`` (sha256).
 Release 1.1's are ``c7b35d21b53ca9973d307c99d128179e01a9ef46be6e1a441c4d08caac20fad3`` (tile, unchanged in 1.2)
 and ``a69ddbe8228826f50214293f577c4293e6f707dd0acb0e86090151215cf0d49d`` (top).
+
+Project checks on the ECO
+-------------------------
+
+``make eco.checks`` in the closing run points release 1.1's checks at the ECO's netlist, DEF, views and
+sign-off run (parasitics and IR), with the tile's files of release 1.1. The same checks had passed once
+before on eco-7 with the second sign-off run's parasitics.
+
+.. code-block:: text
+
+   chains always on       108 chains, lengths 385 to 393, spread 2.0% (limit 10%)
+   scan_in[96]  -> scan_out[96]   391 flops  pattern after 391 cycles, inverted: ok
+   scan_in[107] -> scan_out[107]  393 flops  pattern after 393 cycles, inverted: ok
+   PASS: 125 chains, rail on
+   PASS: 125 chains, rail off
+   insertion from the chip pin  424.4 ps at u_merge_unit/lower_wins_q[107]$_DFF_P_/CLK, limit 590 ps
+   skew over all registers      42.7 ps (late arrivals 381.7 to 424.4 ps), limit 100 ps
+   setup                        worst slack 33.7 ps, TNS 0.0 ps          (func, SS)
+   hold                         worst slack 8.4 ps                       (func, FF)
+   PASS: flat timing in every mode and corner
+   cycles checked from reset on 3651, cycles with an unknown top output or list_key 0
+   prompt lists compared with the model 1100 of 1100 crossings, 2.00 cycles apart
+   PASS: every top output and list_key known from reset on, and every prompt list matched the model
+   PASS: muon_sorter views, 13 items
+   chip, 8 tiles and top       20325   267519   7.60%
+   VDD 2.610, VDD_DISP 1.247, VSS 2.094 % at 1.25 times
+   PASS: every rail within 3.0% at 1.25 times the power
+
+The 24 mask flops joined four of the twelve top chains (96, 97, 106 and 107), which grew from 385 or 386
+flops to 390 to 393. The four-state runs use the patched bench, whose clamped and power-on runs leave the
+masks at their reset value, so they match the patched model as they match release 1.1's.
+
+``make eco.netlist_bench`` runs 17 of the patched bench's runs on the ECO's netlist with the tile's, in
+four states, with ``scan_en`` held at 0: all pass (``runs/checks.rst``). ``mask_sectors`` on a copy of
+the netlist with sector 16's AND gate tied open fails at set 17 (``make eco.netlist_bench.bad``).
+
+What failed or was left out
+---------------------------
+
+* The first two whole sign-off runs of the ECO failed (``design``, then ``gatesim``), as above; both were
+  faults of the bench list, not of the layout.
+* The estimate was written after six development runs of the ECO stage, not before the first.
+* ``mask_shift`` runs at RTL alone, so the masks under shift settings are not simulated on the netlist.
+  The scan shift through the new flops is the chain check above.
+* The ECO's closing run started from a build of release 1.1 (the tile-12 and top-44 run's, byte-equal
+  GDS), not from one clean checkout running ``make signoff`` and ``make signoff.eco`` in turn.
+* Sign-off's DRC ran on its default draw of 238 windows; no other draw was run on the ECO's GDS.
+* The stage's own extraction read +16.5 ps of setup at SS and sign-off +33.7 ps, both on a write of the
+  mask registers. Where the two differ was not looked into.
