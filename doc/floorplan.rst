@@ -466,7 +466,7 @@ inside a block reads a few ps worse in flat timing than in the block's own
 run. The flat timing across the hierarchy is the project's own check.
 
 The rx budget as laid out (new in 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+--------------------------------------
 
 Release 1.2 puts an AND gate from the sector masks on every ``rx_valid`` bit,
 after the port buffer and its hold buffer and ahead of the tile pin. The
