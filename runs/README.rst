@@ -486,15 +486,16 @@ that decided something are listed below the table.
      - 0 (router)
      - not recorded
    * - eco-7
-     - 620ae26 to 252f07a, on top-44
-     - ECO stage, GDS, views; escaped names for the mask flops; first whole sign-off of the ECO was stopped
-       on its bench list (18 runs, at most 12), the second (eco_sector_mask.rst) is the ECO's run
-     - +16.5 (the stage's own extraction)
+     - 620ae26 to d15723d, on top-44
+     - ECO stage, GDS, views; escaped names for the mask flops; three whole sign-off runs, the first failed
+       on its bench list (18 runs, at most 12), the second on the shift settings in the netlist runs, the
+       third at d15723d is the ECO's closing run (eco_sector_mask.rst), SIGNOFF OPEN on the VDD_DISP row
+     - +33.7 (sign-off); +16.5 (the stage's own extraction)
      - 0
-     - +9.1
+     - +9.2 (sign-off)
      - none (incremental)
      - 0 (router)
-     - not recorded
+     - top 4411
 
 Records
 -------
