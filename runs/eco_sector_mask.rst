@@ -345,6 +345,25 @@ masks at their reset value, so they match the patched model as they match releas
 four states, with ``scan_en`` held at 0: all pass (``runs/checks.rst``). ``mask_sectors`` on a copy of
 the netlist with sector 16's AND gate tied open fails at set 17 (``make eco.netlist_bench.bad``).
 
+Rebuild from a clean checkout of v1.2
+-------------------------------------
+
+A clean clone checked out at ``v1.2`` (06a694a), its ``build/`` a copy of release 1.1's closing build
+(tile-12 and top-44, with the tile's own sign-off run), ran ``make signoff.eco SIGNOFF_FLAGS="-j 8"``
+(without ``--record``). It patched, synthesized and laid out the ECO again, and wrote the same top GDS,
+DEF and netlist, byte for byte (GDS ``77245b40...6dfaf3``). Its sign-off:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN muon_sorter_eco (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+The ``record`` check, which the closing run left out because it recorded, holds the rebuild's figures
+within 2% of the closing run's. Its ``make eco.checks`` passed, as in the closing run. The run took 94 minutes, with the two DRC draws below running beside it.
+
+Two more draws of sign-off's DRC windows (``--only drc --seed 2`` and ``--seed 3``, 238 windows each) ran
+on the closing run's ECO GDS: both passed, with no marker outside the 13 rules that stock blocks break. Their union with the default draw was not counted.
+
 What failed or was left out
 ---------------------------
 
@@ -353,8 +372,10 @@ What failed or was left out
 * The estimate was written after six development runs of the ECO stage, not before the first.
 * ``mask_shift`` runs at RTL alone, so the masks under shift settings are not simulated on the netlist.
   The scan shift through the new flops is the chain check above.
-* The ECO's closing run started from a build of release 1.1 (the tile-12 and top-44 run's, byte-equal
-  GDS), not from one clean checkout running ``make signoff`` and ``make signoff.eco`` in turn.
-* Sign-off's DRC ran on its default draw of 238 windows; no other draw was run on the ECO's GDS.
+* The ECO's closing run and its rebuild started from a copy of release 1.1's closing build (the tile-12
+  and top-44 run's, byte-equal GDS), not from one clean checkout running ``make signoff`` and
+  ``make signoff.eco`` in turn, which would take about 4.5 hours here.
+* Sign-off's DRC ran on three draws of 238 windows of the ECO's GDS (default, seeds 2 and 3); how many of
+  the die's 1,188 windows they cover together was not counted.
 * The stage's own extraction read +16.5 ps of setup at SS and sign-off +33.7 ps, both on a write of the
   mask registers. Where the two differ was not looked into.
