@@ -106,7 +106,6 @@ $(eval $(call layout_level,sorter_tile))
 -include $(sort $(wildcard flow/*.mk))
 include tb/bench.mk
 include scripts/checks.mk
-include eco/sector_mask/eco.mk
 
 # SHORT TARGETS FOR BLOCK
 STAGES = synth floorplan place cts route final views picture

@@ -32,7 +32,8 @@
       "+test=railoff",
       "+test=resets",
       "+test=registers",
-      "+test=cfgbus"
+      "+test=cfgbus",
+      "+test=masks"
     ]
   },
   "spec": "doc/specification.rst",

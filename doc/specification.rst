@@ -412,11 +412,12 @@ hand-off views, the supplies and the timing at the chip ports.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f138527, the last change under ``rtl/``. Later
-RTL changes need a reason from a sign-off report, a review or a failing test.
-Release 1.1's RTL stays as it is. Release 1.2's sector masks are a patch to
-it (``eco/sector_mask/``), applied to a copy at build time and laid into the
-released top database as a functional ECO; the tiles are unchanged.
+Release 1.1's RTL was frozen at commit f138527. Release 1.2's sector masks
+were a patch to it, applied to a copy at build time and laid into the
+released top database as a functional ECO (tag ``v1.2``). Release 2.0 takes
+the patch into the RTL proper and is a new base-layer spin, so its RTL is
+open again until its own freeze, which this section will name.
+Release 1.x's outline is given here; release 2.0 re-derives it.
 The tile's outline follows from its synthesized area: die 98.334 x 82.620 um,
 core 96.174 x 80.460 um. The top's die is given in the floorplan document
 with the run that set it.

@@ -3,6 +3,7 @@
 
 import argparse
 import random
+from dataclasses import replace
 from pathlib import Path
 
 import muon_model as model
@@ -13,6 +14,7 @@ VALID_WORDS = 3
 DATA_WORDS = model.CHIP_CANDS * model.CAND_BITS // WORD_BITS
 LIST_WORDS = model.OUT_LIST * model.OBJ_BITS // WORD_BITS
 DEFAULT_WEIGHTS = (0x1F, 0x11F)
+MASK_SET_WORDS = 6
 
 
 # CANDIDATE BUILDING
@@ -332,6 +334,135 @@ def pair_units(rng, eta_window, phi_window):
     return crossings
 
 
+def masks_of(sector):
+    """Mask register values that take one chip sector out. Chip sector 3k+s is sector s of tile k, in azimuth
+    order."""
+    bits = 1 << sector
+    return bits & 0xFFF, bits >> 12
+
+
+def low_quality_crossing(rng, occupancy, quality_limit):
+    """Random candidates without addresses below a quality limit, as the background of a mask test."""
+    valid = [1 if rng.random() < occupancy else 0 for _ in range(model.CHIP_CANDS)]
+    words = []
+    for i in range(model.CHIP_CANDS):
+        f = fields(random_candidate(rng, i, 1.0))
+        f["quality"] = rng.randrange(quality_limit)
+        words.append(pack(**f))
+    return valid, words
+
+
+def set_quality(word, quality):
+    return (word & ~(0xF << 38)) | (quality & 0xF) << 38
+
+
+def copy_into(rng, valid, words, source, target, quality, kind):
+    """A copy of candidate source at target that matches it, by window or by a shared address."""
+    if kind == "address":
+        words[target], original = duplicate(rng, words[source], "address", quality=quality)
+        words[source] = with_addresses(words[source], original)
+        words[target] = (words[target] & ~0x3FF) | sector_phi(rng, target)
+    else:
+        words[target], _ = duplicate(rng, words[source], "window", rng.randrange(-4, 5), rng.randrange(-4, 5),
+                                     quality)
+    valid[target] = 1
+
+
+def sector_focus(rng, count):
+    """Crossings in which one sector holds the three best candidates, and each sector beside it holds a
+    lower-quality copy of one of them, so masking that sector both removes its candidates and lets the copies
+    live. The sectors take turns, so every sector leads count / 24 crossings."""
+    sectors = model.TILES * model.TILE_CANDS // model.PER_SECTOR
+    crossings = []
+    for number in range(count):
+        valid, words = low_quality_crossing(rng, 0.8, 10)
+        sector = number % sectors
+        first = model.PER_SECTOR * sector
+        for index in range(first, first + model.PER_SECTOR):
+            words[index] = set_quality(words[index], 15)
+            valid[index] = 1
+        kind = "address" if number // sectors % 2 else "window"
+        for neighbour in ((sector - 1) % sectors, (sector + 1) % sectors):
+            source = first + rng.randrange(model.PER_SECTOR)
+            target = model.PER_SECTOR * neighbour + rng.randrange(model.PER_SECTOR)
+            copy_into(rng, valid, words, source, target, rng.randrange(11, 15), kind)
+        crossings.append((valid, words))
+    return crossings
+
+
+def tile_edges(rng, count):
+    """A matching pair across every tile boundary, S2 of tile k-1 against S0 of tile k (the edge candidate
+    E of tile k-1), above a background of lower quality. E is the better one in half of the crossings, so a
+    masked S0 of tile k lets the S2 candidate of tile k-1 live. The rest have S2 better, or a tie."""
+    crossings = []
+    for number in range(count):
+        valid, words = low_quality_crossing(rng, 0.7, 10)
+        mode = number % 4
+        for tile in range(model.TILES):
+            s2 = model.TILE_CANDS * ((tile - 1) % model.TILES) + 6 + rng.randrange(model.PER_SECTOR)
+            s0 = model.TILE_CANDS * tile + rng.randrange(model.PER_SECTOR)
+            weaker = rng.randrange(11, 15)
+            if mode < 2:
+                s0_quality, s2_quality = 15, weaker
+            elif mode == 2:
+                s0_quality, s2_quality = weaker, 15
+            else:
+                s0_quality = s2_quality = 13
+            words[s0] = set_quality(words[s0], s0_quality)
+            valid[s0] = 1
+            copy_into(rng, valid, words, s0, s2, s2_quality, "address" if (number + tile) % 3 == 0 else "window")
+        crossings.append((valid, words))
+    return crossings
+
+
+def random_mask(rng, share):
+    return sum(1 << bit for bit in range(12) if rng.random() < share)
+
+
+def mask_chain(rng, params, steps):
+    """Parameter sets whose sector masks change one register at a time, north first, so that every state
+    between two writes is in the file as well. The chain ends with every sector masked, then the south half
+    open again."""
+    north = south = 0
+    sets = [params]
+    for step in range(steps):
+        if step % 2 == 0:
+            north = random_mask(rng, 0.3)
+        else:
+            south = random_mask(rng, 0.3)
+        sets.append(replace(params, sector_mask_north=north, sector_mask_south=south))
+    sets.append(replace(params, sector_mask_north=0xFFF, sector_mask_south=south))
+    sets.append(replace(params, sector_mask_north=0xFFF, sector_mask_south=0xFFF))
+    sets.append(replace(params, sector_mask_north=0xFFF, sector_mask_south=0))
+    return sets
+
+
+def check_distinct(name, crossings, parameter_sets, pairs):
+    """Stops unless each pair of sets gives a different prompt list in some crossing of the file."""
+    for first, second in pairs:
+        if not any(model.crossing(valid, words, parameter_sets[first])[0]
+                   != model.crossing(valid, words, parameter_sets[second])[0] for valid, words in crossings):
+            raise SystemExit(f"{name}: sets {first} and {second} give the same lists in every crossing")
+
+
+def shown(valid, words, params, candidates):
+    """Whether one of the candidates reaches the prompt list, known by bits 43:0 of its object."""
+    payload = (1 << 44) - 1
+    objects = {obj & payload for obj in model.crossing(valid, words, params)[0][1]}
+    return any(valid[i] and words[i] & payload in objects for i in candidates)
+
+
+def check_edges_freed(crossings, parameter_sets):
+    """Stops unless masking S0 of tile k alone (set k+1) brings an S2 candidate of tile k-1 into the prompt list
+    of some crossing, tile 7 for tile 0."""
+    for tile in range(model.TILES):
+        first = model.TILE_CANDS * ((tile - 1) % model.TILES) + 6
+        s2 = range(first, first + model.PER_SECTOR)
+        if not any(shown(valid, words, parameter_sets[1 + tile], s2) and not shown(valid, words, parameter_sets[0], s2)
+                   for valid, words in crossings):
+            raise SystemExit(f"mask_edges: S0 of tile {tile} masked never frees an S2 candidate of the tile before")
+
+
 # FILE WRITING
 
 def words_of(value, count):
@@ -348,12 +479,17 @@ def list_words(result):
     return [valid_bits] + words_of(data, LIST_WORDS)
 
 
-def write_case(path, seed, parameter_sets, crossings):
+def write_case(path, seed, parameter_sets, crossings, masks=False):
+    """Release 1.1's files have four words per parameter set. A file with masks adds the two mask registers,
+    six words per set, and says so in the upper half of its second word."""
     lines = [f"// {path.name}: made by model/make_cases.py with seed {seed}; "
              f"crossings {len(crossings)}, parameter sets {len(parameter_sets)}"]
-    body = [len(crossings), len(parameter_sets)]
+    if masks:
+        lines = [f"// {path.name}: made by model/make_cases.py of eco/sector_mask/model.patch with seed {seed}; "
+                 f"crossings {len(crossings)}, parameter sets {len(parameter_sets)} with sector masks"]
+    body = [len(crossings), len(parameter_sets) | (MASK_SET_WORDS << 16 if masks else 0)]
     for params in parameter_sets:
-        body += params.words()
+        body += params.words() + (params.mask_words() if masks else [])
     for valid, words in crossings:
         body += words_of(bits_to_int(valid), VALID_WORDS)
         body += words_of(sum(w << (model.CAND_BITS * i) for i, w in enumerate(words)), DATA_WORDS)
@@ -401,7 +537,38 @@ def main():
     for name, (seed, parameter_sets, build) in cases.items():
         rng = random.Random(seed)
         total += write_case(out / f"{name}.hex", seed, parameter_sets, build(rng))
-    print(f"wrote {len(cases)} files, {total} words")
+
+    # SECTOR MASKS
+    base = Parameters(6, 5, *DEFAULT_WEIGHTS)
+    sectors = model.TILES * model.TILE_CANDS // model.PER_SECTOR
+    single = [base] + [replace(base, sector_mask_north=n, sector_mask_south=s)
+                       for n, s in (masks_of(sector) for sector in range(sectors))]
+    s0_masks = [base] + [replace(base, sector_mask_north=n, sector_mask_south=s)
+                         for n, s in (masks_of(3 * tile) for tile in range(model.TILES))]
+    s0_masks.append(replace(base, sector_mask_north=0x249, sector_mask_south=0x249))
+    chain = mask_chain(random.Random(20), base, 12)
+    reset = Parameters()
+    north, south = 0x5A3, 0x2CD
+    resets = [reset, replace(reset, sector_mask_north=north), replace(reset, sector_mask_south=south),
+              replace(reset, sector_mask_north=north, sector_mask_south=south)]
+    mask_cases = {
+        "mask_sectors": (17, single, lambda rng: sector_focus(rng, 48),
+                         [(0, s) for s in range(1, len(single))]),
+        "mask_edges": (18, s0_masks, lambda rng: tile_edges(rng, 32),
+                       [(0, s) for s in range(1, len(s0_masks))]),
+        "mask_random": (19, chain, lambda rng: workload(rng, 64),
+                        [(s, s + 1) for s in range(len(chain) - 1)]),
+        "mask_resets": (21, resets, lambda rng: workload(rng, 64),
+                        [(a, b) for a in range(len(resets)) for b in range(a + 1, len(resets))]),
+    }
+    for name, (seed, parameter_sets, build, pairs) in mask_cases.items():
+        rng = random.Random(seed)
+        crossings = build(rng)
+        check_distinct(name, crossings, parameter_sets, pairs)
+        if name == "mask_edges":
+            check_edges_freed(crossings, parameter_sets)
+        total += write_case(out / f"{name}.hex", seed, parameter_sets, crossings, masks=True)
+    print(f"wrote {len(cases) + len(mask_cases)} files, {total} words")
 
 
 if __name__ == "__main__":

@@ -20,9 +20,14 @@ class Parameters:
     phi_window: int = 0
     prompt_weights: int = 0x1F
     disp_weights: int = 0x11F
+    sector_mask_north: int = 0
+    sector_mask_south: int = 0
 
     def words(self):
         return [self.eta_window, self.phi_window, self.prompt_weights, self.disp_weights]
+
+    def mask_words(self):
+        return [self.sector_mask_north, self.sector_mask_south]
 
 
 @dataclass(frozen=True)
@@ -165,8 +170,16 @@ def merge(entries):
     return valid_bits, objects
 
 
+def masked_valid(valid, params):
+    """rx_valid as the tiles see it. Bit 3j+s of SECTOR_MASK_NORTH masks sector s of tile j, and the same bit
+    of SECTOR_MASK_SOUTH sector s of tile 4+j, so the two registers side by side hold one bit per chip sector."""
+    masks = (params.sector_mask_north & 0xFFF) | (params.sector_mask_south & 0xFFF) << 12
+    return [0 if masks >> (index // PER_SECTOR) & 1 else bit for index, bit in enumerate(valid)]
+
+
 def crossing(valid, words, params):
     """Prompt and displaced lists of one crossing, each as (valid bits, objects)."""
+    valid = masked_valid(valid, params)
     killed = kill_mask(valid, words, params)
     prompt_entries = []
     disp_entries = []

@@ -63,6 +63,59 @@ words = [pack(phi=(128 * (i // 9) + 40 * ((i % 9) // 3)) % 1024, eta=0, pt=i, up
 expect("valid entries", prompt_valid, 0b111)
 expect("order by index", [(o >> 19) & 0x1FF for o in prompt_objects[:3]], [2, 5, 28])
 
+# SECTOR MASK BITS
+everywhere = [1] * model.CHIP_CANDS
+masked = model.masked_valid(everywhere, Parameters(sector_mask_north=0x001))
+expect("north bit 0 masks tile 0 S0", [i for i, bit in enumerate(masked) if not bit], [0, 1, 2])
+masked = model.masked_valid(everywhere, Parameters(sector_mask_north=0x800))
+expect("north bit 11 masks tile 3 S2", [i for i, bit in enumerate(masked) if not bit], [33, 34, 35])
+masked = model.masked_valid(everywhere, Parameters(sector_mask_south=0x001))
+expect("south bit 0 masks tile 4 S0", [i for i, bit in enumerate(masked) if not bit], [36, 37, 38])
+masked = model.masked_valid(everywhere, Parameters(sector_mask_south=0x010))
+expect("south bit 4 masks tile 5 S1", [i for i, bit in enumerate(masked) if not bit], [48, 49, 50])
+masked = model.masked_valid(everywhere, Parameters(sector_mask_north=0xF000, sector_mask_south=0x7000))
+expect("bits above 11 mask nothing", all(masked), True)
+
+# A MASKED CANDIDATE KILLS NOTHING
+valid = [0] * model.CHIP_CANDS
+words = [0] * model.CHIP_CANDS
+valid[9 * 2 + 1] = 1
+valid[9 * 2 + 4] = 1
+words[9 * 2 + 1] = pack(phi=300, eta=0, pt=40, upt=0, ip=0, quality=12)
+words[9 * 2 + 4] = pack(phi=302, eta=1, pt=30, upt=0, ip=0, quality=7)
+(prompt_valid, prompt_objects), _ = model.crossing(valid, words, Parameters(4, 4))
+expect("S0 kills S1", (prompt_valid, (prompt_objects[0] >> 19) & 0x1FF), (0b1, 40))
+(prompt_valid, prompt_objects), _ = model.crossing(valid, words, Parameters(4, 4, sector_mask_north=0x040))
+expect("masked S0 leaves S1", (prompt_valid, (prompt_objects[0] >> 19) & 0x1FF), (0b1, 30))
+(prompt_valid, _), (disp_valid, _) = model.crossing(valid, words, Parameters(4, 4, sector_mask_north=0x0C0))
+expect("both masked", (prompt_valid, disp_valid), (0, 0))
+
+# MASKED S0 AT EVERY TILE BOUNDARY, TILE 0 WRAPPING TO TILE 7
+# S0 of tile k beats the S2 copy of tile k-1 through the edge pair. Masked, it is also invalid as E of tile
+# k-1, so the copy lives.
+for tile in range(model.TILES):
+    before = (tile - 1) % model.TILES
+    s0 = 9 * tile + 2
+    s2 = 9 * before + 7
+    valid = [0] * model.CHIP_CANDS
+    words = [0] * model.CHIP_CANDS
+    valid[s0] = 1
+    valid[s2] = 1
+    words[s0] = pack(phi=(128 * tile + 2) % 1024, eta=20, pt=100, upt=0, ip=0, quality=14)
+    words[s2] = pack(phi=(128 * tile + 1020) % 1024, eta=22, pt=200, upt=0, ip=0, quality=9)
+    window = Parameters(4, 6)
+    masked = Parameters(4, 6, sector_mask_north=(1 << 3 * tile) & 0xFFF, sector_mask_south=(1 << 3 * tile) >> 12)
+    expect(f"tile {tile} S0 kills E copy in tile {before}", model.kill_mask(valid, words, window)[s2], True)
+    (prompt_valid, prompt_objects), _ = model.crossing(valid, words, masked)
+    expect(f"tile {tile} S0 masked, tile {before} S2 lives", (prompt_valid, (prompt_objects[0] >> 19) & 0x1FF),
+           (0b1, 200))
+    expect(f"tile {tile} S0 masked, sector field", prompt_objects[0] >> 44, 2 << 2 | 1)
+    masked_s2 = Parameters(4, 6, sector_mask_north=(4 << 3 * before) & 0xFFF,
+                           sector_mask_south=(4 << 3 * before) >> 12)
+    (prompt_valid, prompt_objects), _ = model.crossing(valid, words, masked_s2)
+    expect(f"tile {before} S2 masked, tile {tile} S0 stays", (prompt_valid, (prompt_objects[0] >> 19) & 0x1FF),
+           (0b1, 100))
+
 if failures:
     print("\n".join(failures))
     print("MODEL FAIL")

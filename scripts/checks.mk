@@ -221,25 +221,22 @@ CI_STEPS = \
   tools.present \
   ci.bench.sorter_tile \
   ci.bench.muon_sorter \
+  bench \
+  model.check \
   sorter_tile.place \
   sorter_tile.equivalence \
   ci.early.sorter_tile \
   ci.early.muon_sorter \
   checks.clamp \
   checks.floorplan \
-  checks.bad.cases \
-  eco.src \
-  ci.bench.muon_sorter_eco \
-  eco.model.check
+  checks.bad.cases
 CI_AFTER_PLACE = sorter_tile.equivalence ci.early.sorter_tile ci.early.muon_sorter checks.clamp checks.floorplan
-CI_AFTER_ECO_SRC = ci.bench.muon_sorter_eco eco.model.check
 CI_LOGS = $(CHECKS_BUILD)/ci
 
-# Sign-off cores by step. With the layout's 4 threads, the runs that overlap take about 13 cores. The ECO's
-# bench takes most of the 6 cores that the top's had alone, because its mutants are the longest step.
+# Sign-off cores by step. With the layout's 4 threads, the runs that overlap take about 13 cores. The top's bench
+# takes most of them, because its mutants are the longest step.
 CI_BENCH_JOBS_sorter_tile ?= 2
-CI_BENCH_JOBS_muon_sorter ?= 1
-CI_BENCH_JOBS_muon_sorter_eco ?= 5
+CI_BENCH_JOBS_muon_sorter ?= 5
 CI_EARLY_JOBS ?= 2
 
 tools.present:
@@ -252,15 +249,6 @@ tools.present:
 ci.bench.%:
 	signoff run signoff/$*.toml -j $(CI_BENCH_JOBS_$*) --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
-# The ECO's bench, coverage and mutants run on the patched copy, which its own step writes first.
-ci.bench.muon_sorter_eco: eco.src
-
-# Release 1.1's top runs its lock, design and bench checks alone. Its RTL and bench are locked, and the ECO's
-# step runs every one of its bench runs on the patched RTL, which holds it whole, and draws the mutants and
-# coverage there.
-ci.bench.muon_sorter:
-	signoff run signoff/muon_sorter.toml -j $(CI_BENCH_JOBS_muon_sorter) --only lock,design,bench --out build/signoff/muon_sorter.ci
-
 ci.early.sorter_tile: sorter_tile.place
 	signoff run signoff/sorter_tile.toml -j $(CI_EARLY_JOBS) --early $(TILE_PLACED_DEF) --out build/signoff/sorter_tile.early
 
@@ -268,7 +256,6 @@ ci.early.muon_sorter: muon_sorter.synth
 	signoff run signoff/muon_sorter.toml -j $(CI_EARLY_JOBS) --early $(TOP_SYNTH) --out build/signoff/muon_sorter.early
 
 $(addprefix ci.step.,$(CI_AFTER_PLACE)): ci.step.sorter_tile.place
-$(addprefix ci.step.,$(CI_AFTER_ECO_SRC)): ci.step.eco.src
 
 $(addprefix ci.step.,$(CI_STEPS)): ci.step.%:
 	@mkdir -p $(CI_LOGS)

@@ -1,7 +1,8 @@
 # TESTBENCH RUNS
 BENCH_BUILD = build/tb
 BENCH_LIST = tb/muon_sorter_tb.f
-BENCH_TESTS = workload boundaries invalid params clamps clamped railoff resets weights0 registers cfgbus
+BENCH_TESTS = workload boundaries invalid params clamps clamped railoff resets weights0 registers cfgbus masks \
+  mask_shift
 BENCH_PERIOD_NS = 0.924
 BENCH_BINARY = $(BENCH_BUILD)/verilator/muon_sorter_tb
 BENCH_SOURCES = $(shell cat $(BENCH_LIST))
@@ -30,6 +31,30 @@ bench: bench.list $(BENCH_BINARY)
 	  test "$$last" = "BENCH PASS" || { failed=1; verdict="BENCH FAIL"; }; \
 	  printf '%-12s %-11s %6.2f s\n' $$test "$${verdict:-no verdict}" $$seconds; \
 	done; exit $$failed
+
+# BENCH ON A COPY WITH A STUCK MASK BIT
+# Passes only when some mask run fails on it. The copy of the RTL goes to build/, and the bench reads its crossing
+# files from tests/cases as the bench of the sources does.
+BENCH_BAD_PATCH = tests/cases/bad_sector_mask_stuck.patch
+BENCH_BAD_BUILD = $(BENCH_BUILD)/bad
+BENCH_BAD_TESTS = mask_sectors mask_edges mask_random mask_timing mask_resets mask_railoff mask_shift
+
+bench.bad: $(BENCH_SOURCES) $(BENCH_LIST) $(BENCH_BAD_PATCH)
+	@rm -rf $(BENCH_BAD_BUILD) && mkdir -p $(BENCH_BAD_BUILD)/src $(BENCH_BAD_BUILD)/runs
+	@cp -r rtl tb $(BENCH_BAD_BUILD)/src/
+	@patch -p1 -s --no-backup-if-mismatch -d $(BENCH_BAD_BUILD)/src < $(BENCH_BAD_PATCH) \
+	  || { echo "$(BENCH_BAD_PATCH) does not apply"; exit 1; }
+	@cd $(BENCH_BAD_BUILD)/src && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module muon_sorter_tb -f tb/muon_sorter_tb.f --Mdir $(CURDIR)/$(BENCH_BAD_BUILD)/verilator -o muon_sorter_tb \
+	  > $(CURDIR)/$(BENCH_BAD_BUILD)/build.log 2>&1 || { tail -30 $(CURDIR)/$(BENCH_BAD_BUILD)/build.log; exit 1; }
+	@: > $(BENCH_BAD_BUILD)/failed; for test in $(BENCH_BAD_TESTS); do \
+	  $(BENCH_BAD_BUILD)/verilator/muon_sorter_tb +test=$$test +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+20 \
+	    > $(BENCH_BAD_BUILD)/runs/$$test.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_BAD_BUILD)/runs/$$test.log | grep -v '^$$' | tail -1); \
+	  test "$$last" = "BENCH PASS" || echo $$test >> $(BENCH_BAD_BUILD)/failed; \
+	done
+	@test -s $(BENCH_BAD_BUILD)/failed || { echo "FAIL: no mask run fails with $(BENCH_BAD_PATCH)"; exit 1; }
+	@echo "PASS: the stuck mask bit is caught by $$(xargs < $(BENCH_BAD_BUILD)/failed)"
 
 # TILE BENCH
 # The tile's own bench, at its ports. It takes the clock gate cell's model, as the top's list does.
@@ -65,5 +90,5 @@ model.check:
 cases:
 	python3 model/make_cases.py
 
-.PHONY: bench bench.list bench.tile model.check cases FORCE
+.PHONY: bench bench.bad bench.list bench.tile model.check cases FORCE
 FORCE:

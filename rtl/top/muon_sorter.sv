@@ -65,6 +65,10 @@ module muon_sorter
   logic [PHI_WINDOW_BITS-1:0]                       par_phi_window;
   logic [PROMPT_WEIGHT_BITS-1:0]                    par_prompt_weights;
   logic [DISP_WEIGHT_BITS-1:0]                      par_disp_weights;
+  logic [11:0]                                      sector_mask_north;
+  logic [11:0]                                      sector_mask_south;
+  logic [TILES*SECTORS-1:0]                         sector_mask;
+  logic [CHIP_CANDS-1:0]                            rx_valid_masked;
 
   // TILE LINKS
   logic [TILES-1:0][EDGE_CANDS-1:0]                 edge_valid;
@@ -127,8 +131,20 @@ module muon_sorter
     .par_eta_window     (par_eta_window),
     .par_phi_window     (par_phi_window),
     .par_prompt_weights (par_prompt_weights),
-    .par_disp_weights   (par_disp_weights)
+    .par_disp_weights   (par_disp_weights),
+    .sector_mask_north  (sector_mask_north),
+    .sector_mask_south  (sector_mask_south)
   );
+
+  // SECTOR MASKS (release 1.2)
+  // Mask bit 3k+s clears the valid bits of sector s of tile k, rx_valid bits 9k+3s to 9k+3s+2, before the
+  // tile's candidate input registers. rx_data passes unchanged.
+  assign sector_mask = {sector_mask_south, sector_mask_north};
+
+  for (genvar sector = 0; sector < TILES * SECTORS; sector++) begin : g_sector_mask
+    assign rx_valid_masked[sector*PER_SECTOR +: PER_SECTOR] =
+      rx_valid[sector*PER_SECTOR +: PER_SECTOR] & {PER_SECTOR{~sector_mask[sector]}};
+  end
 
   power_control u_power_control (
     .clk            (clk),
@@ -149,7 +165,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[0]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[0*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[0*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[0*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[0]),
     .edge_out_data      (edge_data[0]),
@@ -180,7 +196,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[1]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[1*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[1*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[1*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[1]),
     .edge_out_data      (edge_data[1]),
@@ -211,7 +227,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[2]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[2*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[2*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[2*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[2]),
     .edge_out_data      (edge_data[2]),
@@ -242,7 +258,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[3]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[3*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[3*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[3*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[3]),
     .edge_out_data      (edge_data[3]),
@@ -273,7 +289,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[4]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[4*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[4*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[4*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[4]),
     .edge_out_data      (edge_data[4]),
@@ -304,7 +320,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[5]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[5*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[5*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[5*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[5]),
     .edge_out_data      (edge_data[5]),
@@ -335,7 +351,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[6]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[6*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[6*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[6*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[6]),
     .edge_out_data      (edge_data[6]),
@@ -366,7 +382,7 @@ module muon_sorter
     .clk                (clk),
     .rst                (rst_tile[7]),
     .cand_strobe        (rx_strobe),
-    .cand_valid         (rx_valid[7*TILE_CANDS +: TILE_CANDS]),
+    .cand_valid         (rx_valid_masked[7*TILE_CANDS +: TILE_CANDS]),
     .cand_data          (rx_data[7*TILE_CANDS*CAND_BITS +: TILE_CANDS*CAND_BITS]),
     .edge_out_valid     (edge_valid[7]),
     .edge_out_data      (edge_data[7]),

@@ -29,7 +29,11 @@ module register_block
   output logic [ETA_WINDOW_BITS-1:0]    par_eta_window,
   output logic [PHI_WINDOW_BITS-1:0]    par_phi_window,
   output logic [PROMPT_WEIGHT_BITS-1:0] par_prompt_weights,
-  output logic [DISP_WEIGHT_BITS-1:0]   par_disp_weights
+  output logic [DISP_WEIGHT_BITS-1:0]   par_disp_weights,
+
+  // SECTOR MASKS (release 1.2)
+  output logic [11:0]                   sector_mask_north,
+  output logic [11:0]                   sector_mask_south
 );
 
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
@@ -39,6 +43,8 @@ module register_block
   localparam logic [7:0] ADDR_PROMPT_WEIGHTS = 8'h04;
   localparam logic [7:0] ADDR_DISP_WEIGHTS = 8'h05;
   localparam logic [7:0] ADDR_STROBE_ERRORS = 8'h06;
+  localparam logic [7:0] ADDR_SECTOR_MASK_NORTH = 8'h07;
+  localparam logic [7:0] ADDR_SECTOR_MASK_SOUTH = 8'h08;
 
   localparam logic [PROMPT_WEIGHT_BITS-1:0] PROMPT_WEIGHTS_RESET = 8'h1F;
   localparam logic [DISP_WEIGHT_BITS-1:0] DISP_WEIGHTS_RESET = 12'h11F;
@@ -57,6 +63,8 @@ module register_block
   logic [PHI_WINDOW_BITS-1:0]    phi_window_q;
   logic [PROMPT_WEIGHT_BITS-1:0] prompt_weights_q;
   logic [DISP_WEIGHT_BITS-1:0]   disp_weights_q;
+  logic [11:0]                   sector_mask_north_q;
+  logic [11:0]                   sector_mask_south_q;
 
   logic                          accepted_q;
   logic                          strobe_drop;
@@ -114,6 +122,8 @@ module register_block
         ADDR_PROMPT_WEIGHTS: read_value[PROMPT_WEIGHT_BITS-1:0] = prompt_weights_q;
         ADDR_DISP_WEIGHTS: read_value[DISP_WEIGHT_BITS-1:0] = disp_weights_q;
         ADDR_STROBE_ERRORS: read_value = {error_sticky_q, {(31-ERROR_COUNT_BITS){1'b0}}, error_count_q};
+        ADDR_SECTOR_MASK_NORTH: read_value[11:0] = sector_mask_north_q;
+        ADDR_SECTOR_MASK_SOUTH: read_value[11:0] = sector_mask_south_q;
         default: read_value = '0;
       endcase
     end
@@ -141,6 +151,23 @@ module register_block
       endcase
     end
   end
+
+  // SECTOR MASKS
+  // Bit 3j+s masks sector s of tile j (north) or tile 4+j (south). The masks act on rx_valid ahead of the
+  // tiles' candidate input registers, so a crossing uses the values written by every access served at an
+  // edge before its edge 0, as the active parameter set does. Reset by the core reset only.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sector_mask_north_q <= '0;
+      sector_mask_south_q <= '0;
+    end else if (write) begin
+      if (request_addr == ADDR_SECTOR_MASK_NORTH) sector_mask_north_q <= request_wdata;
+      if (request_addr == ADDR_SECTOR_MASK_SOUTH) sector_mask_south_q <= request_wdata;
+    end
+  end
+
+  assign sector_mask_north = sector_mask_north_q;
+  assign sector_mask_south = sector_mask_south_q;
 
   // STROBE RULE
   assign strobe_accept = rx_strobe & ~rst & ~accepted_q;

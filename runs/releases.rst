@@ -1,0 +1,47 @@
+Releases and their GDS files
+============================
+
+The sha256 of each release's GDS files, from the run that closed it. A rebuild of a release from a clean
+checkout of its tag is compared with these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - tag (commit)
+     - level
+     - GDS sha256
+     - closing run
+   * - 1.0
+     - v1.0 (0107f49)
+     - sorter_tile
+     - c7b35d21b53ca9973d307c99d128179e01a9ef46be6e1a441c4d08caac20fad3
+     - tile-11, clean checkout of 0107f49
+   * - 1.0
+     - v1.0 (0107f49)
+     - muon_sorter
+     - a69ddbe8228826f50214293f577c4293e6f707dd0acb0e86090151215cf0d49d
+     - top-43, clean checkout of 0107f49
+   * - 1.1
+     - v1.1 (df6e909)
+     - sorter_tile
+     - c7b35d21b53ca9973d307c99d128179e01a9ef46be6e1a441c4d08caac20fad3
+     - tile-12, clean checkout of df6e909 (the same file as 1.0)
+   * - 1.1
+     - v1.1 (df6e909)
+     - muon_sorter
+     - a69ddbe8228826f50214293f577c4293e6f707dd0acb0e86090151215cf0d49d
+     - top-44, clean checkout of df6e909 (the same file as 1.0)
+   * - 1.2
+     - v1.2 (06a694a)
+     - sorter_tile
+     - c7b35d21b53ca9973d307c99d128179e01a9ef46be6e1a441c4d08caac20fad3
+     - release 1.1's tile, unchanged
+   * - 1.2
+     - v1.2 (06a694a)
+     - muon_sorter (ECO)
+     - 77245b40b860dde67213e9f21cf1b68130b5a1e72be96089113b4d496a6dfaf3
+     - eco-7 at d15723d, and a clean checkout of v1.2 on a copy of release 1.1's build
+
+At 1.2 the top's ECO starts from release 1.1's final top database, so ``make signoff`` and then ``make
+signoff.eco`` at the tag rebuild both releases.
