@@ -334,6 +334,99 @@ next write of 0 starts a whole new sequence from its own serve edge.
 STATUS.CLAMPED and STATUS.RELEASING are the top's copy of the same rule, and
 change at the same edges as the tiles' clamps.
 
+Power plan (new in 2.0)
+-----------------------
+
+Release 1.x clocks every register on every cycle, and a register that loads
+once a crossing holds its value through an enable multiplexer. Release 2.0
+puts those registers behind integrated clock gates and removes the
+multiplexers. The function, the ports and the latencies do not change.
+
+Power is judged at TT on the final netlists with extracted parasitics, over
+two workloads. The peak workload is sign-off's: the bench's workload run, a
+crossing every second cycle, counted over the window of its 1,100 crossings
+(931.854 to 2962.806 ns, the edges that sample the first and the last of
+them). The operational workload is the project's activity stimulus, the same
+crossings once every 27 cycles, with the project's power script. The targets
+are 10% below release 1.2 at the peak and 40% below it on the operational
+workload, both levels together.
+
+Release 1.2 at the peak, from sign-off's power check with the window
+(``runs/power_baseline.rst``), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total
+     - clock network
+     - registers
+     - combinational
+     - leakage
+   * - tile, one copy
+     - 20.835
+     - 3.200
+     - 9.805
+     - 7.830
+     - 0.032
+   * - top without its tiles
+     - 23.654
+     - 3.058
+     - 8.397
+     - 12.199
+     - 0.046
+   * - chip (eight tiles and the top)
+     - 190.33
+     - 28.66
+     - 86.84
+     - 74.84
+     - 0.30
+
+The clock pin of a scan flop takes about 1.2 fJ a cycle at TT, 1.30 uW at
+the core clock, so the tile's 5,612 flops take about 7.3 mW of its 9.8 mW of
+register power whether they load or not. At the peak a stage holds a
+crossing in every second cycle, and on the operational workload in one cycle
+of 27.
+
+Expected saving of each change, written before the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - peak, per tile (mW)
+     - operational, per tile (mW)
+   * - gates on the tile's registers that load once a crossing, about 4,800
+       of 5,612 flops (the candidate input registers stay on their
+       multiplexers unless their gating check meets): their clock pins see
+       half the edges at the peak and one in 27 in operation
+     - 3.1
+     - 6.0
+   * - the clock tree's leaf level behind the gates, about half of the tree,
+       less the gates' own clock power
+     - 0.6
+     - 1.4
+   * - the enable multiplexers removed, about 4,900 cells, a fifth of the
+       combinational power they take part in
+     - 1.5
+     - 0.1
+   * - a smaller tile (about 15% less cell area), shorter wires
+     - 0.4
+     - 0.05
+   * - total per tile
+     - 5.6 (27%)
+     - 7.5 (about two thirds)
+
+The top's list input and merge registers (about 4,500 flops) load in every
+cycle at the peak, because the merge unit takes the prompt and displaced
+lists on alternate cycles, so gates there save nothing at the peak. On the
+operational workload they would save about 6 mW of the chip's estimated
+100 mW. With the tile's gates alone we expect the chip's peak power to fall
+by about 24% (to about 145 mW) and its operational power by about 60%, so
+the top stays free-running unless the measured operational saving misses
+40%. The operational figures above are estimates from the peak breakdown;
+the measured release 1.2 operational figure is in ``runs/power_baseline.rst``.
+
 Resets
 ------
 

@@ -138,3 +138,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first global placement"
+
+# POWER WINDOW
+# The workload run's 1,100 crossings, as in the tile's configuration.
+[power]
+from_ns = 931.854
+to_ns = 2962.806

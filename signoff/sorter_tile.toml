@@ -98,3 +98,10 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 top = "sorter_tile_tb"
 files = ["tb/sorter_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# POWER WINDOW
+# The workload run's 1,100 crossings, from the edge that samples the first to the edge that samples the last.
+# Reset, the parameter writes and the clamp release come before it (runs/power_baseline.rst).
+[power]
+from_ns = 931.854
+to_ns = 2962.806
