@@ -62,27 +62,38 @@ proc clock_pin_slew {clock corner} {
     return $worst
 }
 
-# Every register clock pin must hang on a buffer of a built tree: a register fed straight from the clock
-# port or from a clock gate has no tree.
+# Every register clock pin must hang on a buffer of a built tree, or on a clock gate whose own clock pin
+# does. A register or gate fed straight from the clock port has no tree.
+proc clock_driver_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    }
+    return ""
+}
+proc on_built_tree {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return 0 }
+    set gate [clock_driver_gate $net]
+    if {$gate eq ""} { return 1 }
+    on_built_tree [[$gate findITerm CLK] getNet]
+}
 proc check_clock_tree_built {} {
     set bare {}
     set gated 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm CLK] getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { lappend bare [$inst getName]; continue }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[string match ICG* [$master getName]]} { lappend bare [$inst getName] }
+        if {![on_built_tree [[$inst findITerm CLK] getNet]]} { lappend bare [$inst getName] }
+    }
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr gated }
         }
     }
-    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-        set gate_name [get_full_name $gate]
-        set sinks [get_fanout -from [get_pins $gate_name/GCLK] -endpoints_only -flat]
-        puts [format "clock gate %s: %d registers behind it" $gate_name [llength $sinks]]
-        incr gated [llength $sinks]
-    }
+    puts [format "clock gates: %d, with %d registers on their own outputs" $gates $gated]
     if {[llength $bare]} { error "[llength $bare] registers have no clock tree, such as [lindex $bare 0]" }
     return $gated
 }

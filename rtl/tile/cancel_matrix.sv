@@ -6,6 +6,7 @@ module cancel_matrix
   input  logic                                                          rst,
   input  logic                                                          load_differences,  // stage 1 holds a crossing
   input  logic                                                          load_kills,        // stage 2 holds a crossing
+  input  logic                                                          scan_en,
 
   // CANDIDATES 0 TO 8 AND EDGE CANDIDATES AS 9 TO 11, STAGE 1
   input  logic [TILE_CANDS+EDGE_CANDS-1:0]                              valid,
@@ -57,6 +58,7 @@ module cancel_matrix
     pair_unit u_pair (
       .clk          (clk),
       .load         (load_differences),
+      .scan_en      (scan_en),
       .low_valid    (valid[LOW]),
       .low_phi      (phi[LOW]),
       .low_eta      (eta[LOW]),
@@ -86,16 +88,25 @@ module cancel_matrix
   end
 
   // EDGE 3 REGISTERS
-  always_ff @(posedge clk) begin
-    if (load_kills) begin
-      own_kill <= member_kill[TILE_CANDS-1:0];
-    end
+  // The gate also opens for the reset, so edge_kill clears on the edge that it always did. own_kill then
+  // loads during the reset as well, which nothing reads.
+  logic kill_clk;
+
+  clock_gate u_kill_clock_gate (
+    .clk         (clk),
+    .enable      (load_kills | rst),
+    .test_enable (scan_en),
+    .gated_clk   (kill_clk)
+  );
+
+  always_ff @(posedge kill_clk) begin
+    own_kill <= member_kill[TILE_CANDS-1:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge kill_clk) begin
     if (rst) begin
       edge_kill <= '0;
-    end else if (load_kills) begin
+    end else begin
       edge_kill <= member_kill[MEMBERS-1:TILE_CANDS];
     end
   end

@@ -4,6 +4,7 @@ module disp_ranker
 (
   input  logic                                   clk,            // region clock
   input  logic                                   rst,            // registered ctl_disp_rst
+  input  logic                                   scan_en,
   input  logic [6:1]                             stage_valid,
 
   // CANDIDATE FIELDS
@@ -46,6 +47,7 @@ module disp_ranker
   ) u_sorter (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .stage_valid  (stage_valid[5:1]),
     .key          (key),
     .eligible     (eligible),
@@ -56,19 +58,36 @@ module disp_ranker
   );
 
   // OUTPUT REGISTERS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= '0;
-    end else if (stage_valid[6]) begin
-      out_valid <= entry_valid;
-    end
-  end
+  // As in the sorter, each slot's gate also opens for the reset, and the object and key load with it.
+  for (genvar slot = 0; slot < TILE_LIST; slot++) begin : g_slot
+    logic                slot_clk;
+    logic                held_valid;
+    logic [OBJ_BITS-1:0] held_object;
+    logic [KEY_BITS-1:0] held_key;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
-      out_object <= entry_object;
-      out_key <= entry_key;
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_valid[6] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= entry_valid[slot];
+      end
     end
+
+    always_ff @(posedge slot_clk) begin
+      held_object <= entry_object[slot];
+      held_key <= entry_key[slot];
+    end
+
+    assign out_valid[slot] = held_valid;
+    assign out_object[slot] = held_object;
+    assign out_key[slot] = held_key;
   end
 
   // Scan inputs stay open here, and the chains are stitched after placement.

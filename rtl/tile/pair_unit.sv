@@ -4,6 +4,7 @@ module pair_unit
 (
   input  logic                               clk,
   input  logic                               load,           // stage 1 holds a crossing
+  input  logic                               scan_en,
 
   // OPERANDS, LOWER AND HIGHER AZIMUTH
   input  logic                               low_valid,
@@ -64,16 +65,22 @@ module pair_unit
   logic                address_shared_s2;
   logic                both_addressed_s2;
   logic                high_loses_s2;  // high is killed on a match, ties included
+  logic                stage2_clk;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      pair_valid_s2 <= low_valid & high_valid;
-      eta_distance_s2 <= eta_distance;
-      phi_distance_s2 <= phi_distance;
-      address_shared_s2 <= address_shared;
-      both_addressed_s2 <= both_addressed;
-      high_loses_s2 <= low_quality >= high_quality;
-    end
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    pair_valid_s2 <= low_valid & high_valid;
+    eta_distance_s2 <= eta_distance;
+    phi_distance_s2 <= phi_distance;
+    address_shared_s2 <= address_shared;
+    both_addressed_s2 <= both_addressed;
+    high_loses_s2 <= low_quality >= high_quality;
   end
 
   // WINDOWS AND KILLS

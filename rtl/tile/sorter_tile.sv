@@ -68,7 +68,9 @@ module sorter_tile
   end
 
   // CANDIDATE INPUT REGISTERS
-  // The S0 words and the valid bits are reset, so edge_out is 0 once reset has acted.
+  // These registers keep their enable multiplexers. cand_strobe arrives 660 ps into the cycle, and a gate's
+  // clock pin is about 120 ps ahead of its registers, so the gating check missed by 27.5 ps at SS.
+  // The valid bits and the S0 words are reset, so edge_out is 0 once reset has acted.
   localparam int EDGE_BITS = EDGE_CANDS * CAND_BITS;
 
   logic [TILE_CANDS-1:0]                      cand_valid_s0;
@@ -96,23 +98,25 @@ module sorter_tile
   assign edge_out_valid = cand_valid_s0[EDGE_CANDS-1:0];
   assign edge_out_data = sector0_data_s0;
 
-  // STAGE 1, OWN CANDIDATES AND PARAMETER PORT REGISTERS
-  logic [TILE_CANDS-1:0][CAND_BITS-1:0]  cand_s1;
-  logic [TILE_CANDS-1:0]                 cand_valid_s1;
-  logic [ETA_WINDOW_BITS-1:0]            eta_window_q;
-  logic [PHI_WINDOW_BITS-1:0]            phi_window_q;
-  logic [PROMPT_WEIGHT_BITS-1:0]         prompt_weights_q;
-  logic [DISP_WEIGHT_BITS-1:0]           disp_weights_q;
+  // STAGE 1, PARAMETER PORT REGISTERS
+  logic [ETA_WINDOW_BITS-1:0]    eta_window_q;
+  logic [PHI_WINDOW_BITS-1:0]    phi_window_q;
+  logic [PROMPT_WEIGHT_BITS-1:0] prompt_weights_q;
+  logic [DISP_WEIGHT_BITS-1:0]   disp_weights_q;
+  logic                          parameter_clk;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      cand_s1 <= cand_data_s0;
-      cand_valid_s1 <= cand_valid_s0;
-      eta_window_q <= par_eta_window;
-      phi_window_q <= par_phi_window;
-      prompt_weights_q <= par_prompt_weights;
-      disp_weights_q <= par_disp_weights;
-    end
+  clock_gate u_parameter_clock_gate (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
+    eta_window_q <= par_eta_window;
+    phi_window_q <= par_phi_window;
+    prompt_weights_q <= par_prompt_weights;
+    disp_weights_q <= par_disp_weights;
   end
 
   // STAGE 1, EDGE PORT REGISTERS
@@ -123,16 +127,141 @@ module sorter_tile
   logic [EDGE_CANDS-1:0][QUAL_BITS-1:0]                edge_quality_s1;
   logic [EDGE_CANDS-1:0][STATIONS-1:0][ADDR_BITS-1:0] edge_address_s1;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      edge_valid_s1 <= edge_in_valid;
-      for (int position = 0; position < EDGE_CANDS; position++) begin
-        edge_phi_s1[position] <= edge_in_data[position*CAND_BITS+PHI_LSB +: PHI_BITS];
-        edge_eta_s1[position] <= edge_in_data[position*CAND_BITS+ETA_LSB +: ETA_BITS];
-        edge_quality_s1[position] <= edge_in_data[position*CAND_BITS+QUAL_LSB +: QUAL_BITS];
-        edge_address_s1[position] <= edge_in_data[position*CAND_BITS+ADDR_LSB +: STATIONS*ADDR_BITS];
-      end
+  for (genvar position = 0; position < EDGE_CANDS; position++) begin : g_edge
+    localparam int WORD_LSB = position * CAND_BITS;
+
+    logic                                edge_clk;
+    logic                                held_valid;
+    logic [PHI_BITS-1:0]                 held_phi;
+    logic [ETA_BITS-1:0]                 held_eta;
+    logic [QUAL_BITS-1:0]                held_quality;
+    logic [STATIONS-1:0][ADDR_BITS-1:0]  held_address;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_valid[0]),
+      .test_enable (scan_en),
+      .gated_clk   (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk) begin
+      held_valid <= edge_in_valid[position];
+      held_phi <= edge_in_data[WORD_LSB+PHI_LSB +: PHI_BITS];
+      held_eta <= edge_in_data[WORD_LSB+ETA_LSB +: ETA_BITS];
+      held_quality <= edge_in_data[WORD_LSB+QUAL_LSB +: QUAL_BITS];
+      held_address <= edge_in_data[WORD_LSB+ADDR_LSB +: STATIONS*ADDR_BITS];
     end
+
+    assign edge_valid_s1[position] = held_valid;
+    assign edge_phi_s1[position] = held_phi;
+    assign edge_eta_s1[position] = held_eta;
+    assign edge_quality_s1[position] = held_quality;
+    assign edge_address_s1[position] = held_address;
+  end
+
+  // CANDIDATE PIPELINE, STAGES 1 TO 5
+  // One gate per candidate and stage. The stage 4 group takes the candidate's kill bits with it.
+  logic [TILE_CANDS-1:0][CAND_BITS-1:0]  cand_s1;
+  logic [TILE_CANDS-1:0]                 cand_valid_s1;
+  logic [TILE_CANDS-1:0]                 cand_valid_s4;
+  logic [TILE_CANDS-1:0][PARAM_BITS-1:0] object_s5;
+  logic [TILE_CANDS-1:0]                 own_kill_s3;
+  logic [TILE_CANDS-1:0]                 own_kill_s4;
+  logic [EDGE_CANDS-1:0]                 edge_kill_in_q;
+
+  for (genvar index = 0; index < TILE_CANDS; index++) begin : g_candidate
+    logic                  clk_s1;
+    logic                  clk_s2;
+    logic                  clk_s3;
+    logic                  clk_s4;
+    logic                  clk_s5;
+    logic [CAND_BITS-1:0]  held_cand_s1;
+    logic                  held_valid_s1;
+    logic [PARAM_BITS-1:0] held_object_s2;
+    logic                  held_valid_s2;
+    logic [PARAM_BITS-1:0] held_object_s3;
+    logic                  held_valid_s3;
+    logic [PARAM_BITS-1:0] held_object_s4;
+    logic                  held_valid_s4;
+    logic                  held_kill_s4;
+    logic [PARAM_BITS-1:0] held_object_s5;
+
+    clock_gate u_clock_gate_s1 (
+      .clk         (clk),
+      .enable      (stage_valid[0]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_s1)
+    );
+
+    clock_gate u_clock_gate_s2 (
+      .clk         (clk),
+      .enable      (stage_valid[1]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_s2)
+    );
+
+    clock_gate u_clock_gate_s3 (
+      .clk         (clk),
+      .enable      (stage_valid[2]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_s3)
+    );
+
+    clock_gate u_clock_gate_s4 (
+      .clk         (clk),
+      .enable      (stage_valid[3]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_s4)
+    );
+
+    clock_gate u_clock_gate_s5 (
+      .clk         (clk),
+      .enable      (stage_valid[4]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_s5)
+    );
+
+    always_ff @(posedge clk_s1) begin
+      held_cand_s1 <= cand_data_s0[index];
+      held_valid_s1 <= cand_valid_s0[index];
+    end
+
+    always_ff @(posedge clk_s2) begin
+      held_object_s2 <= held_cand_s1[PARAM_BITS-1:0];
+      held_valid_s2 <= held_valid_s1;
+    end
+
+    always_ff @(posedge clk_s3) begin
+      held_object_s3 <= held_object_s2;
+      held_valid_s3 <= held_valid_s2;
+    end
+
+    always_ff @(posedge clk_s4) begin
+      held_object_s4 <= held_object_s3;
+      held_valid_s4 <= held_valid_s3;
+      held_kill_s4 <= own_kill_s3[index];
+    end
+
+    always_ff @(posedge clk_s5) begin
+      held_object_s5 <= held_object_s4;
+    end
+
+    // S0 candidates also register the kills that the neighbouring tile sends back for them.
+    if (index < EDGE_CANDS) begin : g_kill_in
+      logic held_kill_in;
+
+      always_ff @(posedge clk_s4) begin
+        held_kill_in <= edge_kill_in[index];
+      end
+
+      assign edge_kill_in_q[index] = held_kill_in;
+    end
+
+    assign cand_s1[index] = held_cand_s1;
+    assign cand_valid_s1[index] = held_valid_s1;
+    assign cand_valid_s4[index] = held_valid_s4;
+    assign own_kill_s4[index] = held_kill_s4;
+    assign object_s5[index] = held_object_s5;
   end
 
   // MATRIX OPERANDS
@@ -161,13 +290,12 @@ module sorter_tile
   end
 
   // CANCELLATION MATRIX
-  logic [TILE_CANDS-1:0] own_kill_s3;
-
   cancel_matrix u_matrix (
     .clk              (clk),
     .rst              (rst_q),
     .load_differences (stage_valid[1]),
     .load_kills       (stage_valid[2]),
+    .scan_en          (scan_en),
     .valid            (member_valid),
     .phi              (member_phi),
     .eta              (member_eta),
@@ -178,35 +306,6 @@ module sorter_tile
     .own_kill         (own_kill_s3),
     .edge_kill        (edge_kill_out)
   );
-
-  // CANDIDATE PIPELINE, STAGES 2 TO 5
-  logic [TILE_CANDS-1:0][PARAM_BITS-1:0] object_s2;
-  logic [TILE_CANDS-1:0][PARAM_BITS-1:0] object_s3;
-  logic [TILE_CANDS-1:0][PARAM_BITS-1:0] object_s4;
-  logic [TILE_CANDS-1:0][PARAM_BITS-1:0] object_s5;
-  logic [TILE_CANDS-1:0]                 cand_valid_s2;
-  logic [TILE_CANDS-1:0]                 cand_valid_s3;
-  logic [TILE_CANDS-1:0]                 cand_valid_s4;
-
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      for (int index = 0; index < TILE_CANDS; index++) begin
-        object_s2[index] <= cand_s1[index][PARAM_BITS-1:0];
-      end
-      cand_valid_s2 <= cand_valid_s1;
-    end
-    if (stage_valid[2]) begin
-      object_s3 <= object_s2;
-      cand_valid_s3 <= cand_valid_s2;
-    end
-    if (stage_valid[3]) begin
-      object_s4 <= object_s3;
-      cand_valid_s4 <= cand_valid_s3;
-    end
-    if (stage_valid[4]) begin
-      object_s5 <= object_s4;
-    end
-  end
 
   // Output objects carry the sector and position of their candidate above the track parameters.
   logic [TILE_CANDS-1:0][OBJ_BITS-1:0] object;
@@ -220,16 +319,7 @@ module sorter_tile
   end
 
   // KILL MASK, STAGE 4
-  logic [TILE_CANDS-1:0] own_kill_s4;
-  logic [EDGE_CANDS-1:0] edge_kill_in_q;
   logic [TILE_CANDS-1:0] eligible;
-
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      own_kill_s4 <= own_kill_s3;
-      edge_kill_in_q <= edge_kill_in;
-    end
-  end
 
   assign eligible = cand_valid_s4 & ~(own_kill_s4 | {(TILE_CANDS-EDGE_CANDS)'(0), edge_kill_in_q});
 
@@ -268,6 +358,7 @@ module sorter_tile
   ) u_prompt_sorter (
     .clk          (clk),
     .rst          (rst_q),
+    .scan_en      (scan_en),
     .stage_valid  (stage_valid[5:1]),
     .key          (prompt_key_s1),
     .eligible     (eligible),
@@ -294,6 +385,7 @@ module sorter_tile
   disp_ranker u_disp (
     .clk           (region_clk),
     .rst           (ctl_disp_rst_q),
+    .scan_en       (scan_en),
     .stage_valid   (stage_valid[6:1]),
     .quality       (quality_s1),
     .upt           (upt_s1),

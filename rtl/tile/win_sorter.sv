@@ -8,6 +8,7 @@ module win_sorter #(
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     scan_en,
   input  logic [5:1]                               stage_valid,  // bit n set while stage n holds a crossing
 
   input  logic [ENTRIES-1:0][KEY_WIDTH-1:0]        key,          // stage 1 logic
@@ -25,20 +26,64 @@ module win_sorter #(
   logic [ENTRIES-1:0][KEY_WIDTH-1:0] key_s3;
   logic [ENTRIES-1:0][KEY_WIDTH-1:0] key_s4;
   logic [ENTRIES-1:0][KEY_WIDTH-1:0] key_s5;
+  logic                              key_clk_s2;
+  logic [ENTRIES-1:0]                entry_clk_s3;  // per entry, with its share of the compares
+  logic [ENTRIES-1:0]                entry_clk_s4;  // per entry, with its share of the compares
+  logic [ENTRIES-1:0]                entry_clk_s5;  // per entry, with its count and eligible bit
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      key_s2 <= key;
+  // Stage 2 holds only the keys, 15 bits an entry, so the whole stage shares one gate.
+  clock_gate u_key_clock_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk_s2)
+  );
+
+  always_ff @(posedge key_clk_s2) begin
+    key_s2 <= key;
+  end
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic [KEY_WIDTH-1:0] held_key_s3;
+    logic [KEY_WIDTH-1:0] held_key_s4;
+    logic [KEY_WIDTH-1:0] held_key_s5;
+
+    clock_gate u_clock_gate_s3 (
+      .clk         (clk),
+      .enable      (stage_valid[2]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk_s3[index])
+    );
+
+    clock_gate u_clock_gate_s4 (
+      .clk         (clk),
+      .enable      (stage_valid[3]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk_s4[index])
+    );
+
+    clock_gate u_clock_gate_s5 (
+      .clk         (clk),
+      .enable      (stage_valid[4]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk_s5[index])
+    );
+
+    always_ff @(posedge entry_clk_s3[index]) begin
+      held_key_s3 <= key_s2[index];
     end
-    if (stage_valid[2]) begin
-      key_s3 <= key_s2;
+
+    always_ff @(posedge entry_clk_s4[index]) begin
+      held_key_s4 <= held_key_s3;
     end
-    if (stage_valid[3]) begin
-      key_s4 <= key_s3;
+
+    always_ff @(posedge entry_clk_s5[index]) begin
+      held_key_s5 <= held_key_s4;
     end
-    if (stage_valid[4]) begin
-      key_s5 <= key_s4;
-    end
+
+    assign key_s3[index] = held_key_s3;
+    assign key_s4[index] = held_key_s4;
+    assign key_s5[index] = held_key_s5;
   end
 
   // KEY COMPARES
@@ -49,16 +94,19 @@ module win_sorter #(
     assign beats[first][first] = 1'b0;
 
     for (genvar second = first + 1; second < ENTRIES; second++) begin : g_second
+      // Each compare is clocked with one of its two entries, chosen so that every entry clocks the same
+      // number of compares (four of nine).
+      localparam int OWNER = (second - first <= ENTRIES / 2) ? first : second;
+
       logic first_ahead_s3;
       logic first_ahead_s4;
 
-      always_ff @(posedge clk) begin
-        if (stage_valid[2]) begin
-          first_ahead_s3 <= key_s2[first] >= key_s2[second];
-        end
-        if (stage_valid[3]) begin
-          first_ahead_s4 <= first_ahead_s3;
-        end
+      always_ff @(posedge entry_clk_s3[OWNER]) begin
+        first_ahead_s3 <= key_s2[first] >= key_s2[second];
+      end
+
+      always_ff @(posedge entry_clk_s4[OWNER]) begin
+        first_ahead_s4 <= first_ahead_s3;
       end
 
       assign beats[first][second] = first_ahead_s4;
@@ -80,11 +128,17 @@ module win_sorter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      count_s5 <= count;
-      eligible_s5 <= eligible;
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_count
+    logic [COUNT_WIDTH-1:0] held_count;
+    logic                   held_eligible;
+
+    always_ff @(posedge entry_clk_s5[index]) begin
+      held_count <= count[index];
+      held_eligible <= eligible[index];
     end
+
+    assign count_s5[index] = held_count;
+    assign eligible_s5[index] = held_eligible;
   end
 
   // BEST-TWO SELECT
@@ -114,19 +168,37 @@ module win_sorter #(
   end
 
   // EDGE 6 REGISTERS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_valid <= '0;
-    end else if (stage_valid[5]) begin
-      entry_valid <= pick_valid;
-    end
-  end
+  // Each slot's gate also opens for the reset, so entry_valid clears on the edge that it always did. The
+  // slot's object and key then load during the reset as well, and are reloaded before any stage reads them.
+  for (genvar slot = 0; slot < SELECTED; slot++) begin : g_slot
+    logic                    slot_clk;
+    logic                    held_valid;
+    logic [OBJECT_WIDTH-1:0] held_object;
+    logic [KEY_WIDTH-1:0]    held_key;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      entry_object <= pick_object;
-      entry_key <= pick_key;
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_valid[5] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= pick_valid[slot];
+      end
     end
+
+    always_ff @(posedge slot_clk) begin
+      held_object <= pick_object[slot];
+      held_key <= pick_key[slot];
+    end
+
+    assign entry_valid[slot] = held_valid;
+    assign entry_object[slot] = held_object;
+    assign entry_key[slot] = held_key;
   end
 
 endmodule
