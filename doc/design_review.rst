@@ -333,3 +333,71 @@ findings. The runs that cover them were made on the ECO (eco-7,
        estimate (``runs/eco_sector_mask.rst``, which says that the ECO stage
        had been run while it was developed before the estimate was written).
        The integration notes (Release 1.2 layout) state which layers change.
+
+Review of the release 2.0 plan (new in 2.0)
+-------------------------------------------
+
+Release 2.0 puts the tile's registers that load once a crossing behind clock
+gates, on a new base-layer spin with release 1.2's function. Its plan was
+reviewed in the same way, from the requirements, the plan, the released
+design and its testbench, and was fixed for all three findings. Release 2.0's
+closing run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - The power figure was an average over the whole workload run, a third
+       of it idle. The run lasts about 2,983 ns, and its 1,100 crossings come
+       from about 931 ns to 2,963 ns, after the reset, two parameter writes
+       and the clamp release. Without a window a power target could be met
+       mostly in idle cycles. The IR checks at 1.25 times that figure were,
+       by estimate, at only 1.0 to 1.1 times the peak workload in 1.x, and
+       would fall under 1.0 times once idle cycles cost little.
+     - high
+     - A ``[power]`` window over the workload run's crossings (931.854 to
+       2962.806 ns) in the configurations of both levels, and the same
+       window on release 1.2's build for the baseline. The IR drop and the
+       project's sum at 1.25 times are taken at the windowed power, with
+       release 1.2's drop read again there. The peak target of 10% is set
+       from the power breakdown.
+     - Sign-off's power and ir checks with the window at both levels. For
+       release 1.2 these are in ``runs/power_baseline.rst`` (power-1:
+       20.835 mW a tile, 190.33 mW the chip, ``VDD`` 3.130% at 1.25 times).
+       Release 2.0's figures will come from its closing run and be recorded
+       in runs/ beside them.
+   * - CG-2
+     - The top's power grid script centred 9 columns by 5 rows of bump sites
+       at 50 um and stopped unless each tile lay under four sites. With the
+       multiplexers gone the tile is about 92.6 um wide and the die about
+       409 um, while nine columns of 16 um pads need 416 um, and tile 1 lay
+       under one column. Eight columns fit but lose the channel column, so
+       ``VSS`` falls from 20 sites to 16, and the top's 2.0% share had been
+       met only with 45 sites.
+     - medium
+     - ``flow/muon_sorter/pdn.tcl`` derives the columns and rows from the
+       die and still requires each tile under four sites. On a 406.5 um die
+       that gives 8 columns by 5 rows, with 16 ``VDD``, 16 ``VSS`` and 8
+       ``VDD_DISP`` sites. The drop is checked at the windowed peak on the
+       first placed power run, and if the share is not met the die keeps
+       the width that the 1.x array needs.
+     - Sign-off's ir check at the top on the first placed power run and on
+       the closing run.
+   * - CG-3
+     - The ``mask_shift`` run drives traffic at RTL with ``scan_en`` at 1
+       and checks that the tx lists hold between strobes. It ran only in the
+       retired ECO bench target, and sign-off's bench list holds at most
+       twelve runs. A merge output register behind a gate whose test enable
+       is ``scan_en`` would load the displaced merge on the edge after each
+       prompt strobe, and the run would fail.
+     - medium
+     - ``make bench`` and CI run ``mask_shift`` at RTL. Registers whose
+       value shows at a chip output or in a register read between strobes
+       (the tx output registers and the register block) stay ungated.
+     - ``mask_shift`` at RTL in ``make bench`` and CI, on release 2.0's RTL.

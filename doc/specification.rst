@@ -427,6 +427,238 @@ the top stays free-running unless the measured operational saving misses
 40%. The operational figures above are estimates from the peak breakdown;
 the measured release 1.2 operational figure is in ``runs/power_baseline.rst``.
 
+Clock gates (new in 2.0)
+------------------------
+
+Each tile register that loads once a crossing is clocked through an
+integrated clock gate, the ``clock_gate`` wrapper around the kit's ICGx1, and
+has no enable multiplexer. Registers that load on the same stage valid bit
+share a gate, and that bit is the gate's functional enable. The tile has 139
+such gates, which hold 4,806 of its 5,612 flops. With the region gate
+``u_disp_clock_gate`` that makes 140 ICGx1 a tile. The flop counts below are
+taken from the RTL declarations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - enable
+     - gates
+     - flops each
+   * - parameter port registers
+     - ``u_parameter_clock_gate``
+     - ``stage_valid[0]``
+     - 1
+     - 39
+   * - edge port registers, one position each
+     - ``g_edge[0..2].u_clock_gate``
+     - ``stage_valid[0]``
+     - 3
+     - 52
+   * - candidate stage 1, word and valid
+     - ``g_candidate[0..8].u_clock_gate_s1``
+     - ``stage_valid[0]``
+     - 9
+     - 73
+   * - candidate stage 2, object and valid
+     - ``g_candidate[0..8].u_clock_gate_s2``
+     - ``stage_valid[1]``
+     - 9
+     - 45
+   * - candidate stage 3, object and valid
+     - ``g_candidate[0..8].u_clock_gate_s3``
+     - ``stage_valid[2]``
+     - 9
+     - 45
+   * - candidate stage 4, object, valid and own kill (S0 also
+       ``edge_kill_in``)
+     - ``g_candidate[0..8].u_clock_gate_s4``
+     - ``stage_valid[3]``
+     - 9
+     - 47 (S0), 46
+   * - candidate stage 5, object
+     - ``g_candidate[0..8].u_clock_gate_s5``
+     - ``stage_valid[4]``
+     - 9
+     - 44
+   * - pair unit differences and compares
+     - ``u_matrix.g_unit[0..26].u_pair.u_clock_gate``
+     - ``stage_valid[1]``
+     - 27
+     - 23
+   * - kill register (``own_kill``, ``edge_kill``)
+     - ``u_matrix.u_kill_clock_gate``
+     - ``stage_valid[2] | rst_q``
+     - 1
+     - 12
+   * - prompt keys, stage 2
+     - ``u_prompt_sorter.u_key_clock_gate``
+     - ``stage_valid[1]``
+     - 1
+     - 135
+   * - prompt entry, stage 3 key and compares
+     - ``u_prompt_sorter.g_entry[0..8].u_clock_gate_s3``
+     - ``stage_valid[2]``
+     - 9
+     - 19
+   * - prompt entry, stage 4 key and compares
+     - ``u_prompt_sorter.g_entry[0..8].u_clock_gate_s4``
+     - ``stage_valid[3]``
+     - 9
+     - 19
+   * - prompt entry, stage 5 key, count and eligible bit
+     - ``u_prompt_sorter.g_entry[0..8].u_clock_gate_s5``
+     - ``stage_valid[4]``
+     - 9
+     - 20
+   * - prompt best two, one slot each
+     - ``u_prompt_sorter.g_slot[0..1].u_clock_gate``
+     - ``stage_valid[5] | rst_q``
+     - 2
+     - 64
+   * - displaced keys, stage 2
+     - ``u_disp.u_sorter.u_key_clock_gate``
+     - ``stage_valid[1]``
+     - 1
+     - 135
+   * - displaced entry, stage 3 key and compares
+     - ``u_disp.u_sorter.g_entry[0..8].u_clock_gate_s3``
+     - ``stage_valid[2]``
+     - 9
+     - 19
+   * - displaced entry, stage 4 key and compares
+     - ``u_disp.u_sorter.g_entry[0..8].u_clock_gate_s4``
+     - ``stage_valid[3]``
+     - 9
+     - 19
+   * - displaced entry, stage 5 key, count and eligible bit
+     - ``u_disp.u_sorter.g_entry[0..8].u_clock_gate_s5``
+     - ``stage_valid[4]``
+     - 9
+     - 20
+   * - displaced best two, one slot each
+     - ``u_disp.u_sorter.g_slot[0..1].u_clock_gate``
+     - ``stage_valid[5] | ctl_disp_rst_q``
+     - 2
+     - 64
+   * - displaced output registers, one slot each
+     - ``u_disp.g_slot[0..1].u_clock_gate``
+     - ``stage_valid[6] | ctl_disp_rst_q``
+     - 2
+     - 64
+
+The always-on groups take 107 gates and 3,893 flops, and the groups in
+``u_disp`` 32 gates and 913 flops. Each of a sorter's 36 key compares is
+clocked with one of its two entries, chosen so that every entry owns four.
+An entry's stage 3 and stage 4 groups therefore hold its 15-bit key and four
+compare bits.
+
+Group size
+^^^^^^^^^^
+
+We aim at 16 to 150 flops a gate and split a wide stage by candidate, pair
+unit or slot. The gate trial (``runs/gating_trial.rst``) sets both ends. An
+ICGx1 takes 0.262 um2 against 0.117 um2 for each enable multiplexer (AO32x1)
+that it replaces, so a gate pays for its own area from three flops. Keeping
+groups at 16 flops or more keeps the gates few enough that each sits beside
+its flops and drives them directly or through one buffer. The trial's routed
+tile with these groups (gate-3) has 17.7 ps of clock skew at SS.
+
+The least group is the kill register of the matrix, 12 flops, which is the
+matrix's whole output register on one enable. Joining it to the candidates'
+stage 3 groups would take a gated clock into ``cancel_matrix``, and 12 flops
+are still four times the area break-even. The largest groups are a sorter's
+stage 2 keys (135 flops), which load with nothing else.
+
+Registers left ungated
+^^^^^^^^^^^^^^^^^^^^^^
+
+Of the tile's flops, 806 stay on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - reason
+   * - candidate input registers (``cand_valid_s0``, ``sector0_data_s0``,
+       ``sector12_data_s0``)
+     - 657
+     - keep their multiplexer on ``cand_strobe``, whose gating check fails
+       at SS
+   * - ``rst_q``, ``ctl_disp_off_q``, ``ctl_disp_rst_q``
+     - 3
+     - control port registers, load in every cycle
+   * - ``stage_valid``
+     - 8
+     - the gates' enables, shift in every cycle
+   * - ``stage_ready``, ``clamp_state``
+     - 8
+     - release tracking shifts in every cycle, and the clamp register is
+       a single flop
+   * - list register (``list_strobe``, ``list_disp``, ``list_valid``,
+       ``list_data``, ``list_key``)
+     - 130
+     - loads in every cycle, since it carries 0 outside its two cycles
+
+The candidate input registers load on ``cand_strobe``, whose input delay is
+660 ps of the 924 ps cycle, counted from the mean clock arrival of the tile's
+registers. A gate's clock pin sees the edge about 120 ps before that mean,
+because the tree behind the gate is that deep (82 ps against 204.6 ps in the
+trial), and ICGx1 needs 63 ps of setup. With the 28 ps setup uncertainty the
+gating check of these gates missed by 27.5 ps at SS in the trial's routed
+tile (gate-2). The nine input groups were therefore put back on their
+multiplexers.
+
+Test enable and the displaced region
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every register gate takes ``scan_en`` as its test enable, and a shift
+therefore clocks every flop (see Scan).
+
+The 32 gates of the region are instanced inside ``u_disp`` and clocked by
+``region_clk`` from ``u_disp_clock_gate``. They are therefore in the region
+on ``VDD_DISP``, with the flops they drive, and stop with the region clock.
+Their enables are ``stage_valid`` bits and ``ctl_disp_rst_q``, always-on flops
+that enter the region as inputs, so they need no isolation.
+
+Resets and latency
+^^^^^^^^^^^^^^^^^^
+
+A gated register with a reset has that reset in its gate's enable and clears
+at the same edge as in release 1.2. These are ``edge_kill`` and the
+prompt sorter's ``entry_valid`` (with ``rst_q``), and the displaced sorter's
+``entry_valid`` and the region's ``out_valid`` (with ``ctl_disp_rst_q``). Both
+resets come from registers and are stable while the gate's latch is
+open. The unreset flops in the same groups (``own_kill`` and the slots'
+objects and keys) then load during the reset as well. No stage reads them
+before a crossing loads them again.
+
+No stage is added. The pipeline table above holds, and the lists leave after
+12 and 13 edges.
+
+The top's registers are not gated and run on every cycle, for the reason
+given in Power plan (new in 2.0).
+
+With scan_en high outside shift
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+While ``scan_en`` is 1 and the chains are not shifting, every gate is open
+and the gated registers load in every cycle. Each stage is still read one
+edge after its crossing loaded it, and the lists do not change. The parameter
+port registers then follow ``par_*`` in every cycle. This is correct only
+because the top changes the active set at accepted strobes, which are at
+least two cycles apart.
+
+Because the candidate input registers are not gated, ``edge_out_*`` still
+change only at a strobe. ``edge_kill_out`` is reloaded in every cycle and is
+not held between crossings. Only the neighbouring tile reads it, at its edge
+4, one edge after the crossing's own load. No chip output and no register read
+changes. The testbench's ``mask_shift`` run checks at RTL that the tx lists
+hold between strobes with ``scan_en`` at 1. The tile's own testbench runs
+with ``scan_en`` at 0 and does not check ``edge_kill_out`` in this state.
+
 Resets
 ------
 
@@ -483,7 +715,10 @@ The clamp control is the functional control OR ``scan_disp_off`` while
 ``scan_en`` is 0, and ``scan_disp_off`` alone while ``scan_en`` is 1, selected
 after the last flop, so shifting never opens or closes the clamps. The region
 clock gate's functional enable is also held off by ``scan_disp_off``, and its
-test enable is ``scan_en & ~scan_disp_off``.
+test enable is ``scan_en & ~scan_disp_off``. Every other clock gate of the
+tile has ``scan_en`` as its test enable, so a shift with ``scan_disp_off`` at 0
+clocks every flop. With ``scan_disp_off`` at 1 the region clock stays off, and
+the region's flops do not shift.
 
 Each always-on chain leaves through an AND gate with ``scan_en``, so its
 scan output is 0 outside shift. Each displaced chain leaves through a clamp
@@ -510,7 +745,6 @@ were a patch to it, applied to a copy at build time and laid into the
 released top database as a functional ECO (tag ``v1.2``). Release 2.0 takes
 the patch into the RTL proper and is a new base-layer spin, so its RTL is
 open again until its own freeze, which this section will name.
-Release 1.x's outline is given here; release 2.0 re-derives it.
-The tile's outline follows from its synthesized area: die 98.334 x 82.620 um,
-core 96.174 x 80.460 um. The top's die is given in the floorplan document
-with the run that set it.
+Release 1.x's tile, sized from its synthesized area, had a die of 98.334 x
+82.620 um and a core of 96.174 x 80.460 um. Release 2.0's outline is derived
+in the floorplan document.

@@ -50,6 +50,16 @@ checks.floorplan.top:
 	$(CHECK_PYTHON) scripts/floorplan_check.py $(TOP_PLACED_DEF) --level muon_sorter \
 	  --settings flow/muon_sorter/setup.tcl --lef $(TILE_LEF) --tile-def $(TILE_PLACED_DEF)
 
+# BUMP FEED POINTS
+# Sign-off reads the committed copy of the feed points, which must be the one that the top floorplan wrote.
+# $(call bumps_check,BUILT,COMMITTED)
+bumps_check = ( test -s $(1) || { echo "FAIL: no $(1)"; exit 1; }; \
+  cmp -s $(1) $(2) || { echo "FAIL: $(2) differs from the top floorplan's $(1)"; exit 1; }; \
+  echo "PASS: $(2) is the top floorplan's" )
+
+checks.bumps:
+	@$(call bumps_check,build/muon_sorter/pdn/muon_sorter.bumps.toml,signoff/muon_sorter.bumps.toml)
+
 # SLVT SHARE
 checks.slvt:
 	$(CHECK_PYTHON) scripts/slvt_share.py --tile $(TILE_FINAL) --top $(TOP_FINAL)
@@ -197,6 +207,9 @@ checks.bad.tile_bench:
 	  --netlist $(CHECKS_BUILD)/bad/sorter_tile_held_register.v --run +seed=1 --simulator '$(four_state_sim)' \
 	  --out $(CHECKS_BUILD)/bad/tile_bench,list_valid expected [0-9]+$(comma) seen X)
 
+checks.bad.bumps:
+	$(call expect_failure,bumps,$(call bumps_check,tests/cases/bad_bumps.toml,signoff/muon_sorter.bumps.toml),^FAIL: .* differs from the top floorplan)
+
 checks.bad.views:
 	$(call expect_failure,views,$(CHECK_PYTHON) scripts/view_check.py --block bad_view --lef tests/cases/bad_view.lef \
 	  --lib tests/cases/bad_view_CORNER.lib --netlist tests/cases/bad_view.v --def tests/cases/bad_view.def \
@@ -205,12 +218,12 @@ checks.bad.views:
 # The bad inputs that need no finished layout run in CI. The four-state one needs both final netlists, which CI
 # does not build, so it runs with checks.bad.
 checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan \
-  checks.bad.pair_units checks.bad.views
+  checks.bad.pair_units checks.bad.views checks.bad.bumps
 
 checks.bad: checks.bad.cases checks.bad.four_state checks.bad.four_state.power_on checks.bad.tile_bench
 
 # SIGN-OFF SCRIPTS OF THE FINISHED LAYOUT
-checks.final: checks.clamp.final checks.floorplan.final checks.slvt checks.views checks.flat_timing checks.ir checks.scan \
+checks.final: checks.bumps checks.clamp.final checks.floorplan.final checks.slvt checks.views checks.flat_timing checks.ir checks.scan \
   checks.four_state checks.tile_bench
 
 # CI
@@ -294,7 +307,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: report.cells checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
+.PHONY: report.cells checks.bumps checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.four_state.power_on checks.bad checks.bad.clamp checks.bad.floorplan \
   checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.four_state.power_on checks.bad.pair_units \
-  checks.bad.tile_bench checks.tile_bench checks.bad.views checks.views checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
+  checks.bad.tile_bench checks.tile_bench checks.bad.views checks.bad.bumps checks.views checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))

@@ -18,6 +18,7 @@ create_supply_set SS_DISP -function {power VDD_DISP} -function {ground VSS}
 
 # POWER DOMAINS
 # u_disp_clock_gate and u_disp_clamp belong to PD_AON with the rest of the tile.
+# The region's register gates sit in u_disp, so they are in PD_DISP behind u_disp_clock_gate, enabled from always-on flops.
 create_power_domain PD_AON -include_scope -supply {primary SS_AON}
 create_power_domain PD_DISP -elements {u_disp} -supply {primary SS_DISP}
 

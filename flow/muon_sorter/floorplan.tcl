@@ -128,12 +128,27 @@ proc on_track {value offset pitch} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
+# An rx_valid bit passes its sector mask gate on the way, so the search goes through up to two gates.
 proc tile_iterm {port} {
-  set net [[$::block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sorter_tile"} {
-      return $iterm
+  set nets [list [[$::block findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sorter_tile"} {
+          return $iterm
+        }
+        if {[$iterm isInputSignal]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
     }
+    set nets $next
   }
   error "port $port reaches no tile pin"
 }

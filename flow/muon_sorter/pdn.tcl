@@ -17,7 +17,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Sign-off draws a tile's current at the middle of each of its M6 supply pins, so an M7 strap far from
 # that point puts up to 6 um of thin M6 in series with the whole strap's current. Each net's M7 straps
 # sit where they come nearest the middle of that net's pins in all eight tiles, with a gap between nets.
-set m7_pitch 10.8
+# The pitch divides the tile pitch, nearest to 10.8 um, so that every tile sees its straps at the same place.
+set m7_pitch [expr {$tile_pitch / round($tile_pitch / 10.8)}]
+if {abs($m7_pitch * 1000 - round($m7_pitch * 1000)) > 1e-6} {
+  error [format "M7 pitch %.5f um, a share of the tile pitch %.3f um, is off the 1 nm grid" $m7_pitch $tile_pitch]
+}
 set m7_width 0.544
 set m7_gap 0.2
 set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
@@ -112,7 +116,9 @@ foreach net {VDD VSS VDD_DISP} {
   set found 0
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+      # pdngen also leaves thin M7 pieces beside the east tiles' pin ends, which are not straps.
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]
+          && [ord::dbu_to_microns [$box getDX]] > $m7_width / 2} {
         set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         if {[residue_distance [expr {$centre - $core_x0}] $m7_centre($net)] > 0.01} {
           error [format "M7 strap of %s at %.3f um is off its place (%.3f past the core edge)" $net $centre $m7_centre($net)]
@@ -179,15 +185,18 @@ foreach net {VDD VSS VDD_DISP} {
 puts "pdn: $removed crowded via arrays removed"
 
 # BUMPS
-# The whole die is covered by sites on a 50 um pitch, 9 columns by 5 rows centred on it, so each tile lies
-# under a block of four. In each block the site nearest the displaced region takes VDD_DISP, the one
-# diagonal from it VDD, and the two beside it VSS, which returns the region's current as well. The spine
-# row takes VDD and the channel column VSS, which gives 17 VDD and 20 VSS sites for currents of about
-# 0.20 and 0.22 A. On top-38 the checkerboard had left tiles 0, 1, 6 and 7 one VSS site each (VSS 2.25%).
+# Sites lie on a 50 um pitch centred on the die, in as many columns and rows as fit with the whole pad on
+# the die, and each tile must lie under a block of four. In each block the site nearest the displaced
+# region takes VDD_DISP, the one diagonal from it VDD, and the two beside it VSS, which returns the region's
+# current as well. The spine row takes VDD, and a column that falls in a channel takes VSS. With the 1.x
+# tile (108 um pitch) that was 9 columns, the middle one in a channel, for 17 VDD and 20 VSS sites. On
+# top-38 a checkerboard had left tiles 0, 1, 6 and 7 one VSS site each (VSS 2.25%).
 set bump_pitch 50.0
 set pad_size 16.0
-set bump_columns 9
-set bump_rows 5
+set bump_columns [expr {int(floor(($die_width - $pad_size) / $bump_pitch + 1e-9)) + 1}]
+set bump_rows [expr {int(floor(($die_height - $pad_size) / $bump_pitch + 1e-9)) + 1}]
+puts [format "bumps: %d columns by %d rows at %.0f um on a die of %.3f x %.3f um" \
+  $bump_columns $bump_rows $bump_pitch $die_width $die_height]
 proc region_middle {inst} {
   set master [$inst getMaster]
   set box_x0 1e9
