@@ -58,6 +58,21 @@ set ::SDC_SKIP_DRIVING_CELLS 0
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# In shift, scan_en holds every clock gate's test enable at 1, and the timer then passes no clock edge
+# through the gate. The constant goes on the scan flops' SE pins instead, so the gates' SE pins stay free.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    if {[llength $scan_pins] == 0} {
+        puts "error: no scan flop SE pin found"
+        puts "FAIL (the check could not run)"
+        exit 2
+    }
+    set_case_analysis 1 $scan_pins
+    # scan_en stays at 1 through the whole mode, so no path starts from it here.
+    set_false_path -from [get_ports scan_en]
+}
+
 proc ps {seconds} { expr {$seconds * 1e12} }
 
 proc late_rise {pin} {
@@ -131,6 +146,19 @@ if {$counted == 0} {
 set skew [expr {$highest - $lowest}]
 puts [format "clk registers %d of %d with an arrival; tile roots %s ps" $counted [llength $clock_pins] \
     [join [lmap {tile value} $tile_roots { format %.0f $value }] " "]]
+
+# Every register gets a clock edge, but for the displaced regions' registers in railoff, whose region gate
+# is held off.
+set unclocked {}
+foreach pin $clock_pins {
+    if {[late_rise $pin] ne ""} continue
+    set name [get_full_name $pin]
+    if {$mode eq "railoff" && [regexp {^u_tile\d/u_disp/} $name]} continue
+    lappend unclocked $name
+}
+judge "every register clocked" [expr {[llength $unclocked] == 0}] \
+    [format "%d registers without a clock edge%s" [llength $unclocked] \
+        [expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]]
 judge "insertion from the tile pin" [expr {$tile_worst <= $tile_insertion_limit}] \
     [format "%.1f ps at %s, limit %.0f ps" $tile_worst $tile_worst_pin $tile_insertion_limit]
 judge "insertion from the chip pin" [expr {$chip_worst <= $chip_insertion_limit}] \
@@ -143,6 +171,60 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 judge "setup" [expr {$setup >= 0}] [format "worst slack %.1f ps, TNS %.1f ps" $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 judge "hold" [expr {$hold >= 0}] [format "worst slack %.1f ps" $hold]
+if {$setup < 0} { report_checks -path_delay max -format full_clock_expanded -digits 1 }
+if {$hold < 0} { report_checks -path_delay min -format full_clock_expanded -digits 1 }
+
+# GATED AND FREE REGISTERS
+# Hold between registers behind a clock gate and registers on the free clock, both ways: the gate's delay
+# and the tree behind it move one side's clock against the other's.
+# A register is gated when the first cell on its clock path that is not a buffer or inverter is a clock
+# gate. The walk goes back through the clock buffers of its own level.
+proc clock_driver {pin} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {![get_property $driver is_hierarchical]} { return $driver }
+    }
+    return ""
+}
+set gate_of {}
+proc behind_gate {pin} {
+    set driver [clock_driver $pin]
+    if {$driver eq ""} { return 0 }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {[dict exists $::gate_of $name]} { return [dict get $::gate_of $name] }
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell]} {
+        set result 1
+    } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+        set result [behind_gate [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]]
+    } else {
+        set result 0
+    }
+    dict set ::gate_of $name $result
+    return $result
+}
+set gated_regs {}
+set free_regs {}
+foreach pin $clock_pins {
+    set inst [get_cells -of_objects $pin]
+    if {[behind_gate $pin]} { lappend gated_regs $inst } else { lappend free_regs $inst }
+}
+if {[llength $gated_regs] == 0 || [llength $free_regs] == 0} {
+    puts "error: [llength $gated_regs] gated and [llength $free_regs] free registers found"
+    puts "FAIL (the check could not run)"
+    exit 2
+}
+foreach {label from to} [list "free to gated" $free_regs $gated_regs "gated to free" $gated_regs $free_regs] {
+    set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        judge "hold $label" 1 "no path"
+        continue
+    }
+    set path [lindex $paths 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    judge "hold $label" [expr {$slack >= 0}] [format "worst slack %.1f ps at %s (%d gated, %d free registers)" \
+        $slack [get_full_name [[$path vertex] pin]] [llength $gated_regs] [llength $free_regs]]
+}
 
 # EDGE LINKS
 # Hold between neighbouring tiles, reported apart because each tile alone sees only its budget.
