@@ -418,8 +418,11 @@ edge 0 at the tile's candidate input registers.
 The list port carries 0 on every bit outside its two cycles. ``edge_out_*``
 and ``edge_kill_out`` matter only in the cycle after the launching edge of an
 accepted crossing, since the neighbour samples them at its next edge. They
-keep their value between loads, so the wires to the neighbour switch only for
-crossings. ``edge_out_*`` are loaded at every strobe sampled out of reset,
+keep their value between loads while ``scan_en`` is 0, so the wires to the
+neighbour switch only for crossings. While ``scan_en`` is 1 the clock gates
+are open (new in 2.0), and ``edge_kill_out`` is loaded in every cycle; only
+the neighbouring tile reads it, and no chip output or register read depends
+on it then. ``edge_out_*`` are loaded at every strobe sampled out of reset,
 dropped strobes included, and ``edge_kill_out`` at edge 3 of each accepted
 crossing. Because ``rst`` is registered at the pin like the other inputs, the
 outputs take their reset values at the second edge with ``rst`` high. The
