@@ -106,6 +106,7 @@ $(eval $(call layout_level,sorter_tile))
 -include $(sort $(wildcard flow/*.mk))
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # SHORT TARGETS FOR BLOCK
 STAGES = synth floorplan place cts route final views picture
