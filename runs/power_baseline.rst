@@ -107,5 +107,59 @@ figures were taken at the whole run's power. This is an open item of release 1.2
 Operational workload
 --------------------
 
-Not yet measured: the project's activity stimulus and power script are added with release 2.0's sources, and
-their run on release 1.2's netlists is recorded here when made.
+``make power.operational`` with the netlists of the rebuilt release 1.2 (the ECO's top netlist and the tile's)
+and the TT parasitics of the two sign-off runs above. The stimulus sends the first 256 records of the workload
+file, one every 27 cycles, after the same reset, parameter writes and clamp release as the bench; the window
+runs from 931.854 to 7293.594 ns (6,361.74 ns):
+
+::
+
+    ACTIVITY window_crossings 256
+    ACTIVITY crossings_sent 257
+    ACTIVITY prompt_strobes 257
+    ACTIVITY disp_strobes 257
+    ACTIVITY PASS
+    activity covers 100.00% of 1112877 pins
+
+Power on the operational workload, mW (the script's split):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock network
+     - registers
+     - combinational
+     - leakage
+     - internal
+     - switching
+     - total
+   * - eight tiles
+     - 25.610
+     - 56.907
+     - 4.861
+     - 0.275
+     - 66.349
+     - 20.754
+     - 87.378
+   * - top, own cells
+     - 3.058
+     - 6.452
+     - 1.315
+     - 0.051
+     - 7.800
+     - 2.974
+     - 10.825
+   * - chip
+     - 28.668
+     - 63.359
+     - 6.176
+     - 0.326
+     - 74.149
+     - 23.728
+     - 98.203
+
+(Leakage is counted inside each group's total as well as in its own column.) The plan's estimate from the peak
+breakdown was about 100 mW. The same script at a crossing every 2 cycles over the peak window gives 190.252
+mW, against sign-off's 190.334 mW for the same netlists, which checks the script and the stimulus against
+sign-off. The 40% target puts release 2.0 at 58.92 mW or less.
