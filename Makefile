@@ -4,6 +4,9 @@ export SIGNOFF_MODE
 
 include tools/tools.mk
 
+# The GDS is streamed by a Python that has KLayout's module. The machine names one; python3 serves where it has it.
+PYTHON_EXE ?= python3
+
 # SOURCES BY LEVEL
 RTL_COMMON = rtl/common/sorter_pkg.sv $(filter-out rtl/common/sorter_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_sorter_tile = $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
