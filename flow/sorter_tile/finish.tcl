@@ -6,6 +6,7 @@ open_stage 5_eco
 set_propagated_clock [all_clocks]
 set final_dir $build_dir/final
 set block [ord::get_db_block]
+name_region_cells
 
 # HAND-OFF FILES
 write_def $final_dir/$block_name.def

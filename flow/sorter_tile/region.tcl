@@ -66,6 +66,21 @@ proc join_region_group {} {
     return $joined
 }
 
+# The tree builder and the repairs add cells in the region with names of the tile's top, and they join the
+# group by their nets. They take u_disp's prefix, so that the power domain, which the UPF gives by
+# instance, holds every logic cell on VDD_DISP (three leaf buffers of the region clock's tree in tile-16).
+proc name_region_cells {} {
+    set renamed 0
+    foreach inst [[region_group] getInsts] {
+        set name [$inst getName]
+        if {[physical_only $inst] || [regexp $::region_instances $name]} continue
+        if {![$inst rename "$::region_prefix$name"]} { error "region cell $name could not be renamed" }
+        incr renamed
+    }
+    puts "region: $renamed cells named into $::region_prefix"
+    return $renamed
+}
+
 # Every cell of the group, and every tap, filler and decap inside the region, goes on VDD_DISP.
 proc connect_region_supply {} {
     set block [ord::get_db_block]

@@ -22,6 +22,7 @@ set tap_distance 25                  ;# um between taps, so no cell is over 30 u
 # DISPLACED REGION
 set region_name disp
 set region_instances {^u_disp/}
+set region_prefix u_disp/            ;# name given to cells that join the region after synthesis
 set region_width_share 0.45
 set region_rows_below 16             ;# always-on rows under the region, even so the border is a VSS rail
 set region_margin_rows 4             ;# rows added above the area that u_disp needs at 52%
