@@ -340,8 +340,10 @@ Review of the release 2.0 plan (new in 2.0)
 Release 2.0 puts the tile's registers that load once a crossing behind clock
 gates, on a new base-layer spin with release 1.2's function. Its plan was
 reviewed in the same way, from the requirements, the plan, the released
-design and its testbench, and was fixed for all three findings. Release 2.0's
-closing run has not been made yet.
+design and its testbench, and was fixed for all three findings. R-6 and R-7
+were found in the project's own documents at the same time. The runs that
+cover them are release 2.0's closing run at bf75344 (tile-16 and top-47,
+``runs/release_2_0.rst``) and the runs named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +372,9 @@ closing run has not been made yet.
      - Sign-off's power and ir checks with the window at both levels. For
        release 1.2 these are in ``runs/power_baseline.rst`` (power-1:
        20.835 mW a tile, 190.33 mW the chip, ``VDD`` 3.130% at 1.25 times).
-       Release 2.0's figures will come from its closing run and be recorded
-       in runs/ beside them.
+       Release 2.0's closing run: 14.760 mW a tile, 141.80 mW the chip, and
+       the sum at 1.25 times within 3% on every rail
+       (``runs/power_results.rst``).
    * - CG-2
      - The top's power grid script centred 9 columns by 5 rows of bump sites
        at 50 um and stopped unless each tile lay under four sites. With the
@@ -387,8 +390,10 @@ closing run has not been made yet.
        ``VDD_DISP`` sites. The drop is checked at the windowed peak on the
        first placed power run, and if the share is not met the die keeps
        the width that the 1.x array needs.
-     - Sign-off's ir check at the top on the first placed power run and on
-       the closing run.
+     - Sign-off's ir check at the top on the first power run of the routed
+       2.0 top (top-46: ``VDD`` 1.761%, ``VSS`` 1.387% against the 2.0%
+       share, so the die stayed at 406.5 um) and on the closing run, with the
+       same figures.
    * - CG-3
      - The ``mask_shift`` run drives traffic at RTL with ``scan_en`` at 1
        and checks that the tx lists hold between strobes. It ran only in the
@@ -401,3 +406,22 @@ closing run has not been made yet.
        value shows at a chip output or in a register read between strobes
        (the tx output registers and the register block) stay ungated.
      - ``mask_shift`` at RTL in ``make bench`` and CI, on release 2.0's RTL.
+   * - R-6
+     - The integration notes took the pin map, the SDC reference pins and the
+       mean register arrival from the build of 6a884f3, two layouts before
+       release 1.1, and other figures from the 1.1 and 1.2 runs. With a new
+       die and a new tile every one of them is stale.
+     - medium
+     - Every figure in the notes is read from release 2.0's closing run.
+     - Reading the integration notes against the closing run's hand-off
+       views, reports and sign-off reports.
+   * - R-7
+     - The README had grown to 19 kB of status prose, with release 1.1's and
+       1.2's tables and history in it, so what is closed and what is open was
+       hard to find.
+     - low
+     - The README opens with the design, one picture of release 2.0 and one
+       table of targets against its results, with release 1.2's power and IR
+       figures beside them, then what is closed and open, how to build and
+       one line a release. The detail is in ``runs/``.
+     - The README as committed with release 2.0.

@@ -7,7 +7,11 @@ each other across the spine, every tile's candidate edge faces a die edge, and
 everything the tiles send (lists, edge candidates, kills) meets in the spine.
 The sizes below are derived from the plan's estimates. Where a run has since
 measured a figure, it goes in the measured column with the name of its run
-record in runs/, and the derivation is then redone from it.
+record in runs/, and the derivation is then redone from it. Release 2.0 put
+most tile registers that load once a crossing behind clock gates, so the
+tile was derived again from its new synthesis and the top from the tile. Its figures come from release
+2.0's closing run (bf75344), tile-16 and top-47 in ``runs/README.rst``, and
+stand beside those of release 1.x.
 
 Tile
 ----
@@ -24,29 +28,45 @@ counted, and never by a fixed die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - figure
      - planned
-     - measured
+     - measured, release 1.x
+     - measured, release 2.0
    * - cell area with scan flops
      - 3,100 um2
      - 4,024 um2 (tile-9)
+     - 3,472.5 um2 (tile-16)
    * - core area (cell area / 0.52)
      - 5,960 um2
      - 7,738 um2 (tile-9)
+     - 6,676 um2 (tile-16)
    * - core height (sqrt(area / 1.2))
      - 70.5 um, 261 rows of 0.27 um
      - 80.46 um, 298 rows (tile-9)
+     - 74.520 um, 276 rows (tile-16)
    * - core width (1.2 x height)
      - 84.6 um
      - 96.17 um (tile-9)
+     - 89.586 um (tile-16)
+   * - die (core and 1.08 um on each side)
+     - 86.8 x 72.7 um
+     - 98.3 x 82.6 um (tile-9)
+     - 91.746 x 76.680 um (tile-16)
    * - ``u_disp`` cell area
      - 625 to 715 um2
      - 827 um2 with scan, region 52.1% full (tile-9)
+     - 691.8 um2 with scan, region 50.4% full (tile-16)
    * - ``PAIR_UNITS`` after the first synthesis
      - 27
      - 27, 25,429 cells (runs/sizing.rst)
+     - 27, 20,126 cells (tile-16)
+
+The 2.0 figures are those that the floorplan script prints in the closing
+run. The cell area fell by 14% from 1.x because the 139 clock gates replaced
+the enable multiplexers of 4,806 flops, as the specification lists them under
+Clock gates (new in 2.0).
 
 If the first synthesis lands far from 22,000 cells at 27 pair units, the
 planned size is corrected in the specification rather than the logic cut or
@@ -83,12 +103,18 @@ the region's rails must end short of the always-on rails. At the planned
 625 to 715 um2 that gives 31.6 to 36.1 um of cells over 38.1 um of width, or
 45% to 51% of the core height before the margin.
 
+In tile-16 the region is the box from (52.704, 5.400) to (90.666, 41.580) um,
+37.96 um wide and 134 rows high, 42% of the core width and 49% of its height.
+Its west border moves onto the midpoint between two M5 straps, which takes
+it a little east of 45%. The 691.8 um2 of ``u_disp`` fill it to 50.4%.
+
 The region starts 16 rows (4.32 um) above the core's south edge, an even
 count so that its border is a ``VSS`` rail. Those rows stay on ``VDD`` and
 were sized for the clamps (130 AND gates, one for each of the 2 x 64 list
 bits and the two scan outputs), the list multiplexer and the list register
 (130 flops). That is about 75 um2 of cells in the 192 um2 of rows under the
-44.55 um wide region, under 52%. Our first plan had only a few rows here and
+44.55 um wide region of 1.x, under 52%, and in the 164 um2 under the 2.0
+region, still under 52%. Our first plan had only a few rows here and
 the edge port registers as well, which did not fit. Moving those registers to
 the south centre block fixed it. The placer does not hold the list register
 to these rows. In the tile of fe5d882, 31 of its 130 flops lie there and the
@@ -115,22 +141,25 @@ Pins
        east
    * - south, centre
      - ``clk``, ``rst``, ``cand_strobe``, ``edge_*`` (447 pins)
-     - the clock on the M5 track at the centre (x = 49.2 um), the same place
+     - the clock on the M5 track at the centre (x = 45.9 um), the same place
        on every tile
    * - south, west part
      - ``list_*`` (130 pins)
-     - x = 8.9 to 24.2 um, under the prompt sorter
+     - x = 9.9 to 22.5 um, under the prompt sorter
    * - south, east part
      - ``par_*``, ``ctl_*``, ``scan_en``, ``scan_disp_off``, ``scan_in``,
        ``scan_out``, ``scan_in_disp``, ``scan_out_disp`` (71 pins)
-     - x = 74.2 to 96.3 um, under the region
+     - x = 69.2 to 89.7 um, under the region
 
-The north edge carries 7.8 pins per um against 20.8 M5 tracks per um, and the
+The positions were read from the final DEF of tile-16. In the 1.x tile of
+fe5d882 the clock sat at x = 49.2 um, the list pins at 8.9 to 24.2 um and the
+east part at 74.2 to 96.3 um.
+
+The north edge carries 7.3 pins per um against 20.8 M5 tracks per um, and the
 south edge 648 pins in all. Every signal pin is on M5, at least two tracks
 apart, so the top reaches each pin on its own track with a free track beside
-it. The north edge then takes 1,314 of the 2,003 M5 tracks over the core. Pins
-on the east and west edges are not used. The positions and layers were read
-from the tile of fe5d882.
+it. The north edge then takes 1,314 of the 1,866 M5 tracks over the core of
+2.0 (2,003 in 1.x). Pins on the east and west edges are not used.
 
 Grid and layers
 ^^^^^^^^^^^^^^^
@@ -141,7 +170,34 @@ straps. The region has its own rails and straps on ``VDD_DISP`` and shares
 (``VDD``, ``VDD_DISP``, ``VSS``) are its M6 straps. The ``VDD_DISP`` straps lie
 over the region only, so the top's M7 straps reach them over the east 45% of
 each tile. Taps are placed within 30 um of every cell, inside the region as
-well.
+well. In tile-16 the tile has 14 ``VDD``, 14 ``VSS`` and 7 ``VDD_DISP`` pins.
+
+The M5 and M6 straps stand every 5.4 um. ``VSS`` has one more M5 strap, 0.5 um
+inside the east end of the always-on rows beside the region's west border.
+That border lies midway between two M5 straps, so the cells along it are the
+farthest from one, and the region's clock gate and the roots of its trees sit
+there. The tile's ``VSS`` drop at the windowed peak, from sign-off's power
+and IR checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - extra ``VSS`` strap on M5
+     - ``VSS`` drop (share 0.4%)
+   * - tile-13
+     - none
+     - 0.408%
+   * - tile-14
+     - on the region's west border
+     - 0.404%
+   * - tile-15, tile-16
+     - 0.5 um inside the always-on rows
+     - 0.342%
+
+On the border itself the strap met no rail, since the rows stop short of the
+border on both sides. The closing run (tile-16) reads ``VDD`` 0.376% and
+``VDD_DISP`` 0.287% beside it.
 
 Top
 ---
@@ -157,11 +213,12 @@ end and 7 and 0 at the west end. The south row's azimuth runs east to west,
 so the edge ports sit at the centre of each tile's south edge, and every edge
 link spans one tile pitch along the spine or crosses it at an end.
 
-Channels between tiles are 10.1 um in top-39 (f530179), inside the 12 um
-limit. The 10 um aim is rounded up because the tile origins step in
-0.432 um. The channels carry M7 straps. The middle channel of the north row
-also carries the clock on M7 from the north edge to the spine, and that of
-the south row carries ``rx_strobe`` from the south edge to its first buffer.
+Channels between tiles are 10.206 um in top-47 (10.1 um in top-39), inside
+the 12 um limit. The 10 um aim is rounded up because the tile origins step in
+0.432 um, which puts the 91.746 um tile of 2.0 on a pitch of 101.952 um. The
+channels carry M7 straps. The middle channel of the north row also carries
+the clock on M7 from the north edge to the spine, and that of the south row
+carries ``rx_strobe`` from the south edge to its first buffer.
 
 Spine
 ^^^^^
@@ -210,20 +267,24 @@ Die
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 30 25
+   :widths: 31 15 27 27
 
    * - figure
      - planned
-     - measured
+     - measured, release 1.x
+     - measured, release 2.0
    * - width, 4 x 84.6 + 3 x 10 + 2 x 5.8 um
      - 380 um
      - 432.4 um (top-37), 4 x 98.3 + 3 x 10.1 + 4.3 + 4.5 um in top-39
+     - 406.512 um (top-47), 4 x 91.746 + 3 x 10.206 + 4.32 + 4.59 um
    * - height, 2 x 70.5 + 45 + 2 x 4.5 um
      - 195 um
      - 260.8 um (top-37), 2 x 82.6 + 79.9 + 2 x 7.8 um in top-39
+     - 248.940 um (top-47), 2 x 76.680 + 79.920 + 2 x 7.830 um
    * - spine height
      - 45 um
      - 79.9 um, set from the congestion maps of top-8 to top-23
+     - 79.920 um, 296 rows (top-47)
 
 The die came out larger than planned for three reasons. The tile is 98.3 x 82.6 um,
 because the first synthesis gave 25,429 cells with every register kept rather
@@ -235,10 +296,16 @@ script starts it at 24 rows, so the rx pin stubs can step around the port
 buffers and straps, and grows it by whole rows until every horizontal tile
 edge is clear of the M6 straps.
 
+Release 2.0 keeps the spine and the band and takes the smaller tile, so the
+die shrinks to 406.512 x 248.940 um in top-47. The band is again 29 rows.
+The east margin is 4.59 um rather than 4.32 um because the die width is
+rounded up to the 0.432 um step.
+
 The band holds the ``rx_*`` pins and the buffers of the rx ports. Each pin
 sits above its tile pin, or on the first track clear of an M5 strap where it
-would face one (980 of 5,256 pins in top-39, at most 0.34 um off). The 4.3 um at the west end and the 4.5 um at the east
-end hold the pins of the spine band.
+would face one (980 of 5,256 pins in top-39 and 930 in top-47, at most
+0.34 um off). The margins at the west and east ends hold the pins of the
+spine band.
 
 Pins
 ^^^^
@@ -274,12 +341,13 @@ The floorplan script places ``rx_strobe`` where its longest path to the eight
 the north edge centre and the middles of the west and east edges, and takes
 another place only if it is more than 5 um shorter, so that the north channel
 stays with the clock. In top-39 the longest path was 333.7 um from the south
-edge against 419.5 um from the west, the next best.
+edge against 419.5 um from the west, the next best, and in top-47 317.5 um
+against 396.3 um.
 
-In top-39 the west edge carries 611 pins and the east edge 505, spread over
-the spine band (y = 91.0 to 169.8 um) on M4 and M6 in turn. The planned 45 um
-band gave 1,640 tracks on the two layers, and the built 79.9 um gives about
-2,900.
+The west edge carries 611 pins and the east edge 505, spread over the spine
+band on M4 and M6 in turn (y = 91.0 to 169.8 um in top-39, 85.1 to 163.9 um
+in top-47). The planned 45 um band gave 1,640 tracks on the two layers, and
+the built 79.9 um gives about 2,900.
 
 Power mesh and bumps
 ^^^^^^^^^^^^^^^^^^^^
@@ -289,22 +357,27 @@ M8 (horizontal) and M9 (vertical) carry meshes of ``VDD``, ``VDD_DISP`` and
 supply pins and to the spine's own grid, which has M1 and M2 rails and M5 and
 M6 straps like the tiles.
 
-The bump array covers the die at 50 um pitch: 9 columns by 5 rows, centred,
-400 x 200 um on the 432 x 261 um die, so each tile lies under a block of four
-sites. In each block the site nearest the displaced region takes
-``VDD_DISP``, the two beside it ``VSS`` and the one diagonal from it ``VDD``.
-The spine row takes ``VDD`` and the channel column ``VSS``. ``VSS`` returns
-every current (about 0.22 A at the workload's power against 0.20 A on
-``VDD``), so it has the most sites and every tile has two of them. M8 and M9
-are full, so the share of their straps is the other lever: ``VDD`` and
-``VSS`` take two straps in five each and ``VDD_DISP`` one, since the regions
-draw 14% of a tile's power.
+The floorplan script derives the bump array from the die. Sites lie on a
+50 um pitch, centred, in as many columns and rows as fit with the whole
+16 um pad on the die, and the script stops unless every tile lies under a
+block of exactly four sites. On the 2.0 die that gives 8 columns by 5 rows,
+350 x 200 um on the 406.5 x 248.9 um die (x = 28.3 to 378.3 um, y = 24.5 to
+224.5 um in top-47), two columns and two rows over each tile. In each block
+the site nearest the displaced region takes ``VDD_DISP``, the two beside it
+``VSS`` and the one diagonal from it ``VDD``. The row over the spine takes
+``VDD``. ``VSS`` returns every current, so every tile has two ``VSS`` sites of
+its own. M8 and M9 are full, so the share of their straps is the other
+lever: ``VDD`` and ``VSS`` take two straps in five each and ``VDD_DISP`` one,
+since the regions draw about a seventh of a tile's power (14% in 1.x).
 
-The M7 straps (one of each net every 10.8 um) stand where they come nearest
-the middle of each net's M6 pins in all eight tiles, within about 1 um.
-Sign-off draws a tile's current at those middles, and with the straps placed
-from the core edge instead, up to 6.3 um of M6 carried a pin's whole current
-(runs/top_ir.rst).
+The M7 straps stand where they come nearest the middle of each net's M6 pins
+in all eight tiles. Their pitch is the tile pitch over its nearest count to
+10.8 um, so that every tile sees its straps at the same place: 101.952 / 9 =
+11.328 um in top-47, where 1.x had a fixed 10.8 um. In top-47 they lie within
+0.56 um of every ``VSS`` pin's middle, 0.65 um of every ``VDD_DISP`` pin's and
+1.81 um of every ``VDD`` pin's. Sign-off draws a tile's current at those
+middles, and with the straps placed from the core edge instead, up to 6.3 um
+of M6 carried a pin's whole current (runs/top_ir.rst).
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +387,13 @@ from the core edge instead, up to 6.3 um of M6 carried a pin's whole current
      - ``VSS``
      - ``VDD``
      - ``VDD_DISP``
-   * - 45 (9 x 5)
+   * - 1.x: 45 (9 x 5)
      - 20
      - 17
+     - 8
+   * - 2.0: 40 (8 x 5)
+     - 16
+     - 16
      - 8
 
 The first plan had 8 x 4 sites (16 ``VSS``, 12 ``VDD`` and 4 ``VDD_DISP``) on a
@@ -324,11 +401,23 @@ The first plan had 8 x 4 sites (16 ``VSS``, 12 ``VDD`` and 4 ``VDD_DISP``) on a
 ``VDD`` and 2.2% on ``VSS`` at the south-row corners with that plan, which led
 to the 45-site array (runs/signoff_top.rst). Its first map, a checkerboard,
 left four tiles one ``VSS`` site each and read 2.25% on ``VSS`` (top-38),
-which led to the map above. Each bump is fed into
-the mesh across its whole pad rather than at one point, because M9 is thin
-and a single feed point crowds the current. The bump coordinates by
-net are written by the top's floorplan script, and the drop is checked on the
-first placed power run, before the die is frozen.
+which led to the block map above. On the 1.x die the 108 um tile pitch put
+the middle one of 9 columns in the channel between tiles 1 and 2, where it
+took ``VSS``. The 2.0 die has room for 8 columns only, none of them in a
+channel, so ``VSS`` loses those four sites and ``VDD`` the one of them in the
+spine row.
+
+Each bump is fed into the mesh across its whole pad rather than at one
+point, because M9 is thin and a single feed point crowds the current. Every
+M9 strap of the bump's net under its pad is fed at the pad centre and 5 um
+either side, which gives 111 feed points on ``VDD``, 126 on ``VSS`` and 30 on
+``VDD_DISP`` in top-47. The floorplan script writes them by net, and the drop
+is checked on the first placed power run, before the die is frozen. For 2.0
+that was the first sign-off power run on the placed and routed top (top-46),
+at the windowed peak: ``VDD`` 1.761% and ``VSS`` 1.387% against the top's 2.0%
+share (``VDD_DISP`` 3.616% as the command charges it). The die therefore kept
+the smaller width and did not fall back to the width that the 1.x array
+needs.
 
 Clock
 -----
@@ -346,27 +435,41 @@ Insertion
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 28 10 10 26 26
 
    * - segment
      - limit
      - aim
-     - measured
+     - measured, release 1.x
+     - measured, release 2.0 at SS
    * - tile clock pin to tile flop
      - 350 ps
      - 300 ps
      - 156 ps at SS (tile sign-off, tile-9)
+     - 175.9 to 196.4 ps (tile-16, final stage), at most 198.6 ps in flat
+       timing (top-47)
    * - chip pin to tile clock pin, channel run included
      - 240 ps
      - 200 ps
      - 218 to 219 ps at SS (top-37)
+     - 203.8 to 209.1 ps (top-47, final stage)
    * - chip pin to any flop
      - 590 ps
      - 500 ps
      - 389 ps at SS (top-37)
+     - 406.0 ps (top-47, final stage), 441.5 ps in flat timing
 
 The 240 ps is what the 590 ps chip limit leaves over the tile's 350 ps, and it
 counts from the chip pin, so the 130 um down the channel is inside it.
+
+The 2.0 figures come from the closing run. The ranges are those of the
+flow's final clock reports (``6_final_clock.rpt``), on the flow's own
+extraction, and the flat timing of ``make checks.final`` times both levels
+together on sign-off's parasitics with the 5% derate, in every mode. At FF
+flat timing reads at most 120.8 ps from a tile pin and 263.1 ps from the chip
+pin. The tile's sign-off reads a mean of 183.9 ps from the tile pin at SS.
+The tile's tree now runs through the clock gates and is deeper than in 1.x,
+while the trunk is shorter on the smaller die.
 
 Skew
 ^^^^
@@ -375,25 +478,65 @@ The 100 ps of skew across the chip is shared out as follows, at SS and at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 15 35
 
    * - share
      - ps
+     - measured, release 2.0 at SS (top-47, final stage)
    * - spread of flop arrivals within one tile, or within the spine
      - 60
+     - 20.5 in the tile's own run (tile-16), 20.2 in the spine
    * - mismatch between trunk branches
      - 20
+     - 5.3 across the eight tile clock pins
    * - spine mean against the tiles' mean
      - 20
+     - +15.7
    * - total
      - 100
+     - 43.9 over every flop of the chip, 43.5 in flat timing
 
 The registers at every port of a level are held within 20 ps of that level's
 mean arrival. Sign-off would allow 46 ps (5% of the period), but two port
 registers at +46 and -46 ps on the two ends of an edge link would use 92 ps
 of the chip's skew, and the tile alone never sees the hold risk that this
 hides. The 20 ps figure keeps that case inside the shares above, and the
-port budgets below carry the rest.
+port budgets below carry the rest. In the closing run's final clock reports
+at SS the tile's 1,006 port registers lie within -5.3 to +9.9 ps of its mean
+and the top's 858 within -11.1 to +8.6 ps. At FF the chip's skew is 27.7 ps
+in the final clock report and 25.7 ps in flat timing.
+
+Clock gates
+^^^^^^^^^^^
+
+Each tile has 140 ICGx1 cells, the 139 register gates that the specification
+lists under Clock gates (new in 2.0) and the region's gate
+``u_disp_clock_gate``. The tree is built through them. Each gate is placed
+near its registers, and the tree behind it is balanced with the registers
+that stay on ``clk``, such as the candidate input registers and the list
+register. The 32 gates of ``u_disp`` sit in the region
+on ``VDD_DISP`` behind the region's gate, which is always on and sits outside
+the region.
+
+A gate's clock pin therefore sees the edge earlier than its registers, by the
+delay of the tree behind it. For a gate at the leaf level that is about
+120 ps at SS. In the trial's routed tile (gate-2, runs/gating_trial.rst) the
+gates' clock pins saw the edge at 82 ps against a mean of 204.6 ps at the
+registers. The enable of a gate has that much less than a cycle, and its
+gating check is timed like a register's setup in every mode at SS and FF.
+The candidate input registers, whose enable ``cand_strobe`` arrives 660 ps
+after the mean, stay on their multiplexers for this reason, since their
+gates' check missed by 27.5 ps at SS in the trial. In a hold path of the
+closing run's flat timing at SS, the edge reaches the gate of tile 3's
+``g_edge[2]`` registers at about 303 ps and the registers at 403.3 ps, one
+gate and two buffers later.
+
+Hold between gated and free registers is read in flat timing, over the
+38,448 gated and 11,098 free registers of the chip (the 806 ungated flops
+of each tile and the top's 4,650). In the closing run the
+worst hold from a free register into a gated one is +16.5 ps at SS and
++8.7 ps at FF, and from a gated register into a free one +34.0 ps and
++10.3 ps, the same in every mode.
 
 Port budgets between the levels
 -------------------------------
@@ -447,7 +590,8 @@ They are derived as follows.
 * ``cand_*`` get 45 ps of top wire over the 415 ps link budget, since each
   ``rx_*`` pin sits 7.8 um above its tile pin (top-39).
 * ``cand_strobe`` gets 245 ps for the tree from the south edge to eight
-  tiles, whose longest path is about 334 um (top-39).
+  tiles, whose longest path is about 334 um (top-39) and 317.5 um in
+  top-47.
 * A tile-to-tile link spends about 300 ps inside the driving tile, 200 ps of
   top wire and 400 ps inside the receiving tile. The receiving tile sees
   300 + 200 = 500 ps outside, and the driving tile sees 200 + 400 = 600 ps.
@@ -519,29 +663,37 @@ so we share the limit at the workload's own power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 16 14 14 24 32
 
    * - level
      - at the workload
      - at 1.25 times
-     - measured
+     - measured, release 1.x
+     - measured, release 2.0
    * - tile, each rail
      - 0.4%
      - 0.5%
      - 0.36% (tile sign-off, tile-9)
+     - ``VDD`` 0.376%, ``VDD_DISP`` 0.287%, ``VSS`` 0.342% (tile sign-off,
+       tile-16)
    * - top, each rail
      - 2.0%
      - 2.5%
      - 1.96% on VSS, flow estimate (top-37)
+     - ``VDD`` 1.761%, ``VSS`` 1.387% (sign-off, top-46 and top-47)
    * - sum
      - 2.4%
      - 3.0%
      - 2.32%, 2.90% at 1.25 times
+     - at 1.25 times: ``VDD`` 2.671%, ``VDD_DISP`` 1.002% (the region's
+       share), ``VSS`` 2.162% (``make checks.ir``, tile-16 and top-47)
 
 The tile's share is small because its grid is dense and its current short.
-The top's share has to cover 432 um of M8 and M9 from 50 um bumps. Sign-off checks
-each level's share at the workload's power. The project's own script gives
-the sum at 1.25 times.
+The top's share has to cover 406 um of M8 and M9 from 50 um bumps (432 um in
+1.x). Sign-off checks each level's share at the workload's power. The
+project's own script gives the sum at 1.25 times. The 2.0 figures are taken
+at the peak workload's window of crossings (931.854 to 2962.806 ns), the 1.x
+figures at the power of the whole run, which includes its reset and set-up.
 
 Cell thresholds
 ---------------

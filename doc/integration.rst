@@ -1,27 +1,25 @@
 Integration notes
 =================
 
-The muon sorter is one die of 432.4 x 260.8 um (top-44). Eight copies of the
-hardened tile ``sorter_tile`` sit in two rows about a spine that holds the
-merge unit, the register block and the clock and reset roots. It has two
-clocks, ``clk`` for the trigger data and ``cfg_clk`` for the register port,
-asynchronous to each other, and three supplies, of which ``VDD_DISP`` feeds
-only the displaced regions of the tiles and may be switched off by the board.
-The ports and registers are specified in the interface document, and the
-floorplan document derives the pin placement, the bump plan and the budgets.
-These notes give what the chip integration needs to place, feed, time and
-program the die.
+The muon sorter is one die of 406.5 x 248.9 um. Eight copies of the hardened
+tile ``sorter_tile`` sit in two rows about a spine that holds the merge unit,
+the register block and the clock and reset roots. It has two clocks, ``clk``
+for the trigger data and ``cfg_clk`` for the register port, asynchronous to
+each other, and three supplies, of which ``VDD_DISP`` feeds only the displaced
+regions of the tiles and may be switched off by the board. The ports and
+registers are specified in the interface document, and the floorplan
+document derives the pin placement, the bump plan and the budgets. These
+notes give what the chip integration needs to place, feed, time and program
+the die.
 
-Release 1.1 is commit df6e909, built by the second closing run, tile-12 and
-top-44 in ``runs/README.rst``, a whole ``make signoff`` from a clean
-checkout. That run wrote the same GDS files as the closing run of
-0107f49 (tile-11 and top-43), and every recorded figure of the two is equal.
-Each figure below names its run. A few were last read on an earlier build,
-tile-9 and top-38 rebuilt from 6a884f3, before the top's layout changes of
-top-39 to top-43, and they say so. Release 1.2 (new in 1.2) is an ECO on
-release 1.1's top, eco-7 in ``runs/README.rst``, and its figures below come
-from the ECO's closing run at d15723d (``make signoff.eco``,
-``runs/eco_sector_mask.rst``).
+Release 2.0 has the function of release 1.2, sector masks included, and
+clocks most tile registers that load once a crossing through clock gates.
+Every figure in these notes comes from release 2.0's closing run (bf75344),
+tile-16 and top-47 in ``runs/README.rst``, a whole ``make signoff`` from a
+clean checkout. Layout figures are read from its final DEF files and the
+flow's final reports, power and drop from its sign-off reports, and check
+results from its ``make checks.final``. Release 1.2 is rebuilt from its tag
+``v1.2``, which holds its own copy of these notes.
 
 Hand-off views
 --------------
@@ -29,7 +27,8 @@ Hand-off views
 ``make handoff`` builds every view of both levels from a clean checkout into
 ``build/handoff/sorter_tile`` and ``build/handoff/muon_sorter``. Each folder
 holds ``MANIFEST.sha256`` (checked with ``sha256sum -c``) and ``COMMIT``, the
-source commit as ``git describe`` gives it.
+source commit as ``git describe`` gives it. In the closing run both folders'
+``COMMIT`` reads ``v1.2-9-gbf7534441290``.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +79,6 @@ source commit as ``git describe`` gives it.
 
 The top's netlist, SPEF, LEF and timing views hold the tile as a macro. The
 tile's own netlist, parasitics and views are the ones in the tile's folder.
-For release 1.2 (new in 1.2) the top's views are written from the ECO's
-database, and the tile's folder is that of release 1.1.
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 Times in the SDC and Liberty files are in ps and capacitances in fF, as in
@@ -91,13 +88,35 @@ The constraints in ``constraints/`` read the mode from ``SIGNOFF_MODE`` and
 take the port budgets from the sign-off tool's helper, which counts each port
 delay from the mean clock arrival at the level's registers. The hand-off SDC
 files need neither. The timer writes each delay against the register clock
-pin that it found nearest that mean at SS and FF (``-reference_pin``). On the
-build of 6a884f3 the tile's reference was a flop of ``u_disp`` in func and
-shift and an always-on flop in railoff, where the region's clock gate is held
-off. Read back on that build's layouts with their SPEF, each of the six files
-gave the same worst setup and hold slack as ``constraints/`` in its mode
-(``runs/checks.rst``). Neither was repeated on release 1.1. The written files
-carry no comments, so the reason for each exception is found in
+pin that it found nearest that mean (``-reference_pin``). In the closing run
+the files name these pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - level
+     - modes
+     - reference pin
+   * - tile
+     - func, shift
+     - ``g_edge[0].held_quality[2]$_DFF_P_/CLK`` (edge port register), for
+       every port
+   * - tile
+     - railoff
+     - ``u_matrix.g_unit[14].u_pair.phi_distance_s2[1]$_DFF_P_/CLK`` (pair
+       unit register), for every port
+   * - top
+     - func, railoff, shift
+     - ``u_list_input2.entry_data[45]$_DFF_P_/CLK`` for the ``clk`` ports,
+       ``u_register_port.cfg_rdata[17]$_DFFE_PP_/CLK`` for the ``cfg_clk``
+       ports
+
+In railoff the region's clock gate is held off, so the region's 913 flops
+leave the tile's mean and its reference moves. The read-back of the hand-off
+SDC files against ``constraints/`` (``runs/checks.rst``) was made on an
+earlier build and has not been repeated on release 2.0's files. The written
+files carry no comments, so the reason for each exception is found in
 ``constraints/``.
 
 The timing views leave out the driving cell of the clock port. With it, every
@@ -108,44 +127,12 @@ scan arcs (``scan_in`` into the chains, the chains' last flops to
 ``scan_out``) beside the functional ones. The level above sets those inputs
 by case analysis in each of its modes.
 
-Release 1.2 layout (new in 1.2)
--------------------------------
-
-Release 1.2 adds the two sector mask registers (interface document,
-Registers) as a functional ECO on release 1.1's top database. That top has no
-spare cells, and its finish stage fills every free site. The new cells (the
-mask registers, the gates on ``rx_valid`` and the changed read path) are
-therefore placed in sites freed from fill, in all eight bands between the
-tiles' candidate edges and the die edges and along the spine. The base layers
-change there, so release 1.2 is an all-layer change and needs a new mask set.
-
-Kept from release 1.1:
-
-* the outline, the ports and their pins, positions and order;
-* the place of every cell that the ECO does not remove (it removes only the
-  read-path cells that it replaces);
-* the clock tree, which the new registers join at its existing leaves;
-* the tiles: their RTL, netlist, GDS, LEF and Liberty, and the tile's
-  sign-off.
-
-Routing changes only where the new cells connect, by incremental global and
-detailed routing on the released database. The supplies, the bumps and the
-port budgets are those of release 1.1. The ``rx_valid`` path gains one gate,
-which the top's share of the 0.415 ns input budget must absorb. In the ECO's
-closing run the gate delayed the latest ``rx_valid`` arrival at a tile pin by
-25.3 ps at SS, and flat timing keeps +184.8 ps of setup and +27.4 ps of hold
-on those paths; the floorplan document restates the budget. The ECO added
-496 cells (261 from the patched netlist and 235 buffers), removed 53, moved
-none and routed 863 nets again, as sign-off's ``frozen`` check counts them.
-
 Pins
 ----
 
 Signal pins lie on the die edges only. The table gives the map as read from
-the DEF of the build of 6a884f3, with positions along the edge from the die's
-south-west corner. ``runs/checks.rst`` records the same map on the layout of
-d05a8f9, but it was not read again from the DEF of release 1.1. Release 1.2
-keeps the pins of release 1.1.
+the closing run's final DEF, with positions along the edge from the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -158,56 +145,59 @@ keeps the pins of release 1.1.
    * - ``clk``
      - north
      - M5
-     - x = 216.2, the die centre
+     - x = 203.2, the die centre
    * - ``rx_strobe``
      - south
      - M5
-     - x = 216.2
+     - x = 203.2
    * - ``rx_valid``, ``rx_data`` of tiles 0 to 3 (bits 0 to 35 and
        0 to 2591)
      - north
      - M5
-     - x = 9.1 to 423.0, each bit over its tile pin
-   * - ``rx_valid``, ``rx_data`` of tiles 4 to 7
+     - x = 8.4 to 397.9, each bit over its tile pin
+   * - ``rx_valid``, ``rx_data`` of tiles 4 to 7 (bits 36 to 71 and
+       2592 to 5183)
      - south
      - M5
-     - x = 9.1 to 423.0, each bit under its tile pin
+     - x = 8.4 to 397.9, each bit under its tile pin
    * - ``tx_prompt_strobe``, ``tx_prompt_valid``, ``tx_prompt_data``
      - west
      - M4, M6
-     - y = 101.3 to 152.0
+     - y = 95.4 to 146.0
    * - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,
        ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
      - west
      - M4, M6
-     - y = 152.1 to 162.1
+     - y = 146.2 to 156.1
    * - ``scan_en``, ``scan_disp_off``, ``scan_in_cfg``, ``scan_out_cfg``
      - west
      - M4, M6
-     - y = 162.2 to 162.6
+     - y = 156.3 to 156.6
    * - ``tx_disp_strobe``, ``tx_disp_valid``, ``tx_disp_data``
      - east
      - M4, M6
-     - y = 99.8 to 161.1
+     - y = 93.9 to 155.1
    * - ``scan_in``, ``scan_out`` bits 0 to 23 and 72 to 107 (tiles 0, 1, 6,
        7 and the top's twelve chains), ``scan_in_disp``, ``scan_out_disp``
        bits 0 to 3 and 12 to 15
      - west
      - inputs M4, outputs M6
-     - y = 91.0 to 169.8
+     - y = 85.1 to 163.9
    * - ``scan_in``, ``scan_out`` bits 24 to 71 (tiles 2 to 5),
        ``scan_in_disp``, ``scan_out_disp`` bits 4 to 11
      - east
      - inputs M4, outputs M6
-     - y = 91.0 to 169.8
+     - y = 85.1 to 163.9
 
-The west and east pins alternate between M4 and M6 within the spine band.
+The west edge carries 611 pins and the east edge 505, alternating between M4
+and M6 within the spine band. 930 of the 5,256 ``rx`` pins stand up to
+0.34 um off their tile pin, on the first track clear of an M5 strap.
 ``rx_strobe`` sits on the edge from which its longest path to the eight
-``cand_strobe`` pins is shortest (334 um in top-39), which the top's
-floorplan script works out.
+``cand_strobe`` pins is shortest (317.5 um), which the top's floorplan script
+works out.
 
-The tile is 98.3 x 82.6 um. Its pins are on M5, two tracks apart, at the
-positions below, read from the same build as the chip's map. In the
+The tile is 91.7 x 76.7 um. Its pins are on M5, two tracks apart, at the
+positions below, read from the tile's final DEF of the same run. In the
 south row the tiles are mirrored about the x axis, so their north edge faces
 the die's south edge and the x positions stay as below.
 
@@ -220,32 +210,33 @@ the die's south edge and the x positions stay as below.
      - position (um)
    * - ``cand_valid``, ``cand_data``
      - north
-     - x = 4.8 to 93.6, candidate c in the c-th ninth of the core width
+     - x = 4.1 to 87.7, candidate c in the c-th ninth of the core width
    * - ``list_strobe``, ``list_disp``, ``list_valid``, ``list_data``,
        ``list_key``
      - south
-     - x = 8.9 to 24.2
+     - x = 9.9 to 22.5
    * - ``edge_out_valid``, ``edge_in_valid``, ``edge_out_data``,
        ``edge_in_data``
      - south
-     - x = 27.4 to 70.4, each output one slot west of its input
+     - x = 24.1 to 67.1, each output one slot west of its input
    * - ``rst``, ``clk``, ``cand_strobe``
      - south
-     - x = 48.7, 49.2 and 49.6, the same in every tile
+     - x = 45.4, 45.9 and 46.3, the same in every tile
    * - ``edge_kill_out``, ``edge_kill_in``
      - south
-     - x = 70.5 to 71.0
+     - x = 67.2 to 67.6
    * - ``par_*``, ``ctl_disp_off``, ``ctl_disp_rst``
      - south
-     - x = 74.2 to 84.7
+     - x = 69.2 to 79.0
    * - ``scan_en``, ``scan_disp_off``, ``scan_in``, ``scan_out``,
        ``scan_in_disp``, ``scan_out_disp``
      - south
-     - x = 85.8 to 96.3
+     - x = 79.9 to 89.7
 
-The tile's supply pins are its M6 straps. ``VDD`` and ``VSS`` run over the
-whole tile and ``VDD_DISP`` over the displaced region alone, on the tile's
-east side, where the top's M7 straps reach them.
+The tile's supply pins are its M6 straps, 14 of ``VDD``, 14 of ``VSS`` and 7
+of ``VDD_DISP``. ``VDD`` and ``VSS`` run over the whole tile and ``VDD_DISP``
+over the displaced region alone, on the tile's east side, where the top's M7
+straps reach them.
 
 Clocks and resets
 -----------------
@@ -269,18 +260,61 @@ Clocks and resets
      - asynchronous to ``clk``
 
 Both clocks carry 28 ps of setup and 8 ps of hold uncertainty and a 5% derate
-on cells and nets. In release 1.1 the flat timing check of ``make
-checks.final`` (tile-12 and top-44) measured at most 424.4 ps of insertion
-from the ``clk`` pin to any flop, 42.7 ps of skew and at most 161.9 ps from a
-tile's pin to its flops, all at SS. The flat timing of release 1.2's ECO
-(``make eco.checks`` in the ECO's closing run at d15723d) gives the same three
-figures, since the 24 mask flops hang on existing leaves of the spine tree (new
-in 1.2).
+on cells and nets.
+
+In every tile, 4,806 of the 5,612 flops are clocked through 139 clock gates,
+and the region's flops sit behind the region's own gate as well, as the
+specification lists them under Clock gates (new in 2.0). Each gate's test
+enable is ``scan_en``. While
+``scan_en`` is 1 every gate is open and the gated registers load in every
+cycle. The lists and register reads do not change then, but the gates save
+power only while ``scan_en`` is 0. The top's registers are not gated.
+
+The flow's final stage reports the tree on its own extraction. In the
+closing run it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ``clk``
+     - SS
+     - FF
+   * - chip pin to the tile clock pins
+     - 203.8 to 209.1 ps
+     - 123.3 to 127.3 ps
+   * - chip pin to the tiles' flops
+     - 362.1 to 401.1 ps
+     - 221.5 to 246.2 ps
+   * - chip pin to the spine's flops
+     - 385.8 to 406.0 ps
+     - 218.5 to 231.4 ps
+   * - skew over every flop of the chip
+     - 43.9 ps
+     - 27.7 ps
+   * - mean arrival at the top's own registers
+     - 397.4 ps
+     - 225.2 ps
+   * - tile pin to the tile's flops, in the tile's own run
+     - 175.9 to 196.4 ps
+     - 104.4 to 119.1 ps
+
+Sign-off reads the same trees on its own extraction. The tile's sign-off
+gives a mean of 183.9 ps from the tile pin at SS and 19.2 ps of skew, and the
+top's gives a mean of 399.4 ps at SS and 227.8 ps at FF at the top's own
+registers, with 20.4 ps of skew among them. The ``cfg_clk`` tree reaches its
+60 registers at a mean of 79.8 ps at SS in both reports.
+
+The project's flat timing check times both levels together on sign-off's
+parasitics. In every mode it reads at most 441.5 ps from the chip pin to any
+flop, 198.6 ps from a tile's pin to its flops and 43.5 ps of skew at SS, and
+263.1 ps, 120.8 ps and 25.7 ps at FF. Its worst hold is +16.5 ps at SS and
++7.9 ps at FF, and the worst hold between gated and free registers in either
+direction +16.5 ps and +8.7 ps.
 
 The chip's port budgets below count from the mean arrival at the top's own
 registers, so the link receivers and serializers must be clocked from a tree
-balanced to it. That mean was read as 381 ps at SS and 219 ps at FF on the
-build of 6a884f3 and has not been read on release 1.1.
+balanced to it.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released
 at any time, since each passes a two-flop synchronizer in its own domain.
@@ -294,15 +328,14 @@ alone.
   sampled at the fifth edge after the one that first samples ``rst_n``
   high.
 * A core reset returns every register to its reset value. DISP_OFF becomes 1,
-  so the clamps are set and ``VDD_DISP`` may be off. Software must write the
-  windows, the weights and, for displaced lists, the release again. In
-  release 1.2 both sector masks return to 0 as well, so every sector passes
-  until they are written again (new in 1.2).
+  so the clamps are set and ``VDD_DISP`` may be off. Both sector masks return
+  to 0, so every sector passes until they are written again. Software must
+  write the windows, the weights, the masks and, for displaced lists, the
+  release again.
 * Until the core reset has acted, the outputs and the clamps are not
   defined. The four-state run checks every output from the point where
   ``rst_n`` has been low for eight ``clk`` edges and ``cfg_rst_n`` for three
-  ``cfg_clk`` edges. In release 1.1 (``make checks.final`` of tile-12 and
-  top-44) it found none unknown in the 3,651 cycles checked.
+  ``cfg_clk`` edges.
 
 At power-up both resets must stay low until both clocks run. ``VDD_DISP`` may
 then be absent and may come up in any order with ``VDD``.
@@ -353,15 +386,14 @@ core reset DISP_OFF reads 1, so steps 5 and 6 are needed again before the
 displaced list passes. For tests with ``VDD_DISP`` off, ``scan_disp_off`` at 1
 holds the clamps set and the region clock off whatever the registers hold.
 
-Sector masks (new in 1.2)
--------------------------
+Sector masks
+------------
 
-In release 1.2 a sector can be taken out of the sort while its regional
-track finder's link sends bad candidates, and put back later, with the
-crossings running. Sector s (0, 1, 2 for S0, S1, S2) of tile k is bit 3j+s of
-SECTOR_MASK_NORTH (0x07, j = k) for tiles 0 to 3 and of SECTOR_MASK_SOUTH
-(0x08, j = k-4) for tiles 4 to 7. W is the ``clk`` edge at which the core
-serves the write.
+A sector can be taken out of the sort while its regional track finder's
+link sends bad candidates, and put back later, with the crossings running.
+Sector s (0, 1, 2 for S0, S1, S2) of tile k is bit 3j+s of SECTOR_MASK_NORTH
+(0x07, j = k) for tiles 0 to 3 and of SECTOR_MASK_SOUTH (0x08, j = k-4) for
+tiles 4 to 7. W is the ``clk`` edge at which the core serves the write.
 
 .. list-table::
    :header-rows: 1
@@ -399,10 +431,10 @@ neighbour's copy.
 After a core reset both masks are 0 and must be written again.
 
 A driver written for release 1.1 may write 0x07 or 0x08, which release 1.1
-ignored and read as 0. On release 1.2 such a write masks every sector whose
-bit it sets, and a read returns the register. A release 1.1 driver must be
-checked for such writes, for example in a sweep over the whole address range,
-before it runs on release 1.2.
+ignored and read as 0. From release 1.2 on such a write masks every sector
+whose bit it sets, and a read returns the register. A release 1.1 driver must
+be checked for such writes, for example in a sweep over the whole address
+range, before it runs on a later release.
 
 Port budgets
 ------------
@@ -490,8 +522,9 @@ document derives them.
      - -0.040
      - 0.600
 
-Supplies and IR drop
---------------------
+
+Supplies, power and IR drop
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +536,7 @@ Supplies and IR drop
      - may be off
    * - ``VDD``
      - every cell outside the displaced regions
-     - 17
+     - 16
      - no
    * - ``VDD_DISP``
      - the eight displaced regions (``u_disp`` in every tile)
@@ -511,22 +544,62 @@ Supplies and IR drop
      - yes
    * - ``VSS``
      - every cell
-     - 20
+     - 16
      - no
 
-The bumps lie on a 50 um pitch in 9 columns by 5 rows, a block of four over
-each tile. The ``VDD_DISP`` bumps are the eight sites over the regions, in the
-two rows beside the spine, each with two ``VSS`` sites beside it.
-``signoff/muon_sorter.bumps.toml``, written by the top's floorplan, lists the
-feed points. These are the sites of release 1.1 (top-44), unchanged since
-top-40, and release 1.2 keeps them.
+The bumps lie on a 50 um pitch in 8 columns by 5 rows, centred on the die
+(x = 28.3 to 378.3 um, y = 24.5 to 224.5 um), so every tile lies under a
+block of four sites. In each block the site nearest the displaced region
+takes ``VDD_DISP``, the one diagonal from it ``VDD`` and the two beside it
+``VSS``. The row over the spine takes ``VDD``. The top's floorplan writes the
+sites and their 16 um pads into ``build/muon_sorter/pdn/NET.vsrc`` and the
+feed points into ``signoff/muon_sorter.bumps.toml``: 111 on ``VDD``, 30 on
+``VDD_DISP`` and 126 on ``VSS``, each on an M9 strap of the bump's own net
+under its pad, at the pad centre and 5 um either side of it.
+
+Power is sign-off's figure at TT on the final netlist with extracted
+parasitics, over the bench's workload run from its first to its last crossing
+(931.854 to 2962.806 ns, a crossing every second cycle), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total
+     - clock network
+     - registers
+     - combinational
+     - leakage
+   * - tile, one copy
+     - 14.760
+     - 3.990
+     - 7.013
+     - 3.757
+     - 0.039
+   * - top without its tiles
+     - 23.720
+     - 3.066
+     - 8.319
+     - 12.336
+     - 0.037
+   * - chip (eight tiles and the top)
+     - 141.802
+     - 34.985
+     - 64.422
+     - 42.394
+     - 0.353
+
+The chip's total is the top's sign-off figure, which counts every tile at
+the 14.760 mW of the tile's own run, and its groups are the sums of eight
+tiles and the top. It is 25.5% below release 1.2's 190.33 mW on the same
+window (``runs/power_baseline.rst``).
 
 The limit is 3% static drop on each rail at 1.25 times the workload's power.
 The drops of the two levels add and scale with the current, so we share the
 limit at the workload's own power: 0.4% to the tile and 2.0% to the top, 2.4%
 in all, which is 3.0% at 1.25 times. The shares assume an ideal supply at
 every bump, so the package and the board must hold their own drop outside
-them.
+them. Both levels are read at the power above.
 
 .. list-table::
    :header-rows: 1
@@ -537,40 +610,31 @@ them.
      - measured
    * - tile, each rail
      - 0.4%
-     - VDD 0.36%, VDD_DISP 0.25%, VSS 0.36% (sign-off, tile-12)
+     - ``VDD`` 0.376%, ``VDD_DISP`` 0.287%, ``VSS`` 0.342% (tile sign-off)
    * - top, ``VDD`` and ``VSS``
      - 2.0%
-     - 1.73% and 1.32% (sign-off, top-44)
-   * - sum at 1.25 times, ``VDD`` and ``VSS``
-     - 3.0%
-     - 2.61% and 2.09% (``scripts/ir_scaled.py`` in ``make checks.final``,
-       tile-12 and top-44)
-   * - sum at 1.25 times, ``VDD_DISP``
-     - 3.0%
-     - 1.25% with the top's figure taken at the region's 14.2% share of a
-       tile's power (``scripts/ir_scaled.py`` in ``make checks.final``,
-       tile-12 and top-44)
-
-These are release 1.1's figures. Release 1.2's ECO keeps the grid and the
-tiles, and its closing run at d15723d read ``VDD`` 1.73% and ``VSS`` 1.32% at
-the top, ``VDD_DISP`` 5.25% as the command charges it, and the same sums at
-1.25 times (``make eco.checks``) (new in 1.2).
+     - ``VDD`` 1.761%, ``VSS`` 1.387% (top sign-off)
+   * - top, ``VDD_DISP``
+     - 2.0%
+     - 3.616% as the command charges it (see below)
 
 The sign-off command's top-level check charges each tile's whole power to
-every supply net of the tile, which gives ``VDD_DISP`` seven times the
-region's current. That figure stands as a fault of the command, and
-``scripts/ir_scaled.py`` gives the project's own.
+every supply net of the tile, so ``VDD_DISP`` is charged far more than the
+regions draw. That figure stands as a fault of the command, and
+``scripts/ir_scaled.py`` gives the project's own at the region's share of a
+tile's power.
 
 Not checked or not met
 ----------------------
 
-The design is not signed off. In release 1.1 the tile's sign-off passes, and
-the top's ends open on the one row in ``signoff/pending``: the sign-off
-command's ``VDD_DISP`` drop at the top (5.25% in top-44), which charges each
-tile's whole power to the net. ``doc/ir_drop.rst`` gives the project's figure
-in its place. Release 1.2's ECO
-ends its sign-off open on the same row under its own name, with the same
-5.2456% (new in 1.2).
+The design is not signed off. In the closing run the tile's sign-off passes
+(SIGNOFF PASS, 27 checks passed and 7 not applicable to the tile). The top's
+ends SIGNOFF OPEN, with 28 checks passed, 5 not applicable and its ``ir``
+check open on the one row in ``signoff/pending``: the sign-off command's
+``VDD_DISP`` drop at the top (3.616%), which charges each tile's whole power
+to the net. The static IR drop document gives the project's figure in its
+place. The project's flat timing check passes in all three modes at SS and
+FF.
 
 These views and properties are handed over without a check of their own:
 
@@ -600,4 +664,4 @@ These views and properties are handed over without a check of their own:
   timing check times both levels without them.
 * Sign-off reads ``constraints/`` and its own extraction, not the hand-off
   SDC files, SPEF or netlists with supply pins. The SDC files were read back
-  once, as above.
+  once, on an earlier build, as above.

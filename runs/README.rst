@@ -497,9 +497,103 @@ that decided something are listed below the table.
      - 0 (router)
      - top 4411
 
+   * - gate-1
+     - v1.2 in a scratch checkout, synthesis's own gates on the prompt sorter
+     - 3_place; sign-off rtl and equiv on the placed DEF (gating_trial.rst)
+     - -88.7 (ideal clocks)
+     - -49893
+     - +14.6 (ideal clocks)
+     - not recorded
+     - not routed
+     - tile 4243
+   * - gate-2
+     - working tree after 4979d6d, every unit gated through the wrapper
+     - 5_eco, stopped by its slack check; sign-off rtl and equiv on the placed DEF (gating_trial.rst)
+     - -27.5 (the stage's own extraction)
+     - -227.6
+     - +8.7
+     - not recorded
+     - 0 (router)
+     - tile 3760 (after the tree)
+   * - tile-13
+     - 7355b7c, the candidate input registers back on their multiplexers
+     - 6_final, GDS, views; a whole sign-off run (26 passed, ir failed on VSS 0.408%)
+     - +14.2 (the stage's own extraction); +14.8 (sign-off)
+     - 0
+     - +8.0
+     - not recorded
+     - 0 (router)
+     - tile 3888
+   * - top-45
+     - 6c34ea8, on tile-13, the bump array from the die
+     - 6_final, GDS
+     - +63.0 (the stage's own extraction)
+     - 0
+     - +9.3
+     - 123 gcells before the spreading rounds, none after
+     - 0 (router)
+     - top 60959 with the tiles
+   * - tile-14
+     - working tree after faa872f, a VSS strap on the region's west border
+     - 6_final, views; sign-off power and ir: VSS 0.404%
+     - +13.1 (the stage's own extraction)
+     - 0
+     - +7.9
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - tile-15
+     - bf75344, the VSS strap 0.5 um inside the always-on rows
+     - 6_final, views; sign-off power and ir: 14.76 mW, VDD 0.376%, VDD_DISP 0.287%, VSS 0.342%
+     - +16.0 (the stage's own extraction)
+     - 0
+     - +7.8
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - top-46
+     - bf75344, on tile-15
+     - 6_final, GDS; sign-off power and ir with the tile's power given (power_results.rst): 141.80 mW,
+       VDD 1.761%, VSS 1.387%, VDD_DISP 3.616% as charged
+     - +44.9 (the stage's own extraction); +57.9 placed
+     - 0
+     - +9.8
+     - not recorded
+     - 0 (router)
+     - not recorded
+
+   * - tile-16, top-47
+     - bf75344, clean checkout
+     - 6_final, GDS, views, hand-off; release 2.0's closing run (release_2_0.rst), GDS files byte for byte
+       those of tile-15 and top-46
+     - tile +16.2, top +50.1 (sign-off); flat +38.4 (script)
+     - 0
+     - tile +7.9, top +9.5 (sign-off); flat +7.9 (script)
+     - none (router)
+     - 0 (router); clean in sign-off's drc
+     - tile 3848, top 4540 own cells
+
+   * - tile-17, top-48
+     - 8194de9 (working build)
+     - 6_final, GDS; the region's added cells named into u_disp; both four-state runs pass
+       (release_2_0.rst); the tile's DEF differs from tile-16's in three names, the top's DEF not at all
+     - +16.0 (the stage's own extraction)
+     - 0
+     - +7.8
+     - as tile-16
+     - 0 (router)
+     - as tile-16 and top-47
+
 Records
 -------
 
+* ``release_2_0.rst``: release 2.0's closing run, tile-16 and top-47, its report lines, the figures
+  against release 1.2, and what failed or went unchecked.
+* ``power_results.rst``: release 2.0's power on both workloads against release 1.2's, with the drop at the
+  peak window.
+* ``gating_trial.rst``: gate-1 and gate-2, synthesis's clock gates against the wrapper's, and the choice.
+* ``power_baseline.rst``: release 1.2 measured again over the workload run's window of crossings.
+* ``releases.rst``: the GDS sha256 of each release.
 * ``eco_sector_mask.rst``: release 1.2, the sector mask ECO on top-44 (eco-1 to eco-7), its estimate,
   sign-off and checks, and the paths that it changes.
 * ``tile_eco.rst``: tile-1 to tile-4, the repair on extracted parasitics, the clock checks, the port

@@ -318,3 +318,18 @@ ran the 18 runs in the simulator:
   and its bit 11 never written: each caught by at least six runs.
 
 No mutant of the new logic survived, so the patched bench was not changed.
+
+Release 2.0
+-----------
+
+The checks of ``make checks.final`` in release 2.0's first closing run (tile-16 and top-47, bf75344) and on the
+working build of 8194de9 are listed in ``release_2_0.rst``. Flat timing now places the shift mode's constant on
+the scan flops' ``SE`` pins, so that the clock gates, whose test enable is ``scan_en``, pass the clock, requires
+a clock edge at every register (but the regions' in railoff), and reads hold between gated and free registers
+both ways; in the closing run the worst of these was +8.7 ps (free to gated) and +10.3 ps (gated to free) at FF.
+``make checks.bumps`` is new: it holds ``signoff/muon_sorter.bumps.toml`` to the file that the top floorplan
+wrote, and ``make checks.bad.bumps`` sees it fail on a copy with one feed point moved by 0.1 um.
+
+CI on bf75344 from a clean clone with an empty environment (run ci-8) passed 11 of its 12 steps in 940 s, beside
+the closing run; ``ci.early.muon_sorter`` failed because the GDS stream needed the machine's ``PYTHON_EXE``.
+dc64efa gives make a fallback to ``python3`` and has ``.ci/run`` install KLayout's module where it is missing.

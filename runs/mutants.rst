@@ -302,3 +302,29 @@ the patched RTL and run in the simulator; each was caught:
   runs or more each).
 
 These hand-built faults are not kept as ``[[fault]]`` entries, so sign-off does not repeat them.
+
+Release 2.0 (clock gates)
+-------------------------
+
+The tile's closing run (tile-16, commit bf75344) caught 27 of 30 over all modules and 19 of 20 in control
+logic with the tile's own bench beside the top's; the design's own bench alone gives 90.0% and 75.0%. Sign-off
+set 22 and 97 mutants aside as changing only scan mode, and redrew. Six survivors, four of them in the new
+gating logic or at a gate:
+
+* 6 (``disp_ranker.sv:70``) and 99 (``win_sorter.sv:181``): the enable of a displaced output or sorter slot
+  gate stuck at 1. The slot then loads on every cycle, but what it loads (the stage 5 objects, counts and
+  eligible bits, all behind their own gates) does not change between crossings, so every load after the
+  first writes the value that the register already holds. No port shows it; only the clock power does.
+* 24 (``clock_gate.sv:9``): one prompt sorter entry's stage 4 gate clocked on the inverted clock. Its
+  registers load at the falling edge half a cycle early, from stage 3 registers that changed at the rising
+  edge before, and the next reader samples at the following rising edge. At RTL, with no delays, the values
+  seen are the same; timing would show it, and the gate's clock is checked there (``clocks`` and ``slack``).
+* 1, 103 and 111: the region gate's enable stuck at 1, ``~ctl_disp_off_q`` stuck at 1, and ``scan_en``
+  inverted in the region gate's test enable. Each keeps the region's clock running while the rail is off.
+  The region's outputs are clamped then, and ``ctl_disp_rst`` resets the region before the clamps release,
+  so no port shows it. These three are in release 1.x's region gate logic, which the draw had not reached
+  before.
+
+No test at the ports can catch these, since each changes only when registers are clocked, not what they
+hold; the proof that sign-off runs on such mutants did not finish inside ``u_disp`` and the matrix. The
+tile's bars are met. The top's draw is in the top's closing run (top-47).

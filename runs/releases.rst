@@ -42,6 +42,18 @@ checkout of its tag is compared with these.
      - muon_sorter (ECO)
      - 77245b40b860dde67213e9f21cf1b68130b5a1e72be96089113b4d496a6dfaf3
      - eco-7 at d15723d, and a clean checkout of v1.2 on a copy of release 1.1's build
+   * - 2.0
+     - v2.0
+     - sorter_tile
+     - 95a1f4c4f8b184d72495de92d65c5aee2149fa184a31f2f302d2479f4cfac55d
+     - tile-16, clean checkout of bf75344 (release_2_0.rst)
+   * - 2.0
+     - v2.0
+     - muon_sorter
+     - f90b8e8714ddae280629b5399978943130e033d381491709eca8124d50071d42
+     - top-47, clean checkout of bf75344 (release_2_0.rst)
 
 At 1.2 the top's ECO starts from release 1.1's final top database, so ``make signoff`` and then ``make
-signoff.eco`` at the tag rebuild both releases.
+signoff.eco`` at the tag rebuild both releases. A clean checkout of ``v1.2`` with an empty
+build folder rebuilt all three of release 1.2's files byte for byte before release 2.0's baseline power runs
+(``power_baseline.rst``).
