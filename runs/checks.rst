@@ -333,4 +333,4 @@ wrote, and ``make checks.bad.bumps`` sees it fail on a copy with one feed point 
 CI on bf75344 from a clean clone with an empty environment (run ci-8) passed 11 of its 12 steps in 940 s, beside
 the closing run; ``ci.early.muon_sorter`` failed because the GDS stream needed the machine's ``PYTHON_EXE``.
 dc64efa gives make a fallback to ``python3`` and has ``.ci/run`` install KLayout's module where it is missing.
-On a clean clone of feb22b3 in the same empty environment, ``make ci.early.muon_sorter`` then passed (7 min).
+On a clean clone of 8194de9 in the same empty environment, ``make ci.early.muon_sorter`` then passed (7 min).
