@@ -334,3 +334,8 @@ CI on bf75344 from a clean clone with an empty environment (run ci-8) passed 11 
 the closing run; ``ci.early.muon_sorter`` failed because the GDS stream needed the machine's ``PYTHON_EXE``.
 dc64efa gives make a fallback to ``python3`` and has ``.ci/run`` install KLayout's module where it is missing.
 On a clean clone of 8194de9 in the same empty environment, ``make ci.early.muon_sorter`` then passed (7 min).
+
+The operational workload's two parts were each seen to fail on a bad input, on release 1.2's netlists
+(``make power.operational.bad``): the stimulus on a tile netlist whose list strobe driver is tied low
+(``ERROR: 0 prompt list strobes for 21 crossings``, ``ACTIVITY FAIL``), and the power script on an activity
+file without ``u_tile5`` (``FAIL: activity covers 88.83% of 1112877 pins, under 95%``).

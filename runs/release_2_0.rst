@@ -157,3 +157,6 @@ What failed or went unchecked
   because the GDS stream needed the machine's ``PYTHON_EXE``, which an empty environment lacks. dc64efa gives
   make a fallback and ``.ci/run`` installs KLayout's module; CI after it is in ``checks.rst``.
 * The top's registers stay free-running, so the top's operational power did not move (10.84 mW).
+* The spine keeps 1.x's height (79.92 um). The top's global route on the smaller tile left 123 overflowed
+  gcells before its spreading rounds and none after them (top-45), so the height was not derived again from a
+  congestion map, and a lower spine was not tried.
