@@ -339,3 +339,6 @@ The operational workload's two parts were each seen to fail on a bad input, on r
 (``make power.operational.bad``): the stimulus on a tile netlist whose list strobe driver is tied low
 (``ERROR: 0 prompt list strobes for 21 crossings``, ``ACTIVITY FAIL``), and the power script on an activity
 file without ``u_tile5`` (``FAIL: activity covers 88.83% of 1112877 pins, under 95%``).
+
+CI on e51b65e from a clean clone with an empty environment (run ci-9): 12 of 12 steps passed in 889 s, beside
+the checks of the closing run of 8194de9.
