@@ -342,7 +342,7 @@ gates, on a new base-layer spin with release 1.2's function. Its plan was
 reviewed in the same way, from the requirements, the plan, the released
 design and its testbench, and was fixed for all three findings. R-6 and R-7
 were found in the project's own documents at the same time. The runs that
-cover them are release 2.0's closing run at bf75344 (tile-16 and top-47,
+cover them are release 2.0's closing run of 8194de9 (tile-18 and top-49,
 ``runs/release_2_0.rst``) and the runs named in each row.
 
 .. list-table::

@@ -685,8 +685,8 @@ so we share the limit at the workload's own power.
      - 2.4%
      - 3.0%
      - 2.32%, 2.90% at 1.25 times
-     - at 1.25 times: ``VDD`` 2.671%, ``VDD_DISP`` 1.002% (the region's
-       share), ``VSS`` 2.162% (``make checks.ir``, tile-16 and top-47)
+     - at 1.25 times: ``VDD`` 2.671%, ``VDD_DISP`` 1.020% (the region's
+       share), ``VSS`` 2.162% (``make checks.ir``, tile-18 and top-49)
 
 The tile's share is small because its grid is dense and its current short.
 The top's share has to cover 406 um of M8 and M9 from 50 um bumps (432 um in

@@ -16,8 +16,9 @@ Release 2.0 has the function of release 1.2, sector masks included, and
 clocks most tile registers that load once a crossing through clock gates.
 Every figure in these notes comes from release 2.0's first closing run
 (bf75344), tile-16 and top-47 in ``runs/README.rst``, a whole ``make
-signoff`` from a clean checkout. Its layouts differ from those of 8194de9,
-the sources of release 2.0, in the names of three clock buffers alone
+signoff`` from a clean checkout. Its layouts differ from those of the closing
+run of record (8194de9, tile-18 and top-49) in the names of three clock
+buffers alone, and every sign-off and timing figure of the two runs is equal
 (``runs/release_2_0.rst``). Layout figures are read from its final DEF files and the
 flow's final reports, power and drop from its sign-off reports, and check
 results from its ``make checks.final``. Release 1.2 is rebuilt from its tag

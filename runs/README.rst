@@ -584,10 +584,21 @@ that decided something are listed below the table.
      - 0 (router)
      - as tile-16 and top-47
 
+   * - tile-18, top-49
+     - 8194de9, clean checkout
+     - 6_final, GDS, views, hand-off; release 2.0's closing run of record (release_2_0.rst), every project
+       check passed; GDS files byte for byte those of tile-17 and top-48
+     - tile +16.2, top +50.1 (sign-off); flat +38.4 (script)
+     - 0
+     - tile +7.9, top +9.5 (sign-off); flat +7.9 (script)
+     - none (router)
+     - 0 (router); clean in sign-off's drc
+     - tile 3848, top 4540 own cells
+
 Records
 -------
 
-* ``release_2_0.rst``: release 2.0's closing run, tile-16 and top-47, its report lines, the figures
+* ``release_2_0.rst``: release 2.0's closing runs, tile-16 and top-47 and the run of record tile-18 and top-49, its report lines, the figures
   against release 1.2, and what failed or went unchecked.
 * ``power_results.rst``: release 2.0's power on both workloads against release 1.2's, with the drop at the
   peak window.

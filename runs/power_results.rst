@@ -6,7 +6,7 @@ Peak workload
 
 Sign-off's power check over the window of the workload run's 1,100 crossings (931.854 to 2962.806 ns), at TT
 with extracted parasitics on the final netlists. Release 1.2 from ``power_baseline.rst`` (power-1), release
-2.0 from its closing run (tile-16 and top-47, bf75344). The top's figures are its own cells; the chip is eight
+2.0 from its closing run (tile-18 and top-49, 8194de9; the same figures as the first run, tile-16 and top-47). The top's figures are its own cells; the chip is eight
 tiles and the top. mW:
 
 .. list-table::
@@ -225,9 +225,9 @@ Drop at the peak window
      - 0.334%
      - 0.287%
      - 6.397% charged, 1.030% at the region's share
-     - 3.616% charged, 0.515% at the region's share
+     - 3.616% charged, 0.529% at the region's share
      - 1.704%
-     - 1.002%
+     - 1.020%
    * - VSS
      - 0.402%
      - 0.342%

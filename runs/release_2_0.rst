@@ -1,18 +1,60 @@
-Release 2.0 closing runs (tile-16, top-47)
-==========================================
+Release 2.0 closing runs (tile-16 and top-47, tile-18 and top-49)
+=================================================================
+
+Closing run of record
+---------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of 8194de9 in a new folder, with an empty
+build folder and no copied build, on 15 cores (signoff 1.6d). It exited 0 after 121 min 9 s: the tile SIGNOFF
+PASS, the top SIGNOFF OPEN on the pending ``VDD_DISP`` row alone, and every project check passed. GDS files:
+
+::
+
+    84f4df71194c9d86d51f27647ab0fbe437153a72c10db6014166df81dc1b26c1  build/sorter_tile/final/sorter_tile.gds
+    a2eb54612aa3dba85ffedaa48953b372ac0152587694d58a488d1a4834b6c0bd  build/muon_sorter/final/muon_sorter.gds
+
+::
+
+    SIGNOFF PASS sorter_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    OPEN  ir           2 of 3 items passed, 1647 s
+            fail drop/VDD_DISP: 3.6156 % (at most 2), 25.3 mV at u_tile4 (381.915, 60.933) [open: tool: ...]
+    SIGNOFF OPEN muon_sorter (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS: signoff/muon_sorter.bumps.toml is the top floorplan's
+    PASS: 130 crossing nets, each read only by its clamp gate
+    PASS: SLVT share at most 28% at every level
+    PASS: sorter_tile views, 13 items
+    PASS: muon_sorter views, 13 items
+    PASS: flat timing in every mode and corner
+    PASS: every rail within 3.0% at 1.25 times the power
+    PASS: 14 chains, rail on
+    PASS: 14 chains, rail off
+    PASS: 125 chains, rail on
+    PASS: 125 chains, rail off
+    PASS: every top output and list_key known from reset on, through the region's power-on and release, and every list matched the model
+    PASS: every top output and list_key known from reset on, and every prompt list matched the model
+    PASS: the sorter_tile_tb bench on build/sorter_tile/final/sorter_tile.v, 2 runs
+
+Its sign-off figures (power, slack, drop, clock) and its flat timing equal those of the first run below, and its
+``runs/signoff.csv`` is the same file. One figure moved: the three clock buffers that now carry ``u_disp``'s
+prefix count in the region's share of the tile's power, 14.6% against 14.2%, so the IR sum takes the top's
+``VDD_DISP`` drop at 0.529% and gives 1.020% for that rail at 1.25 times (VDD 2.671%, VSS 2.162% as before).
+The tables below give the first run's figures; ``VDD_DISP``'s sum is the closing run's.
+
+First closing run (tile-16, top-47)
+-----------------------------------
 
 ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of bf75344 in a new folder, with an empty
 build folder and no copied build, on 15 cores (signoff 1.6d). Every layout was built from the sources. The run
-took 133 min 43 s and exited 2, because one of the project's checks could not run (below). The GDS files equal byte for byte those of the working build from the same
-sources (tile-15 and top-46):
+took 133 min 43 s and exited 2, because one of the project's checks could not run (below). The GDS files equal
+byte for byte those of the working build from the same sources (tile-15 and top-46):
 
 ::
 
     95a1f4c4f8b184d72495de92d65c5aee2149fa184a31f2f302d2479f4cfac55d  build/sorter_tile/final/sorter_tile.gds
     f90b8e8714ddae280629b5399978943130e033d381491709eca8124d50071d42  build/muon_sorter/final/muon_sorter.gds
 
-Sign-off
---------
+Sign-off of the first run
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 
@@ -34,8 +76,8 @@ The top is open on the pending ``VDD_DISP`` row alone, re-stated in ``signoff/pe
 The pending list's text was re-stated after the run; the verdict does not read it. The run recorded its
 figures (``runs/signoff.csv``), so its ``record`` check had nothing to judge.
 
-The project's checks (``make checks.final``)
---------------------------------------------
+The project's checks in the first run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 
@@ -76,10 +118,9 @@ top-48, the same sources) both four-state runs pass:
     prompt lists compared with the model 1100 of 1100 crossings, 2.00 cycles apart
     PASS: every top output and list_key known from reset on, and every prompt list matched the model
 
-The renaming changes the GDS files (their instance names), so release 2.0's closing run of record has to be a
-second clean-checkout run of 8194de9 or later, with its own sha256. Until that run is recorded here, the figures
-of this document are those of the run at bf75344, whose layouts differ from 8194de9's only in those three names: the tile's DEF differs in them alone, and
-the top's DEF not at all (the top's GDS holds the tile's).
+The renaming changes the GDS files (their instance names), so the closing run of record above was made
+from 8194de9. Its layouts differ from bf75344's only in those three names: the tile's DEF differs in them
+alone, and the top's DEF not at all (the top's GDS holds the tile's).
 
 Release 1.2 against release 2.0
 -------------------------------
@@ -140,7 +181,7 @@ peak window (``power_baseline.rst``).
      - 1.761%, 1.387%
    * - sum at 1.25 times (VDD, VDD_DISP, VSS)
      - 3.130%, 1.704%, 2.510%
-     - 2.671%, 1.002%, 2.162%
+     - 2.671%, 1.020%, 2.162%
 
 The expected saving of each change against the result is in ``power_results.rst``: 5.6 mW a tile expected at the
 peak and 6.08 mW measured; about 60% expected on the operational workload and 64.0% measured.
@@ -153,9 +194,10 @@ What failed or went unchecked
 * Sign-off's DRC of the top ran on 205 of 1,025 windows; no other draw was run on this GDS.
 * The operational power ran outside ``make signoff`` (``make power.operational``, 49 minutes, most of it the
   simulator's build of the netlists), on this run's netlists and parasitics.
-* The clean run's CI was not part of it. CI on bf75344 passed 11 of 12 steps; ``ci.early.muon_sorter`` failed
+* CI is not part of the closing run. CI on bf75344 passed 11 of 12 steps; ``ci.early.muon_sorter`` failed
   because the GDS stream needed the machine's ``PYTHON_EXE``, which an empty environment lacks. dc64efa gives
-  make a fallback and ``.ci/run`` installs KLayout's module; CI after it is in ``checks.rst``.
+  make a fallback and ``.ci/run`` installs KLayout's module; CI at e51b65e passed 12 of 12 (ci-9,
+  ``checks.rst``).
 * The top's registers stay free-running, so the top's operational power did not move (10.84 mW).
 * The spine keeps 1.x's height (79.92 um). The top's global route on the smaller tile left 123 overflowed
   gcells before its spreading rounds and none after them (top-45), so the height was not derived again from a

@@ -45,13 +45,13 @@ checkout of its tag is compared with these.
    * - 2.0
      - v2.0
      - sorter_tile
-     - 95a1f4c4f8b184d72495de92d65c5aee2149fa184a31f2f302d2479f4cfac55d
-     - tile-16, clean checkout of bf75344 (release_2_0.rst)
+     - 84f4df71194c9d86d51f27647ab0fbe437153a72c10db6014166df81dc1b26c1
+     - tile-18, clean checkout of 8194de9 (release_2_0.rst)
    * - 2.0
      - v2.0
      - muon_sorter
-     - f90b8e8714ddae280629b5399978943130e033d381491709eca8124d50071d42
-     - top-47, clean checkout of bf75344 (release_2_0.rst)
+     - a2eb54612aa3dba85ffedaa48953b372ac0152587694d58a488d1a4834b6c0bd
+     - top-49, clean checkout of 8194de9 (release_2_0.rst)
 
 At 1.2 the top's ECO starts from release 1.1's final top database, so ``make signoff`` and then ``make
 signoff.eco`` at the tag rebuild both releases. A clean checkout of ``v1.2`` with an empty
