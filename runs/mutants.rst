@@ -327,4 +327,15 @@ gating logic or at a gate:
 
 No test at the ports can catch these, since each changes only when registers are clocked, not what they
 hold; the proof that sign-off runs on such mutants did not finish inside ``u_disp`` and the matrix. The
-tile's bars are met. The top's draw is in the top's closing run (top-47).
+tile's bars are met. The closing run of record (tile-18, 8194de9) drew the same mutants with the same
+survivors.
+
+The top's draw in both closing runs (top-47 and top-49) caught 30 of 30 over all modules and 17 of 20 in
+control logic (85%). Its three survivors:
+
+* 101 and 106: in tile 1's and tile 7's displaced region, a slot gate's enable stuck at 1, directly (101) or
+  through the region reset term of ``stage_valid[5] | rst`` (106). As 6 and 99 above, the slot then reloads
+  values that do not change between crossings.
+* 108 (``register_port.sv:41``): the reset value of ``request_we`` inverted. ``request_we`` is loaded with
+  ``cfg_we`` in the first cycle of every request, and ``request`` rises only in the cycle after, so the reset
+  value is never read while a request is pending. No port shows it.
