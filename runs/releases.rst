@@ -2,7 +2,9 @@ Releases and their GDS files
 ============================
 
 The sha256 of each release's GDS files, from the run that closed it. A rebuild of a release from a clean
-checkout of its tag is compared with these.
+checkout of its commit is compared with these. A clone need not carry the tags, so each release's commit is
+named beside its tag. Release 2.0's tag is on b56c098. Its closing run was made on 8194de9, and the
+commits between changed documents, records and the wording of the pending row's reason, no source.
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +45,12 @@ checkout of its tag is compared with these.
      - 77245b40b860dde67213e9f21cf1b68130b5a1e72be96089113b4d496a6dfaf3
      - eco-7 at d15723d, and a clean checkout of v1.2 on a copy of release 1.1's build
    * - 2.0
-     - v2.0
+     - v2.0 (b56c098)
      - sorter_tile
      - 84f4df71194c9d86d51f27647ab0fbe437153a72c10db6014166df81dc1b26c1
      - tile-18, clean checkout of 8194de9 (release_2_0.rst)
    * - 2.0
-     - v2.0
+     - v2.0 (b56c098)
      - muon_sorter
      - a2eb54612aa3dba85ffedaa48953b372ac0152587694d58a488d1a4834b6c0bd
      - top-49, clean checkout of 8194de9 (release_2_0.rst)
@@ -57,3 +59,26 @@ At 1.2 the top's ECO starts from release 1.1's final top database, so ``make sig
 signoff.eco`` at the tag rebuild both releases. A clean checkout of ``v1.2`` with an empty
 build folder rebuilt all three of release 1.2's files byte for byte before release 2.0's baseline power runs
 (``power_baseline.rst``).
+
+Rebuilding a release
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - rebuild
+   * - 1.0
+     - 0107f49
+     - ``git checkout 0107f49``, empty ``build/``, ``make signoff``
+   * - 1.1
+     - df6e909
+     - ``git checkout df6e909``, empty ``build/``, ``make signoff``
+   * - 1.2
+     - 06a694a
+     - ``git checkout 06a694a``, empty ``build/``, ``make signoff`` (release 1.1's layout), then
+       ``make signoff.eco`` (the ECO on that top)
+   * - 2.0
+     - b56c098
+     - ``git checkout b56c098`` (or 8194de9), empty ``build/``, ``make signoff``
