@@ -4,6 +4,7 @@ module merge_unit
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // ENTRIES
   input  logic                              tile_list_strobe,  // u_tile0 list port, not yet registered
@@ -69,6 +70,10 @@ module merge_unit
   logic [MERGE_ENTRIES-1:0]            select_q [OUT_LIST];
   logic [OBJ_BITS-1:0]                 select_data_q [MERGE_ENTRIES];
 
+  logic                                compare_clk;
+  logic                                rank_clk;
+  logic                                select_clk;
+
   logic [OUT_LIST-1:0]                 merged_valid;
   logic [OUT_LIST*OBJ_BITS-1:0]        merged_data;
 
@@ -84,8 +89,32 @@ module merge_unit
     end
   end
 
+  // STAGE CLOCK GATES
+  // Each stage loads at the edge after the stage before it took a list, so its gate opens on that stage's
+  // type bits. The list input registers' gate sits in list_input.
+  clock_gate u_compare_clock_gate (
+    .clk         (clk),
+    .enable      (input_prompt_q | input_disp_q),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  clock_gate u_rank_clock_gate (
+    .clk         (clk),
+    .enable      (compare_prompt_q | compare_disp_q),
+    .test_enable (scan_en),
+    .gated_clk   (rank_clk)
+  );
+
+  clock_gate u_select_clock_gate (
+    .clk         (clk),
+    .enable      (rank_prompt_q | rank_disp_q),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
   // COMPARE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     for (int lower = 0; lower < MERGE_ENTRIES; lower++) begin
       for (int upper = lower + 1; upper < MERGE_ENTRIES; upper++) begin
         lower_wins_q[pair_index(lower, upper)] <= entry_key[lower*KEY_BITS +: KEY_BITS] >= entry_key[upper*KEY_BITS +: KEY_BITS];
@@ -123,7 +152,7 @@ module merge_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rank_clk) begin
     for (int e = 0; e < MERGE_ENTRIES; e++) begin
       rank_q[e] <= count_ones(beaten_by[e]);
       rank_data_q[e] <= compare_data_q[e];
@@ -142,7 +171,7 @@ module merge_unit
   end
 
   // SELECT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     for (int r = 0; r < OUT_LIST; r++) begin
       for (int e = 0; e < MERGE_ENTRIES; e++) begin
         select_q[r][e] <= rank_valid_q[e] & (rank_q[e] == RANK_BITS'(r));

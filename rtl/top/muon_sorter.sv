@@ -76,6 +76,7 @@ module muon_sorter
   logic [TILES-1:0][EDGE_CANDS-1:0]                 edge_kill;
   logic                                             list_strobe;   // u_tile0 only
   logic                                             list_disp;     // u_tile0 only
+  logic                                             list_load;
   logic [TILES-1:0][TILE_LIST-1:0]                  list_valid;
   logic [TILES-1:0][TILE_LIST*OBJ_BITS-1:0]         list_data;
   logic [TILES-1:0][TILE_LIST*KEY_BITS-1:0]         list_key;
@@ -416,8 +417,14 @@ module muon_sorter
   assign scan_out_cfg = 1'b0;
 
   // LIST INPUT REGISTERS
+  // Every tile sends its prompt pair with list_strobe and its displaced pair one cycle later with list_disp,
+  // and all tiles agree, so u_tile0's pair opens the gate of each tile's registers.
+  assign list_load = list_strobe | list_disp;
+
   list_input u_list_input0 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[0]),
     .list_data   (list_data[0]),
     .list_key    (list_key[0]),
@@ -428,6 +435,8 @@ module muon_sorter
 
   list_input u_list_input1 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[1]),
     .list_data   (list_data[1]),
     .list_key    (list_key[1]),
@@ -438,6 +447,8 @@ module muon_sorter
 
   list_input u_list_input2 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[2]),
     .list_data   (list_data[2]),
     .list_key    (list_key[2]),
@@ -448,6 +459,8 @@ module muon_sorter
 
   list_input u_list_input3 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[3]),
     .list_data   (list_data[3]),
     .list_key    (list_key[3]),
@@ -458,6 +471,8 @@ module muon_sorter
 
   list_input u_list_input4 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[4]),
     .list_data   (list_data[4]),
     .list_key    (list_key[4]),
@@ -468,6 +483,8 @@ module muon_sorter
 
   list_input u_list_input5 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[5]),
     .list_data   (list_data[5]),
     .list_key    (list_key[5]),
@@ -478,6 +495,8 @@ module muon_sorter
 
   list_input u_list_input6 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[6]),
     .list_data   (list_data[6]),
     .list_key    (list_key[6]),
@@ -488,6 +507,8 @@ module muon_sorter
 
   list_input u_list_input7 (
     .clk         (clk),
+    .load        (list_load),
+    .scan_en     (scan_en),
     .list_valid  (list_valid[7]),
     .list_data   (list_data[7]),
     .list_key    (list_key[7]),
@@ -500,6 +521,7 @@ module muon_sorter
   merge_unit u_merge_unit (
     .clk              (clk),
     .rst              (rst_core),
+    .scan_en          (scan_en),
     .tile_list_strobe (list_strobe),
     .tile_list_disp   (list_disp),
     .entry_valid      (entry_valid),
