@@ -70,9 +70,9 @@ module merge_unit
   logic [MERGE_ENTRIES-1:0]            select_q [OUT_LIST];
   logic [OBJ_BITS-1:0]                 select_data_q [MERGE_ENTRIES];
 
-  logic                                compare_clk;
-  logic                                rank_clk;
-  logic                                select_clk;
+  logic                                compare_load;      // a list in the list input registers
+  logic                                rank_load;         // a list in the compare stage
+  logic                                select_load;       // a list in the rank stage
 
   logic [OUT_LIST-1:0]                 merged_valid;
   logic [OUT_LIST*OBJ_BITS-1:0]        merged_data;
@@ -89,41 +89,33 @@ module merge_unit
     end
   end
 
-  // STAGE CLOCK GATES
-  // Each stage loads at the edge after the stage before it took a list, so its gate opens on that stage's
-  // type bits. The list input registers' gate sits in list_input.
-  clock_gate u_compare_clock_gate (
-    .clk         (clk),
-    .enable      (input_prompt_q | input_disp_q),
-    .test_enable (scan_en),
-    .gated_clk   (compare_clk)
-  );
-
-  clock_gate u_rank_clock_gate (
-    .clk         (clk),
-    .enable      (compare_prompt_q | compare_disp_q),
-    .test_enable (scan_en),
-    .gated_clk   (rank_clk)
-  );
-
-  clock_gate u_select_clock_gate (
-    .clk         (clk),
-    .enable      (rank_prompt_q | rank_disp_q),
-    .test_enable (scan_en),
-    .gated_clk   (select_clk)
-  );
-
   // COMPARE
-  always_ff @(posedge compare_clk) begin
-    for (int lower = 0; lower < MERGE_ENTRIES; lower++) begin
-      for (int upper = lower + 1; upper < MERGE_ENTRIES; upper++) begin
-        lower_wins_q[pair_index(lower, upper)] <= entry_key[lower*KEY_BITS +: KEY_BITS] >= entry_key[upper*KEY_BITS +: KEY_BITS];
+  // One gate per entry and stage. A single gate for a stage's 900 flops, which spread over the merge unit,
+  // had a tree of about 200 ps behind it. A stage loads at the edge after the stage before it took a list,
+  // so its gates open on that stage's type bits.
+  // Entry e's compare group holds its payload, its valid bit and its compares against higher entries.
+  assign compare_load = input_prompt_q | input_disp_q;
+
+  for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_compare
+    logic compare_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (compare_load),
+      .test_enable (scan_en),
+      .gated_clk   (compare_clk)
+    );
+
+    for (genvar upper = e + 1; upper < MERGE_ENTRIES; upper++) begin : g_pair
+      always_ff @(posedge compare_clk) begin
+        lower_wins_q[pair_index(e, upper)] <= entry_key[e*KEY_BITS +: KEY_BITS] >= entry_key[upper*KEY_BITS +: KEY_BITS];
       end
     end
-    for (int e = 0; e < MERGE_ENTRIES; e++) begin
+
+    always_ff @(posedge compare_clk) begin
       compare_data_q[e] <= entry_data[e*OBJ_BITS +: OBJ_BITS];
+      compare_valid_q[e] <= entry_valid[e];
     end
-    compare_valid_q <= entry_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -152,12 +144,23 @@ module merge_unit
     end
   end
 
-  always_ff @(posedge rank_clk) begin
-    for (int e = 0; e < MERGE_ENTRIES; e++) begin
+  assign rank_load = compare_prompt_q | compare_disp_q;
+
+  for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_rank
+    logic rank_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rank_load),
+      .test_enable (scan_en),
+      .gated_clk   (rank_clk)
+    );
+
+    always_ff @(posedge rank_clk) begin
       rank_q[e] <= count_ones(beaten_by[e]);
       rank_data_q[e] <= compare_data_q[e];
+      rank_valid_q[e] <= compare_valid_q[e];
     end
-    rank_valid_q <= compare_valid_q;
   end
 
   always_ff @(posedge clk) begin
@@ -171,13 +174,25 @@ module merge_unit
   end
 
   // SELECT
-  always_ff @(posedge select_clk) begin
-    for (int r = 0; r < OUT_LIST; r++) begin
-      for (int e = 0; e < MERGE_ENTRIES; e++) begin
+  assign select_load = rank_prompt_q | rank_disp_q;
+
+  for (genvar e = 0; e < MERGE_ENTRIES; e++) begin : g_select
+    logic select_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (select_load),
+      .test_enable (scan_en),
+      .gated_clk   (select_clk)
+    );
+
+    for (genvar r = 0; r < OUT_LIST; r++) begin : g_position
+      always_ff @(posedge select_clk) begin
         select_q[r][e] <= rank_valid_q[e] & (rank_q[e] == RANK_BITS'(r));
       end
     end
-    for (int e = 0; e < MERGE_ENTRIES; e++) begin
+
+    always_ff @(posedge select_clk) begin
       select_data_q[e] <= rank_data_q[e];
     end
   end
