@@ -85,7 +85,9 @@ foreach iterm $tile_pins {
 # SPINE TAPS
 # Each branch buffer also feeds a tap beside each of its column buffers, for the spine flops nearest to it.
 # The spine's leaf trees are deeper than the tiles' own, so the taps leave the trunk one level early, and
-# delay buffers ahead of them later match those flops to the tiles' flops.
+# delay buffers ahead of them later match those flops to the tiles' flops. A clock gate joins the tap like
+# a flop, and its registers count among the tap's flops.
+set gated_nets {}
 set tap_nets {}
 for {set index 0} {$index < 4} {incr index} {
   lappend tap_nets [trunk_buffer clk_tap$index BUFx12f_ASAP7_75t_R [lindex $columns $index] [expr {$centre_y - 0.27}] \
@@ -102,7 +104,18 @@ foreach iterm $spine_sinks {
     }
   }
   $iterm connect [lindex $tap_nets $nearest]
-  lappend tap_sinks($nearest) [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    lappend gated_nets $gated_net
+    foreach sink [$gated_net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend tap_sinks($nearest) [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      }
+    }
+  } else {
+    lappend tap_sinks($nearest) [$inst getName]/[[$iterm getMTerm] getName]
+  }
 }
 
 # A column with no spine flop near it keeps no tap.
@@ -122,8 +135,14 @@ detailed_placement
 
 # LEAF TREES
 set cfg_net [[$block findBTerm cfg_clk] getNet]
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The tree builder leaves a net behind a gate as it stands unless the net is named. The gates' trees are
+# built first, so that the taps' trees see the time behind each gate and balance its registers with the rest.
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list $tree_buffers
+}
 set tree_nets [concat [lmap net $tap_nets {$net getName}] [$cfg_net getName]]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
