@@ -638,8 +638,7 @@ before a crossing loads them again.
 No stage is added. The pipeline table above holds, and the lists leave after
 12 and 13 edges.
 
-The top's registers are not gated and run on every cycle, for the reason
-given in Power plan (new in 2.0).
+The top's own gates, added in release 2.1, are described below.
 
 With scan_en high outside shift
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -658,6 +657,110 @@ not held between crossings. Only the neighbouring tile reads it, at its edge
 changes. The testbench's ``mask_shift`` run checks at RTL that the tx lists
 hold between strobes with ``scan_en`` at 1. The tile's own testbench runs
 with ``scan_en`` at 0 and does not check ``edge_kill_out`` in this state.
+
+The top's registers (new in 2.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's list input registers and the merge unit's compare, rank and select
+stages load only while a list passes through them. They are
+clocked through ``clock_gate`` as the tile's registers are, with no enable
+multiplexer and no reset, and ``scan_en`` as every gate's test enable. The
+top has 56 such gates, which hold 3,672 of its 4,650 ``clk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - enable
+     - gates
+     - flops each
+     - edges passed
+   * - list input registers, one tile each
+     - ``u_list_input0..7.u_clock_gate``
+     - ``list_strobe | list_disp`` of ``u_tile0``
+     - 8
+     - 128
+     - 8, 9
+   * - merge compare, one entry each: payload, valid bit and the
+       compares with every higher entry
+     - ``u_merge_unit.g_compare[0..15].u_clock_gate``
+     - ``input_prompt_q | input_disp_q``
+     - 16
+     - 64 - e for entry e
+     - 9, 10
+   * - merge rank, one entry each: count, payload and valid bit
+     - ``u_merge_unit.g_rank[0..15].u_clock_gate``
+     - ``compare_prompt_q | compare_disp_q``
+     - 16
+     - 53
+     - 10, 11
+   * - merge select, one entry each: eight position bits and payload
+     - ``u_merge_unit.g_select[0..15].u_clock_gate``
+     - ``rank_prompt_q | rank_disp_q``
+     - 16
+     - 56
+     - 11, 12
+
+Edges are counted from edge 0 of an accepted crossing, as in Pipeline and
+latency. A gate passes edge N when its enable is 1 in the cycle that ends at
+edge N. For each accepted crossing, every enable is 1 in exactly the two
+cycles that end at the edges given in the table, the first for the prompt
+list and the second for the displaced list. While ``scan_en`` is 0 the
+enables are 0 in every other cycle. The displaced pair loads with the clamps
+set as well, when it is all 0. At the peak workload the gates therefore pass
+every edge, and on the operational workload two edges in 27.
+
+The list input enable comes from the list port registers of ``u_tile0``,
+which launch the prompt pair at edge 7 and the displaced pair at edge 8, and
+reaches the top's gates without a register. The merge unit's own type bits
+are loaded at edge 8 with the list input registers, so they are one edge late
+for this gate. Every tile sends its pairs in the same cycles (see Strobe
+rule), so one enable serves the eight gates. The eight groups are placed
+apart along the spine, each between its own tile's list port and the merge
+unit, so each group has a gate of its own and a short tree behind it. The
+enable's gating check crosses the tile boundary and is read in flat timing.
+The merge enables are the type bits, which follow the list from stage to
+stage one edge at a time. Each merge stage spreads over the whole merge
+unit, so it has one gate per entry.
+
+The enables are reset with the core logic. A core reset ends every crossing
+in flight: with R and H as in Resets, its edges up to R+5 are passed as
+above, and no gate of the top passes an edge from R+6 to H+5. While
+``scan_en`` is 1 every gate passes every edge through its test enable, and
+its enable may be 1 in any cycle, because the enable flops shift with their
+chains. After a shift the enables keep to the rule again from the next core
+reset. No stage is added, and the lists still leave after 12 and 13 edges.
+
+Of the top's ``clk`` flops, 978 stay on ``clk``. The register port's 60
+``cfg_clk`` flops are not gated either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - reason
+   * - tx output registers (``tx_*_strobe``, ``tx_*_valid``,
+       ``tx_*_data``)
+     - 786
+     - hold the lists at the chip outputs between strobes
+   * - register block
+     - 158
+     - read through the register port between strobes, and the tiles read
+       the active parameter set in every cycle while ``scan_en`` is 1
+   * - merge type bits (``input_*_q``, ``compare_*_q``, ``rank_*_q``,
+       ``select_*_q``)
+     - 8
+     - the gates' enables, load in every cycle
+   * - reset tree and power control
+     - 26
+     - load in every cycle
+
+A register whose value shows at a chip output or in a register read between
+strobes keeps its multiplexer, because its gate's test enable would reload
+it in every cycle while ``scan_en`` is 1. The testbench's ``mask_shift`` run
+checks that the tx lists hold between strobes in that state.
 
 Resets
 ------
