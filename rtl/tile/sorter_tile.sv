@@ -68,35 +68,115 @@ module sorter_tile
   end
 
   // CANDIDATE INPUT REGISTERS
-  // These registers keep their enable multiplexers. cand_strobe arrives 660 ps into the cycle, and a gate's
-  // clock pin is about 120 ps ahead of its registers, so the gating check missed by 27.5 ps at SS.
-  // The valid bits and the S0 words are reset, so edge_out is 0 once reset has acted.
-  localparam int EDGE_BITS = EDGE_CANDS * CAND_BITS;
+  // Four gates a candidate, one for each group of fields that placement keeps together: position and valid
+  // by the matrix, track addresses, the prompt key fields (pT, quality) and the displaced key fields
+  // (unconstrained pT, impact parameter, charge). Each gate drives its flops directly. cand_strobe arrives
+  // 660 ps into the cycle, so it alone drives the enables, and rst_q opens the gates of reset flops through
+  // the test enable, which the gate ORs with the enable. The valid bits and the S0 words are reset, so
+  // edge_out is 0 once reset has acted.
+  localparam int POSITION_BITS = PHI_BITS + ETA_BITS;
+  localparam int ADDRESS_BITS = CAND_BITS - ADDR_LSB;
+  localparam int PROMPT_FIELD_BITS = PT_BITS + QUAL_BITS;
+  localparam int DISP_FIELD_BITS = UPT_BITS + IP_BITS + 2;
 
   logic [TILE_CANDS-1:0]                      cand_valid_s0;
-  logic [EDGE_BITS-1:0]                       sector0_data_s0;
-  logic [TILE_CANDS*CAND_BITS-1:EDGE_BITS]    sector12_data_s0;
   logic [TILE_CANDS-1:0][CAND_BITS-1:0]       cand_data_s0;
+  logic                                       input_test_enable;
 
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      cand_valid_s0 <= '0;
-      sector0_data_s0 <= '0;
-    end else if (cand_strobe) begin
-      cand_valid_s0 <= cand_valid;
-      sector0_data_s0 <= cand_data[EDGE_BITS-1:0];
+  assign input_test_enable = scan_en | rst_q;
+
+  for (genvar index = 0; index < TILE_CANDS; index++) begin : g_input
+    localparam int WORD_LSB = index * CAND_BITS;
+    localparam bit RESET_WORD = index < EDGE_CANDS;
+
+    logic [CAND_BITS-1:0]         word;
+    logic                         position_clk;
+    logic                         address_clk;
+    logic                         prompt_clk;
+    logic                         disp_clk;
+    logic                         held_valid;
+    logic [POSITION_BITS-1:0]     held_position;
+    logic [ADDRESS_BITS-1:0]      held_address;
+    logic [PROMPT_FIELD_BITS-1:0] held_prompt;
+    logic [DISP_FIELD_BITS-1:0]   held_disp;
+
+    assign word = cand_data[WORD_LSB +: CAND_BITS];
+
+    clock_gate u_clock_gate_position (
+      .clk         (clk),
+      .enable      (cand_strobe),
+      .test_enable (input_test_enable),
+      .gated_clk   (position_clk)
+    );
+
+    clock_gate u_clock_gate_address (
+      .clk         (clk),
+      .enable      (cand_strobe),
+      .test_enable (RESET_WORD ? input_test_enable : scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    clock_gate u_clock_gate_prompt (
+      .clk         (clk),
+      .enable      (cand_strobe),
+      .test_enable (RESET_WORD ? input_test_enable : scan_en),
+      .gated_clk   (prompt_clk)
+    );
+
+    clock_gate u_clock_gate_disp (
+      .clk         (clk),
+      .enable      (cand_strobe),
+      .test_enable (RESET_WORD ? input_test_enable : scan_en),
+      .gated_clk   (disp_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      if (rst_q) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= cand_valid[index];
+      end
     end
+
+    always_ff @(posedge position_clk) begin
+      if (RESET_WORD && rst_q) begin
+        held_position <= '0;
+      end else begin
+        held_position <= word[PHI_LSB +: POSITION_BITS];
+      end
+    end
+
+    always_ff @(posedge address_clk) begin
+      if (RESET_WORD && rst_q) begin
+        held_address <= '0;
+      end else begin
+        held_address <= word[ADDR_LSB +: ADDRESS_BITS];
+      end
+    end
+
+    always_ff @(posedge prompt_clk) begin
+      if (RESET_WORD && rst_q) begin
+        held_prompt <= '0;
+      end else begin
+        held_prompt <= {word[QUAL_LSB +: QUAL_BITS], word[PT_LSB +: PT_BITS]};
+      end
+    end
+
+    always_ff @(posedge disp_clk) begin
+      if (RESET_WORD && rst_q) begin
+        held_disp <= '0;
+      end else begin
+        held_disp <= {word[CHARGE_VALID_BIT], word[CHARGE_BIT], word[IP_LSB +: IP_BITS], word[UPT_LSB +: UPT_BITS]};
+      end
+    end
+
+    assign cand_valid_s0[index] = held_valid;
+    assign cand_data_s0[index] = {held_address, held_disp[DISP_FIELD_BITS-1 -: 2], held_prompt[PROMPT_FIELD_BITS-1 -: QUAL_BITS],
+                                  held_disp[UPT_BITS +: IP_BITS], held_disp[UPT_BITS-1:0], held_prompt[PT_BITS-1:0], held_position};
   end
 
-  always_ff @(posedge clk) begin
-    if (cand_strobe) begin
-      sector12_data_s0 <= cand_data[TILE_CANDS*CAND_BITS-1:EDGE_BITS];
-    end
-  end
-
-  assign cand_data_s0 = {sector12_data_s0, sector0_data_s0};
   assign edge_out_valid = cand_valid_s0[EDGE_CANDS-1:0];
-  assign edge_out_data = sector0_data_s0;
+  assign edge_out_data = cand_data_s0[EDGE_CANDS-1:0];
 
   // STAGE 1, PARAMETER PORT REGISTERS
   logic [ETA_WINDOW_BITS-1:0]    eta_window_q;
