@@ -433,10 +433,12 @@ Clock gates (new in 2.0)
 Each tile register that loads once a crossing is clocked through an
 integrated clock gate, the ``clock_gate`` wrapper around the kit's ICGx1, and
 has no enable multiplexer. Registers that load on the same stage valid bit
-share a gate, and that bit is the gate's functional enable. The tile has 139
-such gates, which hold 4,806 of its 5,612 flops. With the region gate
-``u_disp_clock_gate`` that makes 140 ICGx1 a tile. The flop counts below are
-taken from the RTL declarations.
+share a gate, and that bit is the gate's functional enable. The tile has 175
+such gates, which hold 5,463 of its 5,612 flops. With the region gate
+``u_disp_clock_gate`` that makes 176 gates a tile. The 36 gates of the
+candidate input registers (new in 2.1) load on ``cand_strobe`` and are sized
+to ICGx5 by the clock tree step. The flop counts below are taken from the RTL
+declarations.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +448,15 @@ taken from the RTL declarations.
      - enable
      - gates
      - flops each
+   * - candidate input registers, one gate for each group of fields:
+       position and valid, track addresses, prompt key fields (pT,
+       quality), displaced key fields (unconstrained pT, impact parameter,
+       charge)
+     - ``g_input[0..8].u_clock_gate_position``, ``_address``, ``_prompt``,
+       ``_disp``
+     - ``cand_strobe``
+     - 36
+     - 20, 28, 13, 12
    * - parameter port registers
      - ``u_parameter_clock_gate``
      - ``stage_valid[0]``
@@ -548,7 +559,7 @@ taken from the RTL declarations.
      - 2
      - 64
 
-The always-on groups take 107 gates and 3,893 flops, and the groups in
+The always-on groups take 143 gates and 4,550 flops, and the groups in
 ``u_disp`` 32 gates and 913 flops. Each of a sorter's 36 key compares is
 clocked with one of its two entries, chosen so that every entry owns four.
 An entry's stage 3 and stage 4 groups therefore hold its 15-bit key and four
@@ -574,7 +585,7 @@ stage 2 keys (135 flops), which load with nothing else.
 Registers left ungated
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Of the tile's flops, 806 stay on ``clk``.
+Of the tile's flops, 149 stay on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +593,6 @@ Of the tile's flops, 806 stay on ``clk``.
    * - registers
      - flops
      - reason
-   * - candidate input registers (``cand_valid_s0``, ``sector0_data_s0``,
-       ``sector12_data_s0``)
-     - 657
-     - keep their multiplexer on ``cand_strobe``, whose gating check fails
-       at SS
    * - ``rst_q``, ``ctl_disp_off_q``, ``ctl_disp_rst_q``
      - 3
      - control port registers, load in every cycle
@@ -602,20 +608,45 @@ Of the tile's flops, 806 stay on ``clk``.
      - 130
      - loads in every cycle, since it carries 0 outside its two cycles
 
+Clock trees and the candidate input registers (new in 2.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The free-running tree reaches only the gates' clock pins and the 149 ungated
+registers. Each register gate is placed at the centre of its registers before
+the tree is built, and the tree builder may move it towards its branches.
+Behind it the tree starts with a ``BUFx4`` and continues
+with buffers sized for that gate's load, where release 2.0 put a ``BUFx16f``,
+the size of the clock's own root, behind every gate. The tree's skew is
+bounded at 25 ps so that the port registers stay within 20 ps of the mean
+arrival. The region's gate stays always on, at the region's border, and
+drives the region's 32 gates through its own buffers. Holding the gates in
+place during the tree made it about 55 ps deeper and cost several hundred hold
+buffers (``runs/tile_tree_2_1.rst``).
+
 The candidate input registers load on ``cand_strobe``, whose input delay is
 660 ps of the 924 ps cycle, counted from the mean clock arrival of the tile's
-registers. A gate's clock pin sees the edge about 120 ps before that mean,
-because the tree behind the gate is that deep (82 ps against 204.6 ps in the
-trial), and ICGx1 needs 63 ps of setup. With the 28 ps setup uncertainty the
-gating check of these gates missed by 27.5 ps at SS in the trial's routed
-tile (gate-2). The nine input groups were therefore put back on their
-multiplexers.
+registers. A gate's enable must settle a setup time (68 ps for ICGx5) before
+the edge reaches the gate's clock pin, so that pin may not lead the registers
+by much. In release 2.0 a gate with a tree behind it led its registers by about
+120 ps and its gating check missed by 27.5 ps at SS. The candidate input gates
+therefore drive their registers directly, with no buffer between them. Each
+is an ICGx5, which has the clock-pin capacitance of ICGx1 and drives a group
+of 12 to 28 flops within the slew limit, and its clock pin is delayed so that
+its registers see the edge at the mean arrival. ``cand_strobe`` alone drives
+their enables, and ``rst_q`` reaches the gates of reset flops through the test
+enable. The groups follow the fields of a candidate word, because placement
+puts each field near the logic that reads it. The gating check then meets in
+every mode at SS and FF (``runs/tile_tree_2_1.rst``), so the candidate input
+registers are gated and their 657 multiplexers are gone.
 
 Test enable and the displaced region
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every register gate takes ``scan_en`` as its test enable, and a shift
-therefore clocks every flop (see Scan).
+therefore clocks every flop (see Scan). The candidate input gates of reset
+flops take ``scan_en | rst_q``, since the gate ORs its test enable with its
+enable and ``cand_strobe`` arrives too late for an OR gate in front of the
+enable.
 
 The 32 gates of the region are instanced inside ``u_disp`` and clocked by
 ``region_clk`` from ``u_disp_clock_gate``. They are therefore in the region
@@ -631,8 +662,10 @@ at the same edge as in release 1.2. These are ``edge_kill`` and the
 prompt sorter's ``entry_valid`` (with ``rst_q``), and the displaced sorter's
 ``entry_valid`` and the region's ``out_valid`` (with ``ctl_disp_rst_q``). Both
 resets come from registers and are stable while the gate's latch is
-open. The unreset flops in the same groups (``own_kill`` and the slots'
-objects and keys) then load during the reset as well. No stage reads them
+open. The candidate input registers' valid bits and the S0 words clear with
+``rst_q`` through their gates' test enable. The unreset flops in the same
+groups (``own_kill``, the slots' objects and keys, and the position fields of
+candidates 3 to 8) then load during the reset as well. No stage reads them
 before a crossing loads them again.
 
 No stage is added. The pipeline table above holds, and the lists leave after
@@ -651,8 +684,11 @@ port registers then follow ``par_*`` in every cycle. This is correct only
 because the top changes the active set at accepted strobes, which are at
 least two cycles apart.
 
-Because the candidate input registers are not gated, ``edge_out_*`` still
-change only at a strobe. ``edge_kill_out`` is reloaded in every cycle and is
+The candidate input gates are open too, so the candidate input registers
+and ``edge_out_*`` follow ``cand_valid`` and ``cand_data`` in every cycle.
+Stage 1 of this tile and the edge port registers of the neighbouring tile read
+them one edge after the strobe, when they still hold the crossing.
+``edge_kill_out`` is reloaded in every cycle and is
 not held between crossings. Only the neighbouring tile reads it, at its edge
 4, one edge after the crossing's own load. No chip output and no register read
 changes. The testbench's ``mask_shift`` run checks at RTL that the tx lists
