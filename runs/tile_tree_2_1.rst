@@ -218,7 +218,7 @@ Results
      - 196.4 ps
      - 214.8 ps
      - 211.5 ps
-   * - skew at SS, sign-off
+   * - skew, sign-off
      - 19.2 ps
      - 27.8 ps
      - 26.0 ps
@@ -323,10 +323,17 @@ Not run or still open
 
 * Power was not measured here. The buffer counts above are the inputs for the
   power reading at both workloads.
-* Sign-off was run for the ``timing`` group and, on trial-3's RTL, which is
-  tree-2's, for ``bench`` (14 of 14). Its ``rtl``, ``equiv``, ``gatesim``,
-  ``coverage``, ``mutants``, structure, scan and layout checks were not run on
-  tree-2.
+* On tree-2, besides ``timing``, sign-off passed ``equiv`` (5 of 5, with the
+  ICGx5 gates of the final netlist against the ICGx1 of synthesis), ``rtl``
+  (6 of 6, 117 of 17,188 compare points on 20,000 random cycles, as in
+  release 2.0), ``gatesim`` (22 of 22), ``coverage`` (lines 100%, branches
+  96.9%), ``structure``, ``crossings``, ``placement`` and ``routing``.
+  ``bench`` passed (14 of 14) on trial-3's RTL, which is tree-2's. The
+  project's checks on tree-2's final tile passed: the tile bench on the final
+  netlist (two seeds), the scan shift through all 14 chains with the rail on
+  and off, the floorplan check (19 items) and the clamp check. ``mutants``,
+  DRC, LVS, power, IR drop and the top's flat timing were not run, so the
+  mutants of the new input gating logic are still to be seen.
 * With ``scan_en`` at 1 outside shift the input gates are open, so the input
   registers and ``edge_out_*`` now change in every cycle. The bench's
   ``mask_shift`` run passed at RTL. The floorplan document still says that the
