@@ -5,7 +5,9 @@ open_stage 3_place
 
 # GATE PLACEMENT
 # Each register gate goes to the centre of the registers on its output, so that its own branch is short.
-# The region's gate drives the region's gates, not registers, and stays at the region's border.
+# The region's gate drives the region's gates, not registers, and stays at the region's border. The tree
+# builder may still move a gate towards its branches. Holding the gates in place made the tree about 55 ps
+# deeper and took about 800 more hold buffers.
 set block [ord::get_db_block]
 set moved_gates 0
 foreach gate [$block getInsts] {
