@@ -142,3 +142,46 @@ power.operational.bad.activity: $(POWER_BAD)/activity_part.saif
 power.operational.bad: power.operational.bad.stimulus power.operational.bad.activity
 
 .PHONY: power.stimulus.rtl power.operational power.operational.bad power.operational.bad.stimulus power.operational.bad.activity
+
+# POWER BREAKDOWN
+# Each level's peak is read from sign-off's own run of it (its database, parasitics, port loads and activity),
+# and the operational workload from the timer folder of a finished power.operational run under POWER_OUT, so
+# that every group adds up to a figure already reported.
+POWER_SIGNOFF ?= build/signoff
+POWER_BREAKDOWN = $(POWER_OUT)/breakdown
+POWER_PEAK_TIMER ?= openroad
+
+# $(call power_breakdown_run,WORKLOAD,LEVEL,FOLDER,SETTINGS) runs the breakdown script with FOLDER as its work.
+define power_breakdown_run
+	(mkdir -p $(3); start=$$(date +%s); \
+	POWER_WORKLOAD=$(1) POWER_LEVEL=$(2) POWER_WORK=$(3) POWER_REPORT=$(3)/breakdown.txt $(4) \
+	  timeout $(POWER_TIMER_LIMIT) $(if $(filter peak,$(1)),$(POWER_PEAK_TIMER) -no_init -threads 1,$(POWER_TIMER)) \
+	  -no_splash -exit scripts/power_breakdown.tcl > $(3)/timer.log 2>&1; \
+	status=$$?; grep -E '^(BREAKDOWN|FAIL|PASS|Error)|match no group' $(3)/timer.log; \
+	echo "   timer took $$(($$(date +%s) - start)) s, exit $$status"; \
+	test $$status -eq 0 && grep -q '^PASS' $(3)/timer.log)
+endef
+
+power.breakdown.peak.tile:
+	@$(call power_breakdown_run,peak,tile,$(POWER_BREAKDOWN)/peak_tile,POWER_SIGNOFF_RUN=$(POWER_SIGNOFF)/sorter_tile) \
+	  || { echo "FAIL: the tile's peak breakdown, see $(POWER_BREAKDOWN)/peak_tile/timer.log"; exit 1; }
+
+power.breakdown.peak.top:
+	@$(call power_breakdown_run,peak,top,$(POWER_BREAKDOWN)/peak_top,POWER_SIGNOFF_RUN=$(POWER_SIGNOFF)/muon_sorter) \
+	  || { echo "FAIL: the top's peak breakdown, see $(POWER_BREAKDOWN)/peak_top/timer.log"; exit 1; }
+
+POWER_BREAKDOWN_OPERATIONAL_SETTINGS = POWER_OPERATIONAL_RUN=$(POWER_OUT)/power \
+	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TILE_NETLIST=$(POWER_TILE_NETLIST) \
+	POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_SDC=$(POWER_SDC)
+
+power.breakdown.operational:
+	@$(call power_breakdown_run,operational,chip,$(POWER_BREAKDOWN)/operational,$(POWER_BREAKDOWN_OPERATIONAL_SETTINGS)) \
+	  || { echo "FAIL: the operational breakdown, see $(POWER_BREAKDOWN)/operational/timer.log"; exit 1; }
+
+power.breakdown: power.breakdown.peak.tile power.breakdown.peak.top power.breakdown.operational
+
+# The tile's peak read with group rules that have lost the combinational group, so its cells fall out of the sums.
+power.breakdown.bad:
+	$(call expect_failure,power_breakdown,$(call power_breakdown_run,peak,tile,$(POWER_BREAKDOWN)/bad,POWER_SIGNOFF_RUN=$(POWER_SIGNOFF)/sorter_tile POWER_GROUPS=tests/cases/bad_power_groups.tcl),^FAIL: the groups add up to)
+
+.PHONY: power.breakdown power.breakdown.peak.tile power.breakdown.peak.top power.breakdown.operational power.breakdown.bad
