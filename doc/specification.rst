@@ -427,6 +427,189 @@ the top stays free-running unless the measured operational saving misses
 40%. The operational figures above are estimates from the peak breakdown;
 the measured release 1.2 operational figure is in ``runs/power_baseline.rst``.
 
+Power plan (new in 2.1)
+-----------------------
+
+Release 2.1 takes the clock power that release 2.0 left: the top's list
+input and merge registers, which still run on every cycle, the trees behind
+the tile's gates, and the tile's candidate input registers. It also pays for
+the spare cells. The baseline is release 2.0's closing run, 141.80 mW at the
+peak and 35.39 mW on the operational workload, judged as in release 2.0 (same
+window, stimulus and script). The targets, both levels together, are:
+
+* operational workload at most 30.08 mW, 15% below release 2.0;
+* peak at most 141.80 mW, no higher than release 2.0.
+
+We read release 2.0's clock network apart before any change, with
+``make power.breakdown`` (``runs/power_reading_2_1.rst``). The groups add
+up to the reported figures. A register's clock pin power is its internal power
+with its other pins held still. In mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of one tile
+     - cells
+     - peak
+     - operational
+   * - free-running tree, to the gates and the ungated registers
+     - 108
+     - 0.884
+     - 0.885
+   * - clock gates, own power
+     - 140
+     - 0.188
+     - 0.065
+   * - trees behind the gates, with the gates' output nets
+     - 393
+     - 2.918
+     - 0.315
+   * - clock pins of the gated registers
+     - 4,806
+     - 2.921
+     - 0.217
+   * - clock pins of the candidate input registers
+     - 657
+     - 0.833
+     - 0.833
+   * - clock pins of the other ungated registers
+     - 149
+     - 0.188
+     - 0.200
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the top
+     - flops
+     - peak, all
+     - peak, clock pins
+     - operational, all
+     - operational, clock pins
+   * - clock tree (193 buffers)
+     -
+     - 3.066
+     -
+     - 3.065
+     -
+   * - list input registers
+     - 1,024
+     - 1.867
+     - 1.251
+     - 1.431
+     - 1.339
+   * - merge compare, rank and select stages
+     - 2,648
+     - 4.573
+     - 3.208
+     - 3.647
+     - 3.432
+   * - tx output registers
+     - 786
+     - 1.595
+     - 1.082
+     - 1.126
+     - 1.083
+   * - register block, register port and power control
+     - 231
+     - 0.233
+     - 0.230
+     - 0.230
+     - 0.230
+
+From these runs we take the following unit figures, which replace the
+estimate of SP-2 in the design review:
+
+* a flop's clock pin on the free-running clock takes 1.22 to 1.38 uW (1.27 uW
+  for the tile's candidate input registers, 1.30 uW for the top's list input
+  and merge registers in operation);
+* the top's leaf tree (147 BUFx12f and the nets to 4,710 flops) takes
+  0.51 uW a flop, and the tile's free-running leaf level 0.57 uW a flop;
+* a gate takes 1.35 uW of its own at the peak, where it opens in every second
+  cycle, 0.46 uW in operation (one cycle in 27), and 1.05 uW when open in every
+  cycle (the region gate). Its output net takes about 1.5 uW when it switches
+  in every cycle;
+* behind each of the 139 register gates the tree starts with a BUFx16f. These
+  roots take 0.758 mW a tile at the peak and their own output nets 0.259 mW.
+  In 80 groups the root drives the flops itself, and in 59 it drives further
+  buffers.
+
+The registers behind a gate load in one cycle of two at the peak and one of
+27 in operation. The top's list input and merge registers load in every
+cycle at the peak and in 2 of 27 in operation, so their gates save nothing at
+the peak.
+
+Expected saving of each change, both levels together, written before the
+change (negative is a cost), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - basis
+     - peak
+     - operational
+   * - list input registers gated on ``list_strobe | list_disp``, 1,024
+       flops, about 8 gates
+     - clock pins 1.339 x 25/27 and leaf tree 1,024 x 0.51 uW x 25/27 in
+       operation; at the peak only the gates' cost, about 2.5 uW each
+     - -0.02
+     - 1.72
+   * - merge stages gated on the pipeline's valid bits, 2,648 flops, about
+       48 gates
+     - clock pins 3.432 x 25/27 and leaf tree 2,648 x 0.51 uW x 25/27 in
+       operation, less 0.57 uW a gate; at the peak the gates' cost
+     - -0.12
+     - 4.40
+   * - tile trees behind the gates rebuilt with drivers sized for their
+       loads, no BUFx16f root
+     - per tile the roots' power and their inner nets (1.017 mW at the peak,
+       0.110 mW in operation), less 80 smaller leaf drivers (0.208 and 0.015
+       mW)
+     - 6.47
+     - 0.75
+   * - candidate input registers gated by leaf gates, 657 flops a tile, about
+       28 gates, if the trial keeps them
+     - per tile clock pins 0.833 and their share of the free-running leaf
+       level 0.375, times 1/2 at the peak and 26/27 in operation, less the
+       gates' own power (1.35 and 0.46 uW each)
+     - 4.53
+     - 9.20
+   * - spare cells, 1 to 2% of a tile's 24,396 cells and 3 to 4% of the top's
+       37,140
+     - a spare gate with its enable low takes about 0.75 uW on the
+       free-running tree (about 0.39 uW of its own, the rest its clock pin's
+       net), for about 20 a tile and 60 at the top; leakage at the levels'
+       mean (1.6 and 1.0 nW a cell) adds 0.008 mW; spare flops behind a
+       closed gate take leakage only
+     - -0.17
+     - -0.17
+   * - total with the candidate input gates
+     -
+     - 10.69 (131.1 mW)
+     - 15.90 (19.49 mW)
+   * - total without them
+     -
+     - 6.16 (135.6 mW)
+     - 6.70 (28.69 mW)
+
+Both targets are expected to hold with or without the candidate input gates,
+the operational one by 1.39 mW without them. Gates behind which the tree
+again starts with a root buffer sized like the clock's root would cost about
+15 uW each at the peak instead of 2.5 uW, so the top's gates drive their
+leaf buffers directly as well.
+
+No gate group costs more than it saves. Against the same registers on the
+free-running tree (clock pins at the full rate and 0.57 uW a flop of leaf
+level), the smallest group, the 12 flops of the kill register, saves 4.6 uW at
+the peak and 21 uW in operation, and every group of 19 or more flops saves at
+least 6.3 uW at the peak. No groups are therefore merged.
+
+The figures leave out the data side: a gated register holds its value
+between crossings instead of loading zeros, so its output and the logic
+behind it switch less, and the candidate input registers lose their enable
+multiplexers. Both would add to the saving.
+
 Clock gates (new in 2.0)
 ------------------------
 
