@@ -552,7 +552,8 @@ change (negative is a cost), in mW:
    * - list input registers gated on ``list_strobe | list_disp``, 1,024
        flops, about 8 gates
      - clock pins 1.339 x 25/27 and leaf tree 1,024 x 0.51 uW x 25/27 in
-       operation; at the peak only the gates' cost, about 2.5 uW each
+       operation, less 0.57 uW a gate; at the peak the gates' cost, about
+       2.5 uW each
      - -0.02
      - 1.72
    * - merge stages gated on the pipeline's valid bits, 2,648 flops, about
@@ -592,6 +593,11 @@ change (negative is a cost), in mW:
      -
      - 6.16 (135.6 mW)
      - 6.70 (28.69 mW)
+
+The gate counts follow the tile's group sizes: one gate for each tile's list
+input (128 flops), one for each stage and entry of the merge unit, and leaf
+gates of about 24 flops for the candidate input registers. The spares are
+counted as one spare gate for each cluster of about 25 cells.
 
 Both targets are expected to hold with or without the candidate input gates,
 the operational one by 1.39 mW without them. Gates behind which the tree

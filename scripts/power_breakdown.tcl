@@ -57,7 +57,7 @@ if {[catch {
         tile clock_free_tree free_tree *
         tile clock_gates gate *
         tile clock_gated_trees gated_tree *
-        tile candidate_input_registers free_register {cand_valid_s0* sector0_data_s0* sector12_data_s0*}
+        tile candidate_input_registers register {cand_valid_s0* sector0_data_s0* sector12_data_s0*}
         tile other_free_registers free_register *
         tile gated_registers gated_register *
         tile combinational cell *
