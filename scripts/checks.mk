@@ -222,6 +222,31 @@ checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.b
 
 checks.bad: checks.bad.cases checks.bad.four_state checks.bad.four_state.power_on checks.bad.tile_bench
 
+# SPARE TRIAL
+# Release 1.2's longest path is rebuilt in memory on the top's final database, which stays as it is. Each pair
+# names a buffer master and its spacing in um. SPARE_TRIAL_MODE=spares connects the database's own spine
+# spares instead of placing new cells, and takes no pairs.
+SPARE_TRIAL_DB ?= build/muon_sorter/db/6_final.odb
+SPARE_TRIAL_MODE ?= new
+SPARE_TRIAL_PAIRS ?= BUFx12f_ASAP7_75t_R:100
+SPARE_TRIAL_BUILD ?= build/spare_trial
+SPARE_TRIAL_RUNS = $(if $(filter spares,$(SPARE_TRIAL_MODE)),spares:0,$(SPARE_TRIAL_PAIRS))
+
+spare.trial:
+	@test -s $(SPARE_TRIAL_DB) || { echo "no $(SPARE_TRIAL_DB)"; exit 1; }
+	@mkdir -p $(SPARE_TRIAL_BUILD) && rm -f $(SPARE_TRIAL_BUILD)/results.txt
+	@for pair in $(SPARE_TRIAL_RUNS); do \
+	  buffer=$${pair%:*}; spacing=$${pair#*:}; \
+	  dir=$(SPARE_TRIAL_BUILD)/$(SPARE_TRIAL_MODE)_$${buffer%%_*}_$$spacing; \
+	  echo "== spare trial $(SPARE_TRIAL_MODE) $$buffer $$spacing um"; \
+	  FLOW_BLOCK=muon_sorter FLOW_BUILD=$(SPARE_TRIAL_BUILD) FLOW_SDC=$(SDC_muon_sorter) FLOW_HOME=$(FLOW_HOME) \
+	    TILE_VIEWS=$(TILE_VIEWS) SPARE_TRIAL_DB=$(SPARE_TRIAL_DB) SPARE_TRIAL_DIR=$$dir \
+	    SPARE_TRIAL_MODE=$(SPARE_TRIAL_MODE) SPARE_TRIAL_BUFFER=$$buffer SPARE_TRIAL_SPACING=$$spacing \
+	    $(call pnr_run,scripts/spare_trial.tcl,$$dir.log) || exit 1; \
+	  test -s $$dir/result.txt || { echo "no result in $$dir"; exit 1; }; \
+	  cat $$dir/result.txt | tee -a $(SPARE_TRIAL_BUILD)/results.txt; \
+	done
+
 # SIGN-OFF SCRIPTS OF THE FINISHED LAYOUT
 checks.final: checks.bumps checks.clamp.final checks.floorplan.final checks.slvt checks.views checks.flat_timing checks.ir checks.scan \
   checks.four_state checks.tile_bench
@@ -310,4 +335,4 @@ ci:
 .PHONY: report.cells checks.bumps checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.four_state.power_on checks.bad checks.bad.clamp checks.bad.floorplan \
   checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.four_state.power_on checks.bad.pair_units \
-  checks.bad.tile_bench checks.tile_bench checks.bad.views checks.bad.bumps checks.views checks.bad.cases checks.final tools.present ci $(addprefix ci.step.,$(CI_STEPS))
+  checks.bad.tile_bench checks.tile_bench checks.bad.views checks.bad.bumps checks.views checks.bad.cases checks.final spare.trial tools.present ci $(addprefix ci.step.,$(CI_STEPS))
