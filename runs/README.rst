@@ -598,6 +598,8 @@ that decided something are listed below the table.
 Records
 -------
 
+* ``spare_trial.rst``: release 1.2's longest path rebuilt from spine buffers on release 2.0's top, twelve
+  pairs of buffer and spacing, and the choice of ``BUFx12f_ASAP7_75t_R`` every 100 um.
 * ``release_2_0.rst``: release 2.0's closing runs, tile-16 and top-47 and the run of record tile-18 and top-49, its report lines, the figures
   against release 1.2, and what failed or went unchecked.
 * ``power_results.rst``: release 2.0's power on both workloads against release 1.2's, with the drop at the
