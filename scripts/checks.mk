@@ -215,12 +215,35 @@ checks.bad.views:
 	  --lib tests/cases/bad_view_CORNER.lib --netlist tests/cases/bad_view.v --def tests/cases/bad_view.def \
 	  --config tests/cases/bad_view.toml,^FAIL lib/corner_order .*fails at y)
 
+# The spare cases are written by their generator, whole and with one fault each. The whole case must pass, so
+# that each bad one fails for its own fault.
+SPARE_CASES = $(CHECKS_BUILD)/bad/spares
+spare_case_check = $(CHECK_PYTHON) scripts/spare_check.py $(SPARE_CASES)/$(1)/spare_case.def \
+  --plan tests/cases/spare_case.tsv --settings tests/cases/spare_case_setup.tcl \
+  --netlist $(SPARE_CASES)/$(1)/spare_case.v --supplies $(SPARE_CASES)/$(1)/spare_case_supplies.v
+
+checks.bad.spares:
+	@for variant in whole missing_cluster floating_input; do \
+	  $(CHECK_PYTHON) tests/cases/spare_case.py $$variant $(SPARE_CASES)/$$variant || exit 1; \
+	done
+	@$(call spare_case_check,whole) || { echo "FAIL: the whole spare case does not pass"; exit 1; }
+	$(call expect_failure,spares_missing_cluster,$(call spare_case_check,missing_cluster),^FAIL reach: .* from the nearest always-on cluster)
+	$(call expect_failure,spares_floating_input,$(call spare_case_check,floating_input),^FAIL input: spare_a000_nand21 input B is on no net)
+
 # The bad inputs that need no finished layout run in CI. The four-state one needs both final netlists, which CI
 # does not build, so it runs with checks.bad.
 checks.bad.cases: checks.bad.clamp checks.bad.floorplan checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan \
-  checks.bad.pair_units checks.bad.views checks.bad.bumps
+  checks.bad.pair_units checks.bad.views checks.bad.bumps checks.bad.spares
 
 checks.bad: checks.bad.cases checks.bad.four_state checks.bad.four_state.power_on checks.bad.tile_bench
+
+# SPARE CELLS
+# The top has no region clusters, so its spares are held to VDD by the DEF alone and need no supply netlist.
+checks.spares:
+	$(CHECK_PYTHON) scripts/spare_check.py $(TILE_FINAL_DEF) --plan flow/sorter_tile/spares.tsv \
+	  --settings flow/sorter_tile/setup.tcl --netlist $(TILE_FINAL) --supplies $(TILE_SUPPLIES)
+	$(CHECK_PYTHON) scripts/spare_check.py $(TOP_FINAL_DEF) --plan flow/muon_sorter/spares.tsv \
+	  --settings flow/muon_sorter/setup.tcl --netlist $(TOP_FINAL) --lef $(TILE_LEF)
 
 # SPARE TRIAL
 # Release 1.2's longest path is rebuilt in memory on the top's final database, which stays as it is. Each pair
@@ -249,7 +272,7 @@ spare.trial:
 
 # SIGN-OFF SCRIPTS OF THE FINISHED LAYOUT
 checks.final: checks.bumps checks.clamp.final checks.floorplan.final checks.slvt checks.views checks.flat_timing checks.ir checks.scan \
-  checks.four_state checks.tile_bench
+  checks.four_state checks.tile_bench checks.spares
 
 # CI
 # The steps run side by side, each in a make of its own with its own log. A step that reads the tile's synthesis
@@ -335,4 +358,4 @@ ci:
 .PHONY: report.cells checks.bumps checks.clamp checks.clamp.final checks.floorplan checks.floorplan.final checks.floorplan.top checks.slvt \
   checks.flat_timing checks.ir checks.scan checks.four_state checks.four_state.power_on checks.bad checks.bad.clamp checks.bad.floorplan \
   checks.bad.slvt checks.bad.ir checks.bad.ir_map checks.bad.scan checks.bad.four_state checks.bad.four_state.power_on checks.bad.pair_units \
-  checks.bad.tile_bench checks.tile_bench checks.bad.views checks.bad.bumps checks.views checks.bad.cases checks.final spare.trial tools.present ci $(addprefix ci.step.,$(CI_STEPS))
+  checks.bad.tile_bench checks.tile_bench checks.bad.views checks.bad.bumps checks.views checks.bad.cases checks.final checks.spares checks.bad.spares spare.trial tools.present ci $(addprefix ci.step.,$(CI_STEPS))
