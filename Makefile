@@ -121,8 +121,8 @@ FORCE:
 
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, DEF, one
-# resolved SDC for each mode and UPF, with a list of their checksums. The SDC of the source tree reads the
-# sign-off helper and SIGNOFF_MODE, so the hand-off gets the constraints as the timer resolved them on the
+# resolved SDC for each mode, UPF and the spare map, with a list of their checksums. The SDC of the source tree
+# reads the sign-off helper and SIGNOFF_MODE, so the hand-off gets the constraints as the timer resolved them on the
 # final layout, one session a mode. The top's UPF loads the tile's from upf/, so its hand-off copy loads it
 # from its own folder, where the tile's UPF is copied too.
 HANDOFF = build/handoff
@@ -140,13 +140,15 @@ build/$(1)/handoff/$(1)_supplies.v: build/$(1)/keys/handoff
 	  test -s $$(@D)/$(1)_$$$$mode.sdc || { echo "no $(1)_$$$$mode.sdc written"; exit 1; }; \
 	done
 	@test -s $$@
+	@test -s $$(@D)/$(1)_spares.tsv || { echo "no $(1)_spares.tsv written"; exit 1; }
 
 handoff.$(1): build/$(1)/handoff/$(1)_supplies.v $(1).final $(1).views
 	@echo "== $(1) hand-off"
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef \
 	  build/$(1)/views/$(1).lef $$(foreach corner,SS TT FF,build/$(1)/views/$(1)_$$(corner).lib) \
-	  build/$(1)/handoff/$(1)_supplies.v $$(foreach mode,$(HANDOFF_MODES),build/$(1)/handoff/$(1)_$$(mode).sdc) \
+	  build/$(1)/handoff/$(1)_supplies.v build/$(1)/handoff/$(1)_spares.tsv \
+	  $$(foreach mode,$(HANDOFF_MODES),build/$(1)/handoff/$(1)_$$(mode).sdc) \
 	  $(HANDOFF)/$(1)/
 	@for file in $$(HANDOFF_UPF_$(1)); do sed 's#^\(\s*load_upf\s\+\)upf/#\1#' $$$$file > $(HANDOFF)/$(1)/$$$$(basename $$$$file); done
 	@git describe --always --dirty --abbrev=12 > $(HANDOFF)/$(1)/COMMIT

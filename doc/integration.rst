@@ -75,6 +75,11 @@ source commit as ``git describe`` gives it. In the closing run both folders'
      - constraints of each mode as the timer resolved them on the final
        layout
      - ``scripts/handoff.tcl`` (``write_sdc``), one session a mode
+   * - ``BLOCK_spares.tsv``
+     - the spare map: every spare cell with its master, the lower-left
+       corner of its cell in um in the level's own coordinates, its supply,
+       its clock and its cluster
+     - ``scripts/handoff.tcl`` on the final database
    * - ``BLOCK.upf``, and in the top's folder ``sorter_tile.upf``
      - power intent
      - copied from ``upf/``, with the top's copy loading the tile's from
@@ -626,6 +631,86 @@ every supply net of the tile, so ``VDD_DISP`` is charged far more than the
 regions draw. That figure stands as a fault of the command, and
 ``scripts/ir_scaled.py`` gives the project's own at the region's share of a
 tile's power.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later functional change can be made
+in metal alone. They sit in clusters on a regular grid over the rows, so that
+every logic cell lies within the distance that the specification gives from a
+cluster of its own domain. Every cluster of one type holds the same mix,
+which ``flow/BLOCK/spares.tsv`` lists. The cluster's letter gives its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - level
+     - place
+     - supply and clock
+   * - ``a``
+     - tile
+     - always-on rows
+     - ``VDD``, ``clk``
+   * - ``r``
+     - tile
+     - displaced region
+     - ``VDD_DISP``, the region's gated clock
+   * - ``c``
+     - top
+     - beside the ``cfg_clk`` logic
+     - ``VDD``, ``cfg_clk``
+   * - ``l``
+     - top
+     - beside each tile's list input registers
+     - ``VDD``, ``clk``
+   * - ``b``
+     - top
+     - candidate bands
+     - ``VDD``, no flops
+   * - ``k``
+     - top
+     - register block
+     - ``VDD``, no flops
+   * - ``s``
+     - top
+     - repair buffers along the spine
+     - ``VDD``, no flops
+
+A spare is named ``spare_<cluster>_<kind><n>``, and a region spare
+``u_disp/spare_<cluster>_<kind><n>``, so that the UPF's ``u_disp`` domain
+holds it. Its inputs are tied to its cluster's tie cells (nets
+``spare_<cluster>_lo`` and ``_hi``) and its outputs are open. The flops of a
+cluster sit behind the cluster's own spare clock gate, whose enable is on
+``_lo`` and whose test enable is ``scan_en``, and are stitched into a scan
+chain of their domain. The map in each level's hand-off folder lists them.
+The tile's map is in the tile's coordinates, and in the chip each tile's
+spares are named ``u_tileN/`` and placed as that tile is, the south row
+mirrored about the x axis.
+
+A metal-only change keeps the base layers: the cells and every layer up to
+and including M1. It may alter V1 and the layers above it, up to M6 in the
+tile and M7 in the top. M8 and M9 carry only the supplies and stay as they
+are. V1 is not a base layer because a spare's output has no via until a
+change takes it into use. To use a spare, the change cuts its inputs off the
+tie net on M2 and routes them and its output to the logic. To use a spare
+flop it also moves its cluster gate's enable from ``_lo`` to ``_hi`` or to a
+functional enable. The flop stays on its chain.
+
+The change's sign-off configuration then holds the layout to its start with
+a ``[frozen]`` table such as the one below, with the used spares excepted by
+name. ``logic`` cannot be kept, since the function changes, and equivalence
+is proved against the changed RTL instead. No such change has been made on
+release 2.1, so this table has not been run.
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/muon_sorter/final/muon_sorter.def"
+   keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+   layers = ["M1"]
+   except = ["spare_k000_nand20", "spare_s003_buf0"]
+   reason = "spares taken into use by the change, rewired on V1 and above"
 
 Not checked or not met
 ----------------------
