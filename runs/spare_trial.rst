@@ -175,7 +175,26 @@ these buffers for a change of that size.
 Second phase: the 2.1 top with its spares
 -----------------------------------------
 
-Open. It needs a laid-out 2.1 top with its spine spares placed.
+``SPARE_TRIAL_MODE=spares`` places nothing. It takes the spare flop on ``clk``
+nearest the register port, the spare flop of the list input cluster nearest
+tile 4's list input registers, and between them the spine buffer groups
+(``spare_s*``), each the farthest within ``SPARE_TRIAL_SPACING`` (100 um)
+that brings the path nearer the sink. Both flops' spare gates get their
+enable from their cluster's tie-high net, as a change that uses them would.
+
+A first run was made on the first top that the spares branch laid out, whose
+plan then had ``BUFx4_ASAP7_75t_R`` in the spine groups every 36 um:
+
+.. code-block:: text
+
+   spare trial: spare_a012_dff0 at (59.0, 145.1) um, 3 spine buffers (spare_s003_buf0, spare_s005_buf0,
+     spare_s007_buf0), spare_l004_dff1 at (285.7, 95.4) um
+   spare trial spares_spares_100: misses, wire 275.7 um, setup at SS 356.1 ps (needs 413), hold at FF 157.5 ps,
+     setup at FF 640.4 ps, hold at SS 337.4 ps, worst slew at SS 220.1 ps, 0 routing violations
+
+The route is shorter than release 1.2's, and the ``BUFx4_ASAP7_75t_R``
+buffers still miss, as in the first phase. The run on the spine buffers of
+the choice above is open.
 
 Not checked
 -----------

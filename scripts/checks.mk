@@ -248,12 +248,13 @@ checks.spares:
 # SPARE TRIAL
 # Release 1.2's longest path is rebuilt in memory on the top's final database, which stays as it is. Each pair
 # names a buffer master and its spacing in um. SPARE_TRIAL_MODE=spares connects the database's own spine
-# spares instead of placing new cells, and takes no pairs.
+# spares instead of placing new cells, with spine buffers at most SPARE_TRIAL_SPACING um apart.
 SPARE_TRIAL_DB ?= build/muon_sorter/db/6_final.odb
 SPARE_TRIAL_MODE ?= new
 SPARE_TRIAL_PAIRS ?= BUFx12f_ASAP7_75t_R:100
+SPARE_TRIAL_SPACING ?= 100
 SPARE_TRIAL_BUILD ?= build/spare_trial
-SPARE_TRIAL_RUNS = $(if $(filter spares,$(SPARE_TRIAL_MODE)),spares:0,$(SPARE_TRIAL_PAIRS))
+SPARE_TRIAL_RUNS = $(if $(filter spares,$(SPARE_TRIAL_MODE)),spares:$(SPARE_TRIAL_SPACING),$(SPARE_TRIAL_PAIRS))
 
 spare.trial:
 	@test -s $(SPARE_TRIAL_DB) || { echo "no $(SPARE_TRIAL_DB)"; exit 1; }

@@ -201,8 +201,6 @@ foreach inst [$block getInsts] {
 set lane_y [expr {($spine_low + $spine_high) / 2}]
 set sink_x [expr {$source_x + $path_length - abs($source_y - $lane_y) - abs($lane_y - $sink_y)}]
 set corners [list [list $source_x $source_y] [list $source_x $lane_y] [list $sink_x $lane_y] [list $sink_x $sink_y]]
-puts [format "spare trial: spine %.1f to %.1f um, source (%.1f, %.1f), sink (%.1f, %.1f), list input 4 at x %.1f um" \
-  [dbu $spine_low] [dbu $spine_high] [dbu $source_x] [dbu $source_y] [dbu $sink_x] [dbu $sink_y] [dbu $list_x]]
 
 # Point at a distance along the route.
 proc route_point {distance} {
@@ -220,6 +218,7 @@ proc route_point {distance} {
 }
 
 set fill_removed 0
+set trial_nets {}
 set tie_cell TIELOx1_ASAP7_75t_R
 set flop_cell SDFHx1_ASAP7_75t_R
 set mode [setting SPARE_TRIAL_MODE new]
@@ -228,6 +227,8 @@ set mode [setting SPARE_TRIAL_MODE new]
 # Stand-ins for spares: the buffers at the given spacing along the route, and a scan flop at each end on
 # the nearest clk leaf, with its data, scan input and scan enable on a tie cell of its own.
 if {$mode eq "new"} {
+  puts [format "spare trial: spine %.1f to %.1f um, source (%.1f, %.1f), sink (%.1f, %.1f), list input 4 at x %.1f um" \
+    [dbu $spine_low] [dbu $spine_high] [dbu $source_x] [dbu $source_y] [dbu $sink_x] [dbu $sink_y] [dbu $list_x]]
   set buffer_cell $::env(SPARE_TRIAL_BUFFER)
   set spacing [um $::env(SPARE_TRIAL_SPACING)]
 
@@ -251,17 +252,142 @@ if {$mode eq "new"} {
   for {set distance $spacing} {$distance < $path_length} {incr distance $spacing} {
     set buffer [place_cell spare_trial_buf$buffers $buffer_cell {*}[route_point $distance]]
     set net [new_net spare_trial_net$buffers]
+    lappend trial_nets $net
     $driver connect $net
     connect $buffer A $net
     set driver [$buffer findITerm Y]
     incr buffers
   }
   set net [new_net spare_trial_net$buffers]
+  lappend trial_nets $net
   $driver connect $net
   connect [dict get $flops sink] D $net
   set source_pin spare_trial_source/CLK
   set sink_pin spare_trial_sink/D
   puts [format "spare trial: %d %s every %.1f um, fill taken out %d" $buffers $buffer_cell [dbu $spacing] $fill_removed]
+}
+
+# CHAIN OF PLACED SPARES
+# Only the database's own spares are used, as a metal-only change would use them: a spare flop on clk near
+# the register port, the spine buffers from cluster to cluster at most the spacing apart, and a spare flop
+# of the list input cluster beside tile 4. The flops' spare gates are opened on their cluster's tie-high
+# net, and the inputs that the path takes leave the tie nets.
+if {$mode eq "spares"} {
+  set spacing [um [setting SPARE_TRIAL_SPACING 100]]
+  set flops {}
+  set buffer_groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(([a-z])\d{3})_(dff|buf)\d+$} [$inst getName] -> cluster type kind]} {
+      continue
+    }
+    if {$kind eq "dff" && $type in {a l}} {
+      lappend flops [list $inst $cluster $type {*}[centre $inst]]
+    } elseif {$kind eq "buf" && $type eq "s"} {
+      dict lappend buffer_groups $cluster $inst
+    }
+  }
+  if {![llength $flops] || ![dict size $buffer_groups]} {
+    error "spare trial: the database has [llength $flops] spare flops on clk and [dict size $buffer_groups] spine buffer groups"
+  }
+
+  proc nearest_flop {flops x y types} {
+    set best {}
+    set best_distance 1e18
+    foreach flop $flops {
+      lassign $flop inst cluster type fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$type in $types && $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  set source_flop [nearest_flop $flops $source_x $source_y {a l}]
+  set sink_flop [nearest_flop $flops $list_x $sink_y {l}]
+  if {![llength $sink_flop]} {
+    error "spare trial: no spare flop in a list input cluster"
+  }
+
+  proc release {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+
+  proc open_gate {cluster} {
+    set gate [$::block findInst spare_${cluster}_icg0]
+    set high [$::block findNet spare_${cluster}_hi]
+    if {$gate eq "NULL" || $high eq "NULL"} {
+      error "spare trial: cluster $cluster has no spare gate or no tie-high net"
+    }
+    release $gate
+    $high setDoNotTouch 0
+    connect $gate ENA $high
+  }
+
+  set source [lindex $source_flop 0]
+  set sink [lindex $sink_flop 0]
+  foreach flop [list $source_flop $sink_flop] {
+    release [lindex $flop 0]
+    open_gate [lindex $flop 1]
+  }
+
+  # Spine buffer groups from the source towards the sink, each the farthest within the spacing that brings
+  # the path nearer the sink.
+  lassign [centre $sink] sink_x sink_y
+  lassign [centre $source] x y
+  set chain {}
+  while {abs($sink_x - $x) + abs($sink_y - $y) > $spacing} {
+    set best {}
+    set best_reach -1
+    dict for {cluster insts} $buffer_groups {
+      if {![llength $insts]} {
+        continue
+      }
+      lassign [centre [lindex $insts 0]] bx by
+      set reach [expr {abs($bx - $x) + abs($by - $y)}]
+      set nearer [expr {abs($sink_x - $bx) + abs($sink_y - $by) < abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$nearer && $reach <= $spacing && $reach > $best_reach} {
+        set best $cluster
+        set best_reach $reach
+      }
+    }
+    if {$best eq ""} {
+      error [format "spare trial: no spine buffer within %.1f um of (%.1f, %.1f) um" [dbu $spacing] [dbu $x] [dbu $y]]
+    }
+    set insts [dict get $buffer_groups $best]
+    lappend chain [lindex $insts 0]
+    dict set buffer_groups $best [lrange $insts 1 end]
+    lassign [centre [lindex $insts 0]] x y
+  }
+
+  set driver [$source findITerm QN]
+  if {[$driver getNet] eq "NULL"} {
+    $driver connect [new_net spare_trial_source_q]
+  }
+  set net [$driver getNet]
+  lappend trial_nets $net
+  set buffers 0
+  foreach buffer $chain {
+    release $buffer
+    connect $buffer A $net
+    set net [new_net spare_trial_net$buffers]
+    lappend trial_nets $net
+    [$buffer findITerm Y] connect $net
+    incr buffers
+  }
+  release $sink
+  connect $sink D $net
+  set source_pin [$source getName]/CLK
+  set sink_pin [$sink getName]/D
+  lassign [centre $source] x0 y0
+  puts [format "spare trial: %s at (%.1f, %.1f) um, %d spine buffers (%s), %s at (%.1f, %.1f) um" \
+    [$source getName] [dbu $x0] [dbu $y0] $buffers [join [lmap buffer $chain {$buffer getName}] ", "] \
+    [$sink getName] [dbu $sink_x] [dbu $sink_y]]
 }
 
 # FILL BACK AND LEGALITY
@@ -289,13 +415,11 @@ if {[file exists $drc_report]} {
 }
 
 set wire_length 0
-foreach net [$block getNets] {
-  if {[string match spare_trial_net* [$net getName]]} {
-    if {[$net getWire] eq "NULL"} {
-      error "spare trial: [$net getName] has no wire after routing"
-    }
-    incr wire_length [[$net getWire] getLength]
+foreach net $trial_nets {
+  if {[$net getWire] eq "NULL"} {
+    error "spare trial: [$net getName] has no wire after routing"
   }
+  incr wire_length [[$net getWire] getLength]
 }
 
 # TIMING OF THE PATH
@@ -318,10 +442,21 @@ foreach {side corner} {max SS min FF max FF min SS} {
 # extraction, as the top's repair does.
 set slew_limit 300.0
 set worst_slew 0.0
-foreach line [split [exec cat $trial_dir/path_max_SS.rpt] \n] {
-  if {[regexp {^\s*(?:[0-9.]+\s+)?([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [\^v] spare_trial} $line -> slew]} {
+set channel [open $trial_dir/path_max_SS.rpt]
+set on_path 0
+foreach line [split [read $channel] \n] {
+  if {[string first $source_pin $line] >= 0} {
+    set on_path 1
+  } elseif {[string match {*data arrival time*} $line]} {
+    break
+  }
+  if {$on_path && [regexp {^\s*(?:[0-9.]+\s+)?([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [\^v] } $line -> slew]} {
     set worst_slew [expr {max($worst_slew, $slew)}]
   }
+}
+close $channel
+if {!$on_path} {
+  error "spare trial: $source_pin is not on the reported path"
 }
 
 # VERDICT
