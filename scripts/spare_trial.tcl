@@ -37,7 +37,7 @@ proc mean_centre {pattern} {
 }
 
 proc is_fill {inst} {
-  string match {[FD][IE][LC][LA]*} [[$inst getMaster] getName]
+  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
 }
 
 # FREE SITES BY ROW
