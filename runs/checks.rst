@@ -63,6 +63,15 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
    * - IR at 1.25 times (``make checks.ir``)
      - run on the release sign-off reports, see signoff_top.rst
      - ``tests/cases/bad_ir_*.json``: VDD over 3.0% at 1.25 times
+   * - spare cells (``make checks.spares``), new in 2.1
+     - not yet run on a closing build. On the spares branch's first final tile (24 clusters, 384 cells,
+       farthest logic cell 13.0 um from an always-on cluster and 13.1 um from a region cluster, reach
+       18 um) and first final top (69 clusters, 1,421 cells, 29.2 um, reach 30 um), both against that
+       branch's plans, every item passed
+     - ``tests/cases/spare_case.py`` writes a small DEF with its netlists, whole (passes) and twice with
+       one fault (``make checks.bad.spares``): with cluster a001 left out, "u_disp_clock_gate/u_cell is
+       24.7 um from the nearest always-on cluster, more than 18 um"; with one input open, "spare_a000_nand21
+       input B is on no net"
    * - pair-count guard (``make checks.bad.pair_units``, on the RTL)
      - the tile elaborates as committed, with 27 pair units
      - a package copy with ``PAIR_UNITS`` at 18, written into build/, stops elaboration with
