@@ -177,29 +177,89 @@ Second phase: the 2.1 top with its spares
 
 ``SPARE_TRIAL_MODE=spares`` places nothing. It takes the spare flop on ``clk``
 nearest the register port, the spare flop of the list input cluster nearest
-tile 4's list input registers, and between them the spine buffer groups
-(``spare_s*``), each the farthest within ``SPARE_TRIAL_SPACING`` (100 um)
-that brings the path nearer the sink. Both flops' spare gates get their
-enable from their cluster's tie-high net, as a change that uses them would.
+tile 4's list input registers, and between them one buffer from each spine
+group on the way (``spare_s*``), each group the farthest within
+``SPARE_TRIAL_SPACING`` (100 um) that brings the path nearer the sink, or else
+the nearest that does. Both flops' spare gates get their enable from their
+cluster's tie-high net, as a change that uses them would. The inputs that the
+path takes leave their tie nets, and the source flop's output keeps its scan
+chain load.
 
-A first run was made on the first top that the spares branch laid out, whose
-plan then had ``BUFx4_ASAP7_75t_R`` in the spine groups every 36 um:
+The first run was on the first top that the spares branch laid out, whose
+plan then had ``BUFx4_ASAP7_75t_R`` in the spine groups every 36 um. It
+missed, with 356.1 ps of setup at SS over 275.7 um of route through three
+buffers. The spares branch then took the choice of the first phase. The
+second run is on its top at 1ba7479 (release 2.0's RTL with the spares of
+both levels, four spine groups of 40 ``BUFx12f_ASAP7_75t_R`` at x = 54, 154,
+254 and 354 um), with that commit's constraints and tile views:
 
 .. code-block:: text
 
-   spare trial: spare_a012_dff0 at (59.0, 145.1) um, 3 spine buffers (spare_s003_buf0, spare_s005_buf0,
-     spare_s007_buf0), spare_l004_dff1 at (285.7, 95.4) um
-   spare trial spares_spares_100: misses, wire 275.7 um, setup at SS 356.1 ps (needs 413), hold at FF 157.5 ps,
-     setup at FF 640.4 ps, hold at SS 337.4 ps, worst slew at SS 220.1 ps, 0 routing violations
+   make spare.trial SPARE_TRIAL_MODE=spares SPARE_TRIAL_DB=build/spare_trial/phase2/6_final.odb \
+     TILE_VIEWS=build/spare_trial/phase2/tile_views SDC_muon_sorter=build/spare_trial/phase2/muon_sorter.sdc \
+     SPARE_TRIAL_BUILD=build/spare_trial/phase2
 
-The route is shorter than release 1.2's, and the ``BUFx4_ASAP7_75t_R``
-buffers still miss, as in the first phase. The run on the spine buffers of
-the choice above is open.
+   spare trial: spare_a012_dff0 at (59.0, 145.1) um, 3 spine buffers (spare_s000_buf0, spare_s001_buf0,
+     spare_s002_buf0), spare_l004_dff0 at (285.7, 94.9) um, hops 20.5, 100.5, 100.2, 64.8 um
+   spare trial spares_spares_100: meets, wire 316.9 um, setup at SS 517.7 ps (needs 413), hold at FF 97.1 ps,
+     setup at FF 702.6 ps, hold at SS 187.8 ps, worst slew at SS 167.3 ps, 0 routing violations
+
+.. code-block:: text
+
+     Cap   Slew  Delay   Time   Description
+            24.2    0.1  412.0 ^ spare_a012_dff0/CLK (SDFHx1_ASAP7_75t_R)
+     10.3  167.3  155.3  567.3 ^ spare_a012_dff0/QN (SDFHx1_ASAP7_75t_R)
+     14.5   32.7   64.9  632.2 ^ spare_s000_buf0/Y (BUFx12f_ASAP7_75t_R)
+     15.9   30.2   48.8  681.0 ^ spare_s001_buf0/Y (BUFx12f_ASAP7_75t_R)
+      9.1   21.0   47.1  728.2 ^ spare_s002_buf0/Y (BUFx12f_ASAP7_75t_R)
+            25.8    5.5  733.6 ^ spare_l004_dff0/D (SDFHx1_ASAP7_75t_R)
+      1.7   29.7   31.4 1297.8 ^ spare_l004_icg0/GCLK (ICGx1_ASAP7_75t_R)
+                  -28.0 1269.9   clock uncertainty
+                  -32.6 1251.3   library setup time
+                         517.7   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spine buffers
+     - route (um)
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - result
+   * - first phase, new cells on release 2.0's top
+     - ``BUFx12f_ASAP7_75t_R`` every 100 um, 3 used
+     - 341.9
+     - 453.2
+     - 128.9
+     - meets
+   * - second phase, the spares branch's first top
+     - ``BUFx4_ASAP7_75t_R`` every 36 um, 3 used
+     - 275.7
+     - 356.1
+     - 157.5
+     - misses setup
+   * - second phase, the spares branch's top at 1ba7479
+     - ``BUFx12f_ASAP7_75t_R`` every 100 um, 3 used
+     - 316.9
+     - 517.7
+     - 97.1
+     - meets
+
+The path built from placed spares alone meets with 105 ps over the 413 ps
+that the pass rule asks. Its route is 23 um shorter than release 1.2's,
+because its ends are the spare flops nearest the register port and tile 4's
+list input registers, not the points 340 um apart of the first phase. The source flop
+drives only 20.5 um before the first spine buffer, where the first phase made
+it drive a whole spacing.
 
 Not checked
 -----------
 
 * The timing is the flow's own extraction, not sign-off's.
+* The second phase ran on the spares branch's top, which has release 2.0's
+  RTL. The top's clock gates and a lower spine were not in it, and the
+  trial was not repeated on the closing top.
 * Only RVT buffers were tried, and only the functional mode.
 * The path's logic is not built. Its cost is taken from release 1.2's gates, which were sized by that
   repair, and a change on unsized spare gates may be slower.

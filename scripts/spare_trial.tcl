@@ -336,34 +336,49 @@ if {$mode eq "spares"} {
     open_gate [lindex $flop 1]
   }
 
-  # Spine buffer groups from the source towards the sink, each the farthest within the spacing that brings
-  # the path nearer the sink.
+  # One buffer of each spine group on the way, from the source towards the sink, each group the farthest
+  # within the spacing that brings the path nearer the sink, or else the nearest that does. The hops are reported, since the groups'
+  # spread can put one a little beyond the spacing.
   lassign [centre $sink] sink_x sink_y
   lassign [centre $source] x y
   set chain {}
+  set hops {}
   while {abs($sink_x - $x) + abs($sink_y - $y) > $spacing} {
-    set best {}
-    set best_reach -1
+    set farthest {}
+    set farthest_reach -1
+    set nearest {}
+    set nearest_reach 1e18
     dict for {cluster insts} $buffer_groups {
       if {![llength $insts]} {
         continue
       }
       lassign [centre [lindex $insts 0]] bx by
       set reach [expr {abs($bx - $x) + abs($by - $y)}]
-      set nearer [expr {abs($sink_x - $bx) + abs($sink_y - $by) < abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$nearer && $reach <= $spacing && $reach > $best_reach} {
-        set best $cluster
-        set best_reach $reach
+      if {abs($sink_x - $bx) + abs($sink_y - $by) >= abs($sink_x - $x) + abs($sink_y - $y)} {
+        continue
+      }
+      if {$reach <= $spacing && $reach > $farthest_reach} {
+        set farthest $cluster
+        set farthest_reach $reach
+      }
+      if {$reach < $nearest_reach} {
+        set nearest $cluster
+        set nearest_reach $reach
       }
     }
+    set best [expr {$farthest ne "" ? $farthest : $nearest}]
     if {$best eq ""} {
-      error [format "spare trial: no spine buffer within %.1f um of (%.1f, %.1f) um" [dbu $spacing] [dbu $x] [dbu $y]]
+      break
     }
     set insts [dict get $buffer_groups $best]
     lappend chain [lindex $insts 0]
-    dict set buffer_groups $best [lrange $insts 1 end]
-    lassign [centre [lindex $insts 0]] x y
+    dict unset buffer_groups $best
+    lassign [centre [lindex $insts 0]] bx by
+    lappend hops [format %.1f [dbu [expr {abs($bx - $x) + abs($by - $y)}]]]
+    set x $bx
+    set y $by
   }
+  lappend hops [format %.1f [dbu [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]]
 
   set driver [$source findITerm QN]
   if {[$driver getNet] eq "NULL"} {
@@ -385,9 +400,9 @@ if {$mode eq "spares"} {
   set source_pin [$source getName]/CLK
   set sink_pin [$sink getName]/D
   lassign [centre $source] x0 y0
-  puts [format "spare trial: %s at (%.1f, %.1f) um, %d spine buffers (%s), %s at (%.1f, %.1f) um" \
+  puts [format "spare trial: %s at (%.1f, %.1f) um, %d spine buffers (%s), %s at (%.1f, %.1f) um, hops %s um" \
     [$source getName] [dbu $x0] [dbu $y0] $buffers [join [lmap buffer $chain {$buffer getName}] ", "] \
-    [$sink getName] [dbu $sink_x] [dbu $sink_y]]
+    [$sink getName] [dbu $sink_x] [dbu $sink_y] [join $hops ", "]]
 }
 
 # FILL BACK AND LEGALITY
