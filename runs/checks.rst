@@ -64,10 +64,10 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
      - run on the release sign-off reports, see signoff_top.rst
      - ``tests/cases/bad_ir_*.json``: VDD over 3.0% at 1.25 times
    * - spare cells (``make checks.spares``), new in 2.1
-     - not yet run on a closing build. On the spares branch's first final tile (24 clusters, 384 cells,
-       farthest logic cell 13.0 um from an always-on cluster and 13.1 um from a region cluster, reach
-       18 um) and first final top (69 clusters, 1,421 cells, 29.2 um, reach 30 um), both against that
-       branch's plans, every item passed
+     - not yet run on a closing build. On the spares branch's final tile and top at 1ba7479, against
+       that commit's plans, every item passed: tile 24 clusters and 384 cells, farthest logic cell
+       13.0 um from an always-on cluster and 13.1 um from a region cluster (reach 18 um); top 62
+       clusters and 1,354 cells, 28.0 um (reach 30 um)
      - ``tests/cases/spare_case.py`` writes a small DEF with its netlists, whole (passes) and twice with
        one fault (``make checks.bad.spares``): with cluster a001 left out, "u_disp_clock_gate/u_cell is
        24.7 um from the nearest always-on cluster, more than 18 um"; with one input open, "spare_a000_nand21
