@@ -649,8 +649,8 @@ which ``flow/BLOCK/spares.tsv`` lists. The cluster's letter gives its type.
      - place
      - supply and clock
    * - ``a``
-     - tile
-     - always-on rows
+     - tile and top
+     - the tile's always-on rows, and a grid over the top's spine and channels
      - ``VDD``, ``clk``
    * - ``r``
      - tile
