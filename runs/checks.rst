@@ -67,7 +67,8 @@ The project's own checks cover what sign-off does not measure. Each ran on the f
      - not yet run on a closing build. On the spares branch's final tile and top at 1ba7479, against
        that commit's plans, every item passed: tile 24 clusters and 384 cells, farthest logic cell
        13.0 um from an always-on cluster and 13.1 um from a region cluster (reach 18 um); top 62
-       clusters and 1,354 cells, 28.0 um (reach 30 um)
+       clusters and 1,354 cells, 28.0 um (reach 30 um). The same passed on its tile and top laid out at
+       e81bc54 (top 29.5 um)
      - ``tests/cases/spare_case.py`` writes a small DEF with its netlists, whole (passes) and twice with
        one fault (``make checks.bad.spares``): with cluster a001 left out, "u_disp_clock_gate/u_cell is
        24.7 um from the nearest always-on cluster, more than 18 um"; with one input open, "spare_a000_nand21

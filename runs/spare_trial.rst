@@ -245,9 +245,18 @@ both levels, four spine groups of 40 ``BUFx12f_ASAP7_75t_R`` at x = 54, 154,
      - 517.7
      - 97.1
      - meets
+   * - second phase, the spares branch's top at e81bc54 (grown tile, die 409.5 x 250.0 um)
+     - ``BUFx12f_ASAP7_75t_R`` every 100 um, 3 used
+     - 317.6
+     - 515.8
+     - 101.0
+     - meets
 
-The path built from placed spares alone meets with 105 ps over the 413 ps
-that the pass rule asks. Its route is 23 um shorter than release 1.2's,
+The run was repeated on the spares branch's later top, laid out at e81bc54
+on the tile that grew with its spares (``build/spare_trial/phase2b``). It took
+the same spares but ``spare_l004_dff2`` at the sink and gave the same result
+within 4 ps. The path built from placed spares alone meets with 103 to 105 ps
+over the 413 ps that the pass rule asks. Its route is 23 um shorter than release 1.2's,
 because its ends are the spare flops nearest the register port and tile 4's
 list input registers, not the points 340 um apart of the first phase. The source flop
 drives only 20.5 um before the first spine buffer, where the first phase made
