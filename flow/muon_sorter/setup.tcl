@@ -16,6 +16,11 @@ set netlist [setting NETLIST $build_dir/synth/muon_sorter.v]
 set tile_views [setting TILE_VIEWS build/sorter_tile/views]
 file mkdir $db_dir $report_dir $build_dir/final
 
+# SPARES
+set spare_plan flow/muon_sorter/spares.tsv
+set spare_pitch 36                   ;# um between clusters and between buffer groups along the spine
+set spare_reach 30                   ;# um from any logic cell to a cluster
+
 # LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -29,6 +29,11 @@ set region_margin_rows 4             ;# rows added above the area that u_disp ne
 set region_row_gap 0.216             ;# um between region rows and always-on rows on the west border
 set region_supply_gap 0.108          ;# um cut out of each VDD rail and strap on the border
 
+# SPARES
+set spare_plan flow/sorter_tile/spares.tsv
+set spare_pitch 18                   ;# um between cluster centres
+set spare_reach 18                   ;# um from any logic cell to a cluster of its own domain
+
 # PINS
 # Signal pins use M5 alone, two tracks apart, so that the top reaches each pin on its own track with a free
 # track beside it. M3 pins between them sat off the top's M3 tracks and left spacing faults at the top.
