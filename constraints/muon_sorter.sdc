@@ -29,6 +29,14 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis [expr {$timing_mode eq "shift"}] [get_ports scan_en]
 # The rail-off mode holds the clamps of every tile set, so paths out of each u_disp end at constant clamp outputs.
 set_case_analysis [expr {$timing_mode eq "railoff"}] [get_ports scan_disp_off]
+# The spare clock gates have their enables tied low, so outside shift their flops would be unclocked and
+# the chain paths through them untimed. Case analysis opens the gates, so the spare flops are timed in
+# every mode as a later change that ties an enable high will use them. The spares exist only after the
+# floorplan, so the synthesized netlist has none.
+set spare_enables [get_pins -quiet {spare_*_icg0/ENA u_disp/spare_*_icg0/ENA}]
+if {[llength $spare_enables]} {
+  set_case_analysis 1 $spare_enables
+}
 
 # LOADS AND DRIVERS
 set_load 10 [all_outputs]

@@ -289,6 +289,117 @@ if {$unplaced} {
   error "$unplaced ports have no pin"
 }
 
+# SPARES
+# Clusters go on free sites before the grid, each held in place. The register block, the
+# register port and each tile's list input registers are found where the placer put them in release 2.0,
+# between their pins and the merge unit in the middle of the spine.
+set spare_plan [spare_plan $spare_plan]
+set clock_net [input_port_net clk]
+set cfg_clock_net [input_port_net cfg_clk]
+set enable_net [input_port_net scan_en]
+set core_x0 $margin_x
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y0 $core_margin_y
+set core_y1 [expr {$die_height - $core_margin_y}]
+set spine_y0 $south_row_top
+set spine_y1 $north_row_bottom
+set spine_centre [expr {($spine_y0 + $spine_y1) / 2}]
+
+# The rows in front of each tile's spine edge stay clear for the list and edge wires' turns.
+set keepouts {}
+set pin_band [expr {[setting PIN_BAND 2.7] + 0.54}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sorter_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    lappend keepouts [list [$box xMin] [expr {[$box yMin] - [um $pin_band]}] [$box xMax] [$box yMin]]
+  } else {
+    lappend keepouts [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [um $pin_band]}]]
+  }
+}
+spare_sites_init $keepouts
+
+# Always-on grid over the spine, and one cluster in the middle of each channel.
+set index 0
+foreach point [spare_grid $core_x0 $spine_y0 $core_x1 $spine_y1 $spare_pitch] {
+  spare_cluster $spare_plan a $index "" {*}$point $clock_net $enable_net spare_any_row ""
+  incr index
+}
+for {set column 1} {$column < 4} {incr column} {
+  set x [expr {$margin_x + $column * $tile_pitch - $channel / 2}]
+  foreach y [list [expr {($core_y0 + $spine_y0) / 2}] [expr {($spine_y1 + $core_y1) / 2}]] {
+    spare_cluster $spare_plan a $index "" $x $y $clock_net $enable_net spare_any_row ""
+    incr index
+  }
+}
+
+# Repair buffers along the spine, a little north of the clock trunk on its centre line.
+set index 0
+foreach point [spare_grid $core_x0 $spine_centre $core_x1 $spine_centre $spare_pitch] {
+  spare_cluster $spare_plan s $index "" [lindex $point 0] [expr {$spine_centre + 4.0}] "" "" spare_any_row ""
+  incr index
+}
+
+# Candidate bands, two clusters over each tile's input registers.
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne "sorter_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [expr {[$inst getOrient] eq "R0" ? ([dbu [$box yMax]] + $core_y1) / 2 : ($core_y0 + [dbu [$box yMin]]) / 2}]
+  foreach share {0.25 0.75} {
+    set x [expr {[dbu [$box xMin]] + $share * [dbu [$box dx]]}]
+    spare_cluster $spare_plan b $index "" $x $y $clock_net $enable_net spare_any_row ""
+    incr index
+  }
+}
+
+# List input registers: a third of the way from the tile's list pins towards the middle of the spine, and
+# 10 um into the spine.
+set index 0
+foreach name [lsort -dictionary $tiles] {
+  set inst [$block findInst $name]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match list_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend xs [dbu [[$iterm getBBox] xCenter]]
+    }
+  }
+  if {![llength $xs]} {
+    error "no list pins on $name"
+  }
+  set pins_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set x [expr {$pins_x + 0.35 * ($die_width / 2 - $pins_x)}]
+  set y [expr {[$inst getOrient] eq "R0" ? $spine_y1 - 10.0 : $spine_y0 + 10.0}]
+  spare_cluster $spare_plan l $index "" $x $y $clock_net $enable_net spare_any_row ""
+  incr index
+}
+
+# Register block and register port, from the cfg pins at the west end of the spine.
+set cfg_ys {}
+foreach bterm [$block getBTerms] {
+  if {[string match cfg_* [$bterm getName]]} {
+    lappend cfg_ys [dbu [[lindex [$bterm getBPins] 0] getBBox] yCenter]]
+  }
+}
+set cfg_y [expr {min($spine_y1 - 10.0, [tcl::mathop::+ {*}$cfg_ys] / [llength $cfg_ys])}]
+set index 0
+foreach {dx dy} {0.0 -5.0 0.0 5.0} {
+  spare_cluster $spare_plan c $index "" [expr {$core_x0 + 0.1 * ($core_x1 - $core_x0) + $dx}] [expr {$cfg_y + $dy}] \
+    $cfg_clock_net $enable_net spare_any_row ""
+  incr index
+}
+set index 0
+foreach {dx dy} {-9.0 -5.0 9.0 -5.0 -9.0 5.0 9.0 5.0} {
+  spare_cluster $spare_plan k $index "" [expr {$core_x0 + 0.17 * ($core_x1 - $core_x0) + $dx}] [expr {$cfg_y + $dy}] \
+    $clock_net $enable_net spare_any_row ""
+  incr index
+}
+spare_summary
+
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]
 

@@ -49,12 +49,13 @@ global_placement -density $place_density -skip_io -random_seed $place_seed
 
 # SCAN CHAINS
 # The top's own clk flops form twelve chains on scan_in and scan_out bits 96 to 107, the cfg_clk flops one.
+# The spare flops of the cfg_clk clusters hang on their own gate and join the cfg_clk chain by name.
 set enable_net [input_port_net scan_en]
 set cfg_clock_net [[$block findBTerm cfg_clk] getNet]
 set clk_flops {}
 set cfg_flops {}
 foreach inst [scan_flops .] {
-  if {[[$inst findITerm CLK] getNet] eq $cfg_clock_net} {
+  if {[[$inst findITerm CLK] getNet] eq $cfg_clock_net || [regexp {^spare_c\d{3}_} [$inst getName]]} {
     lappend cfg_flops $inst
   } else {
     lappend clk_flops $inst
@@ -92,6 +93,7 @@ foreach port $scan_ports {
   }
 }
 global_connect
+spare_hold
 
 # scan_en reaches every flop, so a fanout limit gives it a buffer tree in repair_design.
 set_max_fanout 24 [current_design]
@@ -108,6 +110,8 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_summary
+spare_reach_report [file join $report_dir 3_place_spares.rpt]
 
 # TIMING AT PLACEMENT
 estimate_parasitics -placement

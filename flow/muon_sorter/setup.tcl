@@ -32,6 +32,7 @@ source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/stage.tcl
 source flow/common/clock.tcl
+source flow/common/spares.tcl
 set platform $platform_dir
 
 # TILE VIEWS

@@ -30,19 +30,34 @@ set site NULL
 foreach lib [$db getLibs] { if {[$lib findSite $site_name] ne "NULL"} { set site [$lib findSite $site_name] } }
 set site_width [dbu [$site getWidth]]
 set row_height [dbu [$site getHeight]]
-set core_height [expr {sqrt($cell_area / $utilization / $aspect_ratio)}]
-set core_rows [expr {2 * round($core_height / $row_height / 2)}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($cell_area / $utilization / $core_height / $site_width)}]
-set core_width [expr {$core_sites * $site_width}]
+
+# The spares count among the cells. Their number follows the grid over the core and the region, so the size
+# is worked out again until the cluster count stays the same.
+set spare_plan [spare_plan $spare_plan]
+set spare_area 0.0
+set spare_clusters -1
+while 1 {
+    set core_height [expr {sqrt(($cell_area + $spare_area) / $utilization / $aspect_ratio)}]
+    set core_rows [expr {2 * round($core_height / $row_height / 2)}]
+    set core_height [expr {$core_rows * $row_height}]
+    set core_sites [expr {round(($cell_area + $spare_area) / $utilization / $core_height / $site_width)}]
+    set core_width [expr {$core_sites * $site_width}]
+    set region_estimate [expr {$region_width_share * $core_width}]
+    set region_spares [expr {[tcl::mathop::* {*}[spare_grid_size $region_estimate \
+        [expr {$region_area / $utilization / $region_estimate}] $spare_pitch]] * [spare_cluster_area $spare_plan r]}]
+    set clusters [expr {[tcl::mathop::* {*}[spare_grid_size $core_width $core_height $spare_pitch]]}]
+    if {$clusters == $spare_clusters} break
+    set spare_clusters $clusters
+    set spare_area [expr {$clusters * [spare_cluster_area $spare_plan a] + $region_spares}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $core_width $core_height $die_width $die_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2 with scan and %.1f um2 of spares, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $spare_area $core_width $core_height $die_width $die_height [expr {100 * ($cell_area + $spare_area) / ($core_width * $core_height)}]]
 
 # DISPLACED REGION
 # Its west border lies midway between M5 straps and its north and south borders on VSS rails away from
@@ -58,8 +73,16 @@ set region_x0 [expr {$core_margin + $m5_offset + ($strap + 0.5) * $strap_pitch}]
 set region_x0 [expr {$core_margin + round(($region_x0 - $core_margin) / $site_width) * $site_width}]
 set region_x1 [expr {$core_margin + $core_width}]
 set region_width [expr {$region_x1 - $region_x0}]
-set region_rows [expr {$region_area / $utilization / $region_width / $row_height + $region_margin_rows}]
-set region_rows [expr {2 * int(ceil($region_rows / 2.0))}]
+set region_spares 0.0
+set region_rows 0
+while 1 {
+    set rows [expr {($region_area + $region_spares) / $utilization / $region_width / $row_height + $region_margin_rows}]
+    set rows [expr {2 * int(ceil($rows / 2.0))}]
+    if {$rows == $region_rows} break
+    set region_rows $rows
+    set region_spares [expr {[tcl::mathop::* {*}[spare_grid_size $region_width [expr {$region_rows * $row_height}] $spare_pitch]] \
+        * [spare_cluster_area $spare_plan r]}]
+}
 proc near_m6_strap {y} {
     set offset [expr {fmod($y - $::core_margin - $::m6_offset + 1000 * $::strap_pitch, $::strap_pitch)}]
     expr {$offset < $::m6_width + 0.3 || $offset > $::strap_pitch - 0.3}
@@ -107,6 +130,34 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # SCAN FLOPS
 scan_swap_flops
+
+# SPARES
+# The always-on grid covers the core, and a point that falls in the region moves out past its border. The
+# region has a grid of its own, clocked behind the region's gate.
+set clock_net [input_port_net clk]
+set enable_net [input_port_net scan_en]
+set region_gate [lindex [lmap inst [$block getInsts] {
+    if {![string match u_disp_clock_gate/* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set inst
+}] 0]
+if {$region_gate eq ""} { error "no clock gate of u_disp" }
+set region_clock_net [[$region_gate findITerm GCLK] getNet]
+spare_sites_init {}
+set core_box [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set region_box [list $region_x0 $region_y0 $region_x1 $region_y1]
+set index 0
+foreach point [spare_grid {*}$core_box $spare_pitch] {
+    lassign [spare_point_outside $point $region_box $core_box 1.5] x y
+    spare_cluster $spare_plan a $index "" $x $y $clock_net $enable_net spare_outside_row ""
+    incr index
+}
+set index 0
+foreach point [spare_grid {*}$region_box $spare_pitch] {
+    lassign $point x y
+    spare_cluster $spare_plan r $index $region_prefix $x $y $region_clock_net $enable_net spare_region_row $group
+    incr index
+}
+spare_summary
 
 # PINS
 # Candidates enter from the north, S0 to S2 west to east, each over its own input registers. The edge

@@ -77,6 +77,7 @@ write_chain_report $report_dir/scan_chains.rpt $lengths
 foreach {name length} $lengths { puts "scan: chain $name has $length flops" }
 global_connect
 connect_region_supply
+spare_hold
 
 # CLAMPS
 # Every net that leaves u_disp, and the clamp gate that reads it, stays as synthesis built it. Repair would
@@ -125,6 +126,8 @@ global_connect
 connect_region_supply
 detailed_placement
 check_placement
+spare_summary
+spare_reach_report $report_dir/3_place_spares.rpt
 
 # CHECKS
 estimate_parasitics -placement

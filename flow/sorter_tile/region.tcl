@@ -95,8 +95,12 @@ proc connect_region_supply {} {
         if {$iterm eq "NULL"} continue
         set target [expr {$inner ? $disp : $vdd}]
         if {[$iterm getNet] ne $target} {
+            # A held spare is let go for the change of supply alone.
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
             $iterm connect $target
+            $inst setDoNotTouch $held
             incr moved
         }
         if {$inner} { incr region_cells }

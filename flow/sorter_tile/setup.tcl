@@ -10,6 +10,7 @@ source flow/common/scan.tcl
 source flow/common/stage.tcl
 source flow/common/clock.tcl
 source flow/sorter_tile/region.tcl
+source flow/common/spares.tcl
 
 # FLOORPLAN
 set utilization 0.52
