@@ -36,6 +36,15 @@ if {[llength $tile_pins] != 8} {
   error "clk reaches [llength $tile_pins] tile pins, expected eight"
 }
 puts "clock: [llength $tile_pins] tile pins and [llength $spine_sinks] spine sinks on clk"
+# The spare clock gates are held, so they are let go while the trunk and the tree take over their clock pins.
+set held_gates {}
+foreach iterm $spine_sinks {
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held_gates $inst
+  }
+}
 foreach iterm [concat $tile_pins $spine_sinks] {
   $iterm disconnect
 }
@@ -125,6 +134,9 @@ set cfg_net [[$block findBTerm cfg_clk] getNet]
 set tree_nets [concat [lmap net $tap_nets {$net getName}] [$cfg_net getName]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable -balance_levels
+foreach inst $held_gates {
+  $inst setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -382,7 +382,7 @@ foreach name [lsort -dictionary $tiles] {
 set cfg_ys {}
 foreach bterm [$block getBTerms] {
   if {[string match cfg_* [$bterm getName]]} {
-    lappend cfg_ys [dbu [[lindex [$bterm getBPins] 0] getBBox] yCenter]]
+    lappend cfg_ys [dbu [[[lindex [$bterm getBPins] 0] getBBox] yCenter]]
   }
 }
 set cfg_y [expr {min($spine_y1 - 10.0, [tcl::mathop::+ {*}$cfg_ys] / [llength $cfg_ys])}]

@@ -17,10 +17,18 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Sign-off draws a tile's current at the middle of each of its M6 supply pins, so an M7 strap far from
 # that point puts up to 6 um of thin M6 in series with the whole strap's current. Each net's M7 straps
 # sit where they come nearest the middle of that net's pins in all eight tiles, with a gap between nets.
-# The pitch divides the tile pitch, nearest to 10.8 um, so that every tile sees its straps at the same place.
-set m7_pitch [expr {$tile_pitch / round($tile_pitch / 10.8)}]
-if {abs($m7_pitch * 1000 - round($m7_pitch * 1000)) > 1e-6} {
-  error [format "M7 pitch %.5f um, a share of the tile pitch %.3f um, is off the 1 nm grid" $m7_pitch $tile_pitch]
+# The pitch divides the tile pitch, nearest to 10.8 um on the 1 nm grid, so that every tile sees its straps
+# at the same place.
+set m7_pitch ""
+foreach step {0 -1 1 -2 2} {
+  set pitch [expr {$tile_pitch / (round($tile_pitch / 10.8) + $step)}]
+  if {abs($pitch * 1000 - round($pitch * 1000)) < 1e-6} {
+    set m7_pitch $pitch
+    break
+  }
+}
+if {$m7_pitch eq ""} {
+  error [format "no M7 pitch near 10.8 um divides the tile pitch %.3f um on the 1 nm grid" $tile_pitch]
 }
 set m7_width 0.544
 set m7_gap 0.2
