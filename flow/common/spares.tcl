@@ -258,6 +258,20 @@ proc spare_hold {} {
     puts "spares: $cells cells and $nets nets held"
 }
 
+# CHAINS
+# Spare flops go to the end of their chain, in the chain's own order. They then feed only the chain's scan
+# output, so no functional flop shifts in from a spare and equivalence checks pass over them.
+proc spare_last {chains} {
+    lmap flops $chains {
+        set own {}
+        set spares {}
+        foreach inst $flops {
+            if {[regexp {^(u_disp/)?spare_[a-z]\d{3}_} [$inst getName]]} { lappend spares $inst } else { lappend own $inst }
+        }
+        concat $own $spares
+    }
+}
+
 proc spare_summary {} {
     set counts [dict create]
     set clusters [dict create]

@@ -63,13 +63,13 @@ foreach inst [scan_flops .] {
 }
 set lengths {}
 set chain 96
-foreach flops [scan_order $clk_flops 12 [um 0.27]] {
+foreach flops [spare_last [scan_order $clk_flops 12 [um 0.27]]] {
   set last [scan_stitch_chain $flops [input_port_net "scan_in\[$chain\]"] $enable_net {sync.*\[0\]|first_stage}]
   drive_scan_output "scan_out\[$chain\]" $last $enable_net
   lappend lengths "scan_out\[$chain\]" [llength $flops]
   incr chain
 }
-set last [scan_stitch_chain [lindex [scan_order $cfg_flops 1 [um 0.27]] 0] [input_port_net scan_in_cfg] $enable_net {sync.*\[0\]|first_stage}]
+set last [scan_stitch_chain [lindex [spare_last [scan_order $cfg_flops 1 [um 0.27]]] 0] [input_port_net scan_in_cfg] $enable_net {sync.*\[0\]|first_stage}]
 drive_scan_output scan_out_cfg $last $enable_net
 lappend lengths scan_out_cfg [llength $cfg_flops]
 write_chain_report $report_dir/scan_chains.rpt $lengths

@@ -17,7 +17,7 @@ set always_on [lmap inst [scan_flops .] { if {[$inst getGroup] ne "NULL"} contin
 set displaced [lmap inst [scan_flops .] { if {[$inst getGroup] eq "NULL"} continue; set inst }]
 set lengths {}
 set chain 0
-foreach flops [scan_order $always_on $scan_chains $row_height] {
+foreach flops [spare_last [scan_order $always_on $scan_chains $row_height]] {
     set last [scan_stitch_chain $flops [input_port_net "scan_in\[$chain\]"] $enable_net $scan_avoid_last]
     drive_scan_output "scan_out\[$chain\]" $last $enable_net
     lappend lengths "scan_out\[$chain\]" [llength $flops]
@@ -51,7 +51,7 @@ foreach mterm [$clamp_master getMTerms] {
 puts "scan: displaced chains leave through [$clamp_master getName] ($clamp_data, $control_pin on $control_name)"
 
 set chain 0
-foreach flops [scan_order $displaced $scan_chains_disp $row_height] {
+foreach flops [spare_last [scan_order $displaced $scan_chains_disp $row_height]] {
     set last [scan_stitch_chain $flops [input_port_net "scan_in_disp\[$chain\]"] $enable_net $scan_avoid_last]
     set clamp [odb::dbInst_create $block $clamp_master "u_disp_clamp/scan_clamp_$chain"]
     set clamped [odb::dbNet_create $block "u_disp_clamp/scan_out_disp_$chain"]
