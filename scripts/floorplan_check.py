@@ -16,6 +16,7 @@ REGION_MARGIN = 10.0        # points of region utilization that the boundary mar
 CENTRE_BAND = (0.25, 0.75)  # share of the die width that counts as the centre of an edge
 CHANNEL_LIMIT = 12.0        # um between tiles
 CHAIN_SPREAD = 0.10
+SPARE = re.compile(r"(u_disp/)?spare_[a-z]\d{3}_")
 TOP_LAYER = {"sorter_tile": 6, "muon_sorter": 7}
 SUPPLY_LAYER = {"sorter_tile": "M6", "muon_sorter": None}
 
@@ -292,10 +293,12 @@ def check_tile(options, values, macros, layout, graph, core, row_height):
     placed_area = sum(macros[entry[0]].area for entry in layout.components.values() if not macros[entry[0]].physical)
     if options.synth:
         area, count = floorplan_cell_area([options.synth], options.level, macros)
-        share = 100 * area / core_area
+        spares = [entry[0] for name, entry in layout.components.items() if SPARE.match(name.replace("\\", ""))]
+        spare_area = sum(macros[master].area for master in spares)
+        share = 100 * (area + spare_area) / core_area
         judge("utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
-              "%.1f%% at the floorplan (%d cells, %.1f um2 with scan, core %.1f um2), limit %.0f +- %.0f points, %.1f%% as placed"
-              % (share, count, area, core_area, UTILIZATION, UTILIZATION_TOLERANCE, 100 * placed_area / core_area))
+              "%.1f%% at the floorplan (%d cells, %.1f um2 with scan, %d spares, %.1f um2, core %.1f um2), limit %.0f +- %.0f points, %.1f%% as placed"
+              % (share, count, area, len(spares), spare_area, core_area, UTILIZATION, UTILIZATION_TOLERANCE, 100 * placed_area / core_area))
     else:
         judge("utilization", False, "no synthesized netlist given (--synth); %.1f%% as placed" % (100 * placed_area / core_area))
     aspect = core_width / core_height
