@@ -659,6 +659,313 @@ changes. The testbench's ``mask_shift`` run checks at RTL that the tx lists
 hold between strobes with ``scan_en`` at 1. The tile's own testbench runs
 with ``scan_en`` at 0 and does not check ``edge_kill_out`` in this state.
 
+Spare cells (new in 2.1)
+------------------------
+
+Both levels carry spare cells, so that a later functional change can be made
+in metal alone. Spares are placed in clusters. Every cluster of one type holds
+the same mix, which ``flow/<block>/spares.tsv`` gives and the flow and the
+spare check both read. Every spare is named
+``spare_<cluster>_<kind><n>``, and a spare of the tile's displaced region
+``u_disp/spare_<cluster>_<kind><n>``, where the cluster is a letter for its
+type and three digits. A cluster's own nets are ``spare_<cluster>_lo`` and
+``spare_<cluster>_hi`` from its tie cells and ``spare_<cluster>_gclk`` from
+its clock gate, with the same prefix.
+
+Cells
+^^^^^
+
+All spares are RVT cells of the 7.5-track library that the flow may use. The
+kit has no two-input multiplexer, so a spare AO22x1 stands in for one, with
+its select taken straight to one AND input and through a spare inverter to the
+other. The clock gate is the kit's ICGx1, as in the ``clock_gate`` wrapper.
+ICG cells are on the list of cells that synthesis and repair may not add,
+which keeps the tools from making gates of their own and does not bar a gate
+that the flow places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - a, r
+     - c
+     - l
+     - b
+     - k
+     - s
+   * - ``dff``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - 4
+     - 4
+     -
+     -
+     -
+   * - ``icg``
+     - ICGx1_ASAP7_75t_R
+     - 1
+     - 1
+     - 1
+     -
+     -
+     -
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - 2
+     - 2
+     - 6
+     - 8
+     -
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 2
+     - 2
+     - 2
+     - 8
+     -
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 2
+     - 2
+     - 6
+     - 8
+     -
+   * - ``ao21``
+     - AO21x1_ASAP7_75t_R
+     - 1
+     - 1
+     - 1
+     - 1
+     - 5
+     -
+   * - ``oa21``
+     - OA21x2_ASAP7_75t_R
+     - 1
+     - 1
+     - 1
+     - 1
+     - 5
+     -
+   * - ``mux2``
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - 2
+     - 4
+     - 1
+     - 4
+     -
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     -
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R (s: BUFx4_ASAP7_75t_R)
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 20
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``tiehi``
+     - TIEHIx1_ASAP7_75t_R
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     -
+   * - cells
+     -
+     - 16
+     - 19
+     - 22
+     - 22
+     - 44
+     - 21
+
+Connections
+^^^^^^^^^^^
+
+A spare flop has its D input on the cluster's ``_lo`` net, its clock on
+``_gclk`` and its scan enable on ``scan_en``, and it is stitched into a scan
+chain of its own domain like any other flop. The cluster's clock gate has its
+enable on ``_lo`` and ``scan_en`` as its test enable, so the spare flops take
+no clock power in function and shift with their chains. A change that uses
+them ties the enable high or drives it from its own logic, and the flops then
+have the balanced clock of the gate's place in the tree. The gate's clock is
+the domain's clock:
+
+* ``a`` clusters of the tile and of the top, ``l`` clusters: ``clk`` as the
+  tree gives it;
+* ``r`` clusters: ``region_clk``, the output of ``u_disp_clock_gate``, so they
+  stop with the region clock;
+* ``c`` clusters: ``cfg_clk``.
+
+Every other input is tied, the inputs of each cell taken in turn on ``_hi``
+and ``_lo``, and every other output is left open, so no spare starts a timed
+path. The SDC sets case analysis 1 on the spare gates' enables, so that the
+spare flops are clocked in timing and the chain paths through them are timed
+in every mode, as a change will use them. ``u_disp`` spares are on
+``VDD_DISP`` and inside the UPF's domain by their names.
+
+Chains take the spares as follows:
+
+* tile ``a`` flops join the always-on chains, ``r`` flops the displaced
+  chains;
+* top ``a`` and ``l`` flops join the twelve ``clk`` chains and ``c`` flops
+  the ``cfg_clk`` chain.
+
+Every chain length counts its spare flops, and the rule that lengths differ by
+at most 10% within a domain holds with them.
+
+Grid and reach
+^^^^^^^^^^^^^^
+
+Cluster centres lie on a grid over every level's rows, with the always-on
+rows, the region and the ``cfg_clk`` logic served apart. The grid divides a
+box into the whole number of columns and rows nearest to its size over the
+pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - reach
+     - grid
+   * - tile
+     - 18 um
+     - 18 um
+     - always-on clusters over the core, a point that falls in the region moved
+       1.5 um out past its nearest border with room; region clusters over the
+       region box
+   * - top
+     - 36 um
+     - 30 um
+     - always-on clusters over the spine, one in the middle of each channel
+       in each row; the other types as below
+
+The reach is the greatest distance from the middle of any logic cell to the
+middle of the nearest cluster of its own domain (for the tile, region or
+always-on). The place stage reports it
+(``reports/3_place_spares.rpt``).
+
+Count by level and domain
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tile's spares are sized to about 1.5% of its 24,396 cells. The top's
+are sized by type and place from release 1.2's change, the one change on
+record (Sector masks (new in 1.2)): 24 mask flops beside the tiles' list input
+registers, 72 AND gates in the candidate bands, about 165 gates of write and
+read cones at the register block, and 235 repair buffers on about 40 nets of
+100 to 380 um along the spine (189 BUFx2, 45 BUFx3 and one BUFx6f after
+its repair). A metal-only change can neither move nor resize a cell, so the
+spine groups hold BUFx4, one size above what that repair mostly chose, every
+36 um along the spine, so that a 340 um path crosses about nine groups. An
+AND gate is a NAND2 and an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - type
+     - domain and place
+     - clusters
+     - cells
+     - flops
+   * - tile
+     - ``a``
+     - always-on rows
+     - 20
+     - 320
+     - 40
+   * - tile
+     - ``r``
+     - ``u_disp`` region
+     - 4
+     - 64
+     - 8
+   * - top
+     - ``a``
+     - ``clk``, spine grid (22) and channels (6)
+     - 28
+     - 448
+     - 56
+   * - top
+     - ``s``
+     - ``clk``, spine repair buffers, 4 um north of the clock trunk
+     - 11
+     - 231
+     - 0
+   * - top
+     - ``b``
+     - ``clk``, candidate bands, two a tile at a quarter and three quarters of
+       its width
+     - 16
+     - 352
+     - 0
+   * - top
+     - ``l``
+     - ``clk``, beside each tile's list input registers
+     - 8
+     - 176
+     - 32
+   * - top
+     - ``k``
+     - ``clk``, register block
+     - 4
+     - 176
+     - 0
+   * - top
+     - ``c``
+     - ``cfg_clk``, register port
+     - 2
+     - 38
+     - 8
+
+The tile carries 384 spares (1.6% of 24,396 cells) and the top 1,421 (3.8%
+of 37,140). Against 1.2's change this gives 32 flops for its 24, 96 NAND2 and
+inverter pairs in the bands for its 72 AND gates, 176 register block gates
+for its 165, and 220 spine buffers with 86 BUFx2 in the other clusters for
+its 235 buffers. The trial that builds 1.2's longest path, the write into
+tile 4's mask register, from spares alone decides whether the spine groups'
+spacing and strength serve (design review SP-1).
+
+The list input registers, the register block and the register port have no
+fixed place before placement. Their clusters go where release 2.0's placement
+put them: a third of the way from each tile's list pins towards the middle
+of the spine and 10 um into the spine, and at 17% (register block) and 10%
+(register port) of the core width from its west edge, level with the middle
+of the ``cfg_*`` pins.
+
+Placement
+^^^^^^^^^
+
+The floorplan places the spares after the taps and the scan swap and before
+the first global placement. Each cell goes to the free site nearest its
+cluster's centre, gate and flops first, and is fixed there. The rows in front
+of each tile's spine edge, which the top keeps free for the turns of the list
+and edge wires, take no spares. Once the chains are stitched every spare and
+its own nets are held from sizing, buffering and removal. The core of the
+tile at 52% is sized from the cell area with the spares counted, and the
+region's rows from ``u_disp``'s area with its spares.
+
 Resets
 ------
 
