@@ -337,7 +337,7 @@ for {set column 1} {$column < 4} {incr column} {
 
 # Repair buffers along the spine, a little north of the clock trunk on its centre line.
 set index 0
-foreach point [spare_grid $core_x0 $spine_centre $core_x1 $spine_centre $spare_pitch] {
+foreach point [spare_grid $core_x0 $spine_centre $core_x1 $spine_centre $spare_spine_pitch] {
   spare_cluster $spare_plan s $index "" [lindex $point 0] [expr {$spine_centre + 4.0}] "" "" spare_any_row ""
   incr index
 }

@@ -18,7 +18,8 @@ file mkdir $db_dir $report_dir $build_dir/final
 
 # SPARES
 set spare_plan flow/muon_sorter/spares.tsv
-set spare_pitch 36                   ;# um between clusters and between buffer groups along the spine
+set spare_pitch 36                   ;# um between clusters
+set spare_spine_pitch 100            ;# um between repair buffer groups along the spine
 set spare_reach 30                   ;# um from any logic cell to a cluster
 
 # LAYERS
