@@ -767,13 +767,13 @@ that the flow places.
      - 2
      -
    * - ``buf``
-     - BUFx2_ASAP7_75t_R (s: BUFx4_ASAP7_75t_R)
+     - BUFx2_ASAP7_75t_R (s: BUFx12f_ASAP7_75t_R)
      - 1
      - 1
      - 2
      - 2
      - 2
-     - 20
+     - 40
    * - ``tielo``
      - TIELOx1_ASAP7_75t_R
      - 1
@@ -797,7 +797,7 @@ that the flow places.
      - 22
      - 22
      - 44
-     - 21
+     - 41
 
 Connections
 ^^^^^^^^^^^
@@ -831,8 +831,11 @@ Chains take the spares as follows:
 * top ``a`` and ``l`` flops join the twelve ``clk`` chains and ``c`` flops
   the ``cfg_clk`` chain.
 
-Every chain length counts its spare flops, and the rule that lengths differ by
-at most 10% within a domain holds with them.
+The spare flops of a chain are its last flops, in the chain's own order, so
+they feed only each other and the chain's scan output. No functional flop
+shifts in from a spare, and the equivalence check, which does not compare the
+scan outputs, passes over them. Every chain length counts its spare flops, and
+the rule that lengths differ by at most 10% within a domain holds with them.
 
 Grid and reach
 ^^^^^^^^^^^^^^
@@ -856,7 +859,7 @@ pitch.
        1.5 um out past its nearest border with room; region clusters over the
        region box
    * - top
-     - 36 um
+     - 36 um (spine buffers 100 um)
      - 30 um
      - always-on clusters over the spine, one in the middle of each channel
        in each row; the other types as below
@@ -876,9 +879,12 @@ registers, 72 AND gates in the candidate bands, about 165 gates of write and
 read cones at the register block, and 235 repair buffers on about 40 nets of
 100 to 380 um along the spine (189 BUFx2, 45 BUFx3 and one BUFx6f after
 its repair). A metal-only change can neither move nor resize a cell, so the
-spine groups hold BUFx4, one size above what that repair mostly chose, every
-36 um along the spine, so that a 340 um path crosses about nine groups. An
-AND gate is a NAND2 and an inverter.
+spine's groups hold buffers of one strength at one spacing that time 1.2's
+longest path, the 340 um write into tile 4's mask register, from spares
+alone. The spine buffer trial (design review SP-1) found BUFx12f every 100 um
+the sparsest that met, where BUFx4 every 36 um missed. Such a path crosses
+three groups, and 40 buffers a group let about 40 nets cross at once, as in
+1.2's change. An AND gate is a NAND2 and an inverter.
 
 .. list-table::
    :header-rows: 1
@@ -910,8 +916,8 @@ AND gate is a NAND2 and an inverter.
    * - top
      - ``s``
      - ``clk``, spine repair buffers, 4 um north of the clock trunk
-     - 11
-     - 231
+     - 4
+     - 164
      - 0
    * - top
      - ``b``
@@ -939,13 +945,12 @@ AND gate is a NAND2 and an inverter.
      - 38
      - 8
 
-The tile carries 384 spares (1.6% of 24,396 cells) and the top 1,421 (3.8%
+The tile carries 384 spares (1.6% of 24,396 cells) and the top 1,354 (3.6%
 of 37,140). Against 1.2's change this gives 32 flops for its 24, 96 NAND2 and
-inverter pairs in the bands for its 72 AND gates, 176 register block gates
-for its 165, and 220 spine buffers with 86 BUFx2 in the other clusters for
-its 235 buffers. The trial that builds 1.2's longest path, the write into
-tile 4's mask register, from spares alone decides whether the spine groups'
-spacing and strength serve (design review SP-1).
+inverter pairs in the bands for its 72 AND gates, and 176 register block
+gates for its 165. Its 235 buffers came to about six on each of 40 nets,
+where 160 spine buffers at 100 um give three to each of 40 nets and the 86
+BUFx2 of the other clusters serve the short stubs.
 
 The list input registers, the register block and the register port have no
 fixed place before placement. Their clusters go where release 2.0's placement

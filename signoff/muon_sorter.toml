@@ -137,7 +137,7 @@ reason = "no register has a writable bit above bit 11, so the upper write data i
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first global placement, each chain ending in its spare flops, which the floorplan adds behind spare clock gates with their enables tied low, so they feed only the scan outputs"
 
 # POWER WINDOW
 # The workload run's 1,100 crossings, as in the tile's configuration.

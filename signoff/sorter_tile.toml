@@ -91,7 +91,7 @@ reason = "the edge candidates only enter the cancellation matrix, which reads th
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first global placement, each chain ending in its spare flops, which the floorplan adds behind spare clock gates with their enables tied low, so they feed only the scan outputs"
 
 # TILE BENCH
 [[extra_bench]]
