@@ -27,12 +27,6 @@ proc spare_cluster_area {plan type} {
     return $area
 }
 
-proc spare_cluster_cells {plan type} {
-    set cells 0
-    foreach row [dict get $plan $type] { incr cells [lindex $row 2] }
-    return $cells
-}
-
 # GRID
 # Cluster centres on a grid over a box, about pitch apart, at least one in each direction.
 proc spare_grid_size {width height pitch} {
