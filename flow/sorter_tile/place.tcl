@@ -115,11 +115,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set_max_fanout 24 [current_design]
 global_placement -density $place_density -skip_io -timing_driven -incremental
 estimate_parasitics -placement
-# Hold buffers are barred while repair builds the scan_en tree. An HB1xp67 taken as a fanout buffer there
-# drove 31 gate enables at 0.35 ns of slew in sign-off's extraction, over the 0.32 ns limit (spare-2).
-set_dont_use HB*
 repair_design
-unset_dont_use [get_lib_cells HB*]
 join_region_group
 global_connect
 connect_region_supply
