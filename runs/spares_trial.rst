@@ -168,15 +168,58 @@ every 36 um. Setup is at SS and hold at FF, as the stages report them.
      - +9.3
      - 0
      - 1,354
+   * - tile spare-3
+     - -76.1
+     - +13.4
+     - +7.9
+     - 0
+     - 384
+   * - top spare-3
+     - +59.4
+     - +54.9
+     - +11.1
+     - 0
+     - 1,354
 
-The tile's placed figure is before the repair at the tree, and the flow's 5% bar applies after it (spare-2:
+The greatest distance from a logic cell to a cluster of its domain was 13.1 um in the tile (reach 18 um)
+and 27.3 um at the top (reach 30 um) in spare-2. The tile's placed figure is before the repair at the tree, and the flow's 5% bar applies after it (spare-2:
 +2.7 ps at the tree). Every spare of spare-2 stands where the floorplan put it, in master, place and
 orientation, at both levels (DEFs of ``2_floorplan.odb`` and of the final database compared), so
 placement, repair, the tree, routing, the ECO stage and fill left them.
+
+Sign-off of the spare-2 tile and the spare-3 tile
+-------------------------------------------------
+
+A whole ``signoff run signoff/sorter_tile.toml --out build/so_tile`` of the spare-2 tile passed every
+group that judges the spares: ``structure``, ``equiv``, ``rtl``, ``clocks`` (15 of 15), ``constrained`` (26
+of 26), ``sdc`` (29 of 29), ``exceptions`` (3 of 3), ``slack`` (45 of 45), ``placement``, ``routing``,
+``drc``, ``lvs``, ``power``, ``bench``, ``coverage`` and ``mutants``. Two groups failed, neither on a spare:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func/SS: 10 pins over; worst g_candidate[8].u_clock_gate_s4/u_cell/SE 0.35 ns (at most 0.32)
+   FAIL  ir           1 of 3 items passed
+           fail drop/VDD: 0.40657 % (at most 0.4), 2.85 mV at clkbuf_leaf_11_clk (3.942, 24.03)
+           fail drop/VSS: 0.48571 % (at most 0.4), 3.4 mV at clkbuf_leaf_11_clk (3.942, 24.3)
+
+Release 2.0's tile had both with little margin: 0.295 ns on the same enable pin and 0.376% on ``VDD``. The
+slew misses are on branches of the ``scan_en`` tree that repair builds at placement, where the flow's own
+extraction reads about a third of sign-off's (136 ps against 427 ps on
+``g_candidate[3].u_clock_gate_s1/u_cell/SE`` in spare-3). In spare-2 the worst branch was driven by an
+HB1xp67 that repair had taken as a fanout buffer. Spare-3 (1ee87a7) barred hold buffers in that repair.
+Its branch to 24 gate enables then had a BUFx2, and ``electrical`` failed on 25 pins up to 0.427 ns, so
+the bar was taken out again (cfd1422). Spare-3's ``structure``, ``equiv`` and ``slack`` passed.
+
+Both misses stay open. The ``scan_en`` tree needs branches sized against sign-off's extraction, and the
+tile's drop its own look at the west edge.
+
+The top's ``structure`` (7 of 7) and ``equiv`` (6 of 6) passed on the spare-2 top.
 
 Not checked
 -----------
 
 * The wrapper route was not built.
 * Equivalence with ``scan_en`` at 1 is not judged by sign-off. The shift simulation covers the chains.
-* The top's ``rtl`` and ``equiv`` were not run in this trial.
+* The top's ``rtl`` and its timing, layout and power groups were not run. Its scan shift simulation did not
+  finish within the script's 30 minutes on the loaded machine, so the top's chains with spares are unproved.
