@@ -20,7 +20,7 @@ sorter_tile,cell_area_um2,3848.23
 sorter_tile,core_area_um2,6675.95
 sorter_tile,die_area_um2,7035.08
 sorter_tile,excepted_endpoints,0
-sorter_tile,exceptions,2
+sorter_tile,exceptions,3
 sorter_tile,hold_slack_ns,0.007922
 sorter_tile,period_ns,0.924
 sorter_tile,power_mw,14.7602

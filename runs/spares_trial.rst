@@ -203,6 +203,11 @@ of 26), ``sdc`` (29 of 29), ``exceptions`` (3 of 3), ``slack`` (45 of 45), ``pla
            fail drop/VDD: 0.40657 % (at most 0.4), 2.85 mV at clkbuf_leaf_11_clk (3.942, 24.03)
            fail drop/VSS: 0.48571 % (at most 0.4), 3.4 mV at clkbuf_leaf_11_clk (3.942, 24.3)
 
+The ``record`` group failed as well, on ``exceptions: 3, recorded as 2``: the case analysis on the spare
+gates' enables is the new exception, and ``runs/signoff.csv`` now records 3 for the tile. The top's SDC has
+the same case analysis, and its recorded count (8) was not checked against a run. The tile's power at the
+windowed peak was 14.915 mW against release 2.0's 14.760 mW.
+
 Release 2.0's tile had both with little margin: 0.295 ns on the same enable pin and 0.376% on ``VDD``. The
 slew misses are on branches of the ``scan_en`` tree that repair builds at placement, where the flow's own
 extraction reads about a third of sign-off's (136 ps against 427 ps on
