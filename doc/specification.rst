@@ -872,7 +872,7 @@ always-on). The place stage reports it
 Count by level and domain
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tile's spares are sized to about 1.5% of its 24,396 cells. The top's
+The tile's spares are sized to about 1.6% of its 24,396 cells. The top's
 are sized by type and place from release 1.2's change, the one change on
 record (Sector masks (new in 1.2)): 24 mask flops beside the tiles' list input
 registers, 72 AND gates in the candidate bands, about 165 gates of write and
@@ -954,7 +954,7 @@ BUFx2 of the other clusters serve the short stubs.
 
 The list input registers, the register block and the register port have no
 fixed place before placement. Their clusters go where release 2.0's placement
-put them: a third of the way from each tile's list pins towards the middle
+put them: about a third of the way from each tile's list pins towards the middle
 of the spine and 10 um into the spine, and at 17% (register block) and 10%
 (register port) of the core width from its west edge, level with the middle
 of the ``cfg_*`` pins.
