@@ -16,6 +16,12 @@ set netlist [setting NETLIST $build_dir/synth/muon_sorter.v]
 set tile_views [setting TILE_VIEWS build/sorter_tile/views]
 file mkdir $db_dir $report_dir $build_dir/final
 
+# SPARES
+set spare_plan flow/muon_sorter/spares.tsv
+set spare_pitch 36                   ;# um between clusters
+set spare_spine_pitch 100            ;# um between repair buffer groups along the spine
+set spare_reach 30                   ;# um from any logic cell to a cluster
+
 # LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -27,6 +33,7 @@ source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/stage.tcl
 source flow/common/clock.tcl
+source flow/common/spares.tcl
 set platform $platform_dir
 
 # TILE VIEWS
