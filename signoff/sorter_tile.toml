@@ -99,6 +99,12 @@ top = "sorter_tile_tb"
 files = ["tb/sorter_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# CLOCK GATE RULES
+[[extra_bench]]
+top = "gate_rules_tile_tb"
+files = ["tb/gate_rules_pkg.sv", "tb/gate_rules_probe.sv", "tb/gate_rules_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # POWER WINDOW
 # The workload run's 1,100 crossings, from the edge that samples the first to the edge that samples the last.
 # Reset, the parameter writes and the clamp release come before it (runs/power_baseline.rst).
