@@ -139,6 +139,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first global placement"
 
+# CLOCK GATE RULES
+[[extra_bench]]
+top = "gate_rules_top_tb"
+files = ["tb/gate_rules_pkg.sv", "tb/gate_rules_probe.sv", "tb/gate_rules_top_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # POWER WINDOW
 # The workload run's 1,100 crossings, as in the tile's configuration.
 [power]

@@ -83,6 +83,54 @@ bench.tile: $(TILE_BENCH_BINARY)
 	  printf '%-12s %-11s %6.2f s\n' $$run "$${verdict:-no verdict}" $$seconds; \
 	done; exit $$failed
 
+# CLOCK GATE RULE BENCHES
+# Each holds every clock gate to the cycles that its group loads in, through a checker bound into the gate cell.
+GATE_BENCH_BUILD = build/tb/gates
+GATE_BENCH_RUNS = seed=1 seed=2
+GATE_BENCH_FILES = tb/gate_rules_pkg.sv tb/gate_rules_probe.sv
+GATE_TILE_SOURCES = rtl/common/sorter_pkg.sv rtl/common/clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(sort $(wildcard rtl/tile/*.sv)) $(GATE_BENCH_FILES) tb/gate_rules_tile_tb.sv
+GATE_TOP_SOURCES = $(filter-out tb/muon_sorter_tb.sv,$(BENCH_SOURCES)) $(GATE_BENCH_FILES) tb/gate_rules_top_tb.sv
+VERILATE_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+
+# Builds $(1) from the sources $(2) into $(3), and runs each seed with its log in $(3)/runs.
+define gate_bench_runs
+	@mkdir -p $(3)/runs
+	$(VERILATE_BENCH) --top-module $(1) $(2) --Mdir $(3) -o $(1) > $(3)/build.log 2>&1 \
+	  || { tail -30 $(3)/build.log; exit 1; }
+	@failed=0; for run in $(GATE_BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(3)/$(1) +$$run +period_ns=$(BENCH_PERIOD_NS) > $(3)/runs/$$run.log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  last=$$(grep -v '^- ' $(3)/runs/$$run.log | grep -v '^$$' | tail -1); \
+	  verdict=BENCH\ PASS; test "$$last" = "BENCH PASS" || { failed=1; verdict=BENCH\ FAIL; }; \
+	  printf '%-24s %-8s %-11s %6.2f s\n' $(1) $$run "$$verdict" $$seconds; \
+	done; echo $$failed > $(3)/failed
+endef
+
+bench.gates: $(GATE_TILE_SOURCES) $(GATE_TOP_SOURCES)
+	$(call gate_bench_runs,gate_rules_tile_tb,$(GATE_TILE_SOURCES),$(GATE_BENCH_BUILD)/tile)
+	$(call gate_bench_runs,gate_rules_top_tb,$(GATE_TOP_SOURCES),$(GATE_BENCH_BUILD)/top)
+	@test "$$(cat $(GATE_BENCH_BUILD)/tile/failed $(GATE_BENCH_BUILD)/top/failed)" = "$$(printf '0\n0')"
+
+# TILE GATE BENCH ON A COPY WITH A GATE HELD OPEN
+# Passes only when every seed fails on the copy and names the broken gate.
+GATE_BAD_PATCH = tests/cases/bad_gate_enable_held.patch
+GATE_BAD_BUILD = $(GATE_BENCH_BUILD)/bad
+GATE_BAD_GATE = u_disp.g_slot
+
+bench.gates.bad: $(GATE_TILE_SOURCES) $(GATE_BAD_PATCH)
+	@rm -rf $(GATE_BAD_BUILD) && mkdir -p $(GATE_BAD_BUILD)/src
+	@cp -r rtl tb $(GATE_BAD_BUILD)/src/
+	@patch -p1 -s --no-backup-if-mismatch -d $(GATE_BAD_BUILD)/src < $(GATE_BAD_PATCH) \
+	  || { echo "$(GATE_BAD_PATCH) does not apply"; exit 1; }
+	$(call gate_bench_runs,gate_rules_tile_tb,$(addprefix $(GATE_BAD_BUILD)/src/,$(GATE_TILE_SOURCES)),$(GATE_BAD_BUILD))
+	@for run in $(GATE_BENCH_RUNS); do \
+	  grep -q '^BENCH FAIL$$' $(GATE_BAD_BUILD)/runs/$$run.log && grep -q '$(GATE_BAD_GATE).*enable 1 outside its cycles' \
+	    $(GATE_BAD_BUILD)/runs/$$run.log || { echo "FAIL: $$run does not catch $(GATE_BAD_PATCH)"; exit 1; }; \
+	done
+	@echo "PASS: both seeds catch $(GATE_BAD_PATCH)"; grep -m1 'outside its cycles' $(GATE_BAD_BUILD)/runs/seed=1.log
+
 # The model's own checks of the specification's examples, and the crossing files from it.
 model.check:
 	python3 model/test_model.py
@@ -90,5 +138,5 @@ model.check:
 cases:
 	python3 model/make_cases.py
 
-.PHONY: bench bench.bad bench.list bench.tile model.check cases FORCE
+.PHONY: bench bench.bad bench.gates bench.gates.bad bench.list bench.tile model.check cases FORCE
 FORCE:

@@ -344,15 +344,15 @@ module gate_rules_tile_tb;
       $display("%0d clock gates found, %0d without a rule; the tile has %0d", gate_rules_pkg::gate_count,
                gate_rules_pkg::unknown_count, TILE_GATES);
       finish_fail();
-    end
-    if (gate_rules_pkg::violation_count != 0)
+    end else if (gate_rules_pkg::violation_count != 0) begin
       finish_fail();
-    if (accepted_count < 1000 || reset_count < 100 || release_count < 20 || scan_cycles < 200 || railoff_cycles < 200) begin
+    end else if (accepted_count < 1000 || reset_count < 100 || release_count < 20 || scan_cycles < 200 || railoff_cycles < 200) begin
       $display("too little exercised");
       finish_fail();
+    end else begin
+      $display("BENCH PASS");
+      $finish;
     end
-    $display("BENCH PASS");
-    $finish;
   end
 
 endmodule
