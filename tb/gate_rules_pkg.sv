@@ -4,7 +4,7 @@ package gate_rules_pkg;
   localparam int AGES = 32;                // edges of crossing history, more than any load edge
   localparam int REPORT_LIMIT = 20;
 
-  typedef enum int {RULE_UNKNOWN, RULE_STAGE, RULE_REGION, RULE_LIST_INPUT} rule_t;
+  typedef enum int {RULE_UNKNOWN, RULE_STAGE, RULE_TOP_STAGE, RULE_REGION} rule_t;
   typedef enum int {RESET_NONE, RESET_CORE, RESET_REGION} reset_term_t;
 
   // CLOCK
@@ -25,12 +25,14 @@ package gate_rules_pkg;
   bit              region_may_run = 1'b0;
   bit              region_must_run = 1'b0;
   bit              rail_off = 1'b1;
+  bit              top_enables_free = 1'b0; // after scan_en was 1, until the next core reset acts
   logic            scan_en = 1'b0;
   logic            scan_disp_off = 1'b0;
 
   // VERDICT
   int gate_count = 0;
   int region_gate_count = 0;
+  int top_gate_count = 0;
   int unknown_count = 0;
   int violation_count = 0;
   int open_count = 0;                      // gate edges seen, for the summary

@@ -16,13 +16,25 @@ module gate_rules_probe
   realtime     last_rise = -1.0;
 
   // GROUPS
-  // The enables of the tile's groups, as the specification lists them. A stage valid bit k opens its
-  // gate for edge k+1 of the crossing.
+  // The enables of the groups, as the specification lists them. A tile gate on stage valid bit k passes
+  // edge k+1 of each crossing, and a gate of the top passes two edges, the prompt and the displaced list's.
   function automatic void classify();
     int stage;
     in_region = contains(name, "u_disp");
     stage = digit_after(name, "u_clock_gate_s");
-    if (contains(name, "u_disp_clock_gate")) begin
+    if (contains(name, "u_list_input")) begin
+      rule = RULE_TOP_STAGE;
+      load_edge = 8;
+    end else if (contains(name, "u_merge_unit.g_compare[")) begin
+      rule = RULE_TOP_STAGE;
+      load_edge = 9;
+    end else if (contains(name, "u_merge_unit.g_rank[")) begin
+      rule = RULE_TOP_STAGE;
+      load_edge = 10;
+    end else if (contains(name, "u_merge_unit.g_select[")) begin
+      rule = RULE_TOP_STAGE;
+      load_edge = 11;
+    end else if (contains(name, "u_disp_clock_gate")) begin
       rule = RULE_REGION;
     end else if (stage > 0) begin
       rule = RULE_STAGE;
@@ -58,6 +70,8 @@ module gate_rules_probe
     gate_count++;
     if (in_region)
       region_gate_count++;
+    if (rule == RULE_TOP_STAGE)
+      top_gate_count++;
     if (rule == RULE_UNKNOWN) begin
       unknown_count++;
       $display("no rule for the clock gate %s", name);
@@ -87,6 +101,10 @@ module gate_rules_probe
         RULE_REGION: begin
           may_open = region_may_run;
           must_open = region_must_run;
+        end
+        RULE_TOP_STAGE: begin
+          must_open = (crossing_kept[load_edge] || crossing_kept[load_edge + 1]) && !top_enables_free;
+          may_open = must_open || top_enables_free;
         end
         default: begin
           may_open = crossing_age[load_edge] || reset_may();

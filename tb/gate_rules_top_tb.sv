@@ -7,7 +7,7 @@ module gate_rules_top_tb;
   import gate_rules_pkg::AGES;
 
   localparam int TILE_GATES = 140;
-  localparam int TOP_GATES = 0;
+  localparam int TOP_GATES = 56;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int RESET_DEPTH = 5;                    // rst_n sampled at R, first reset edge R+5
   localparam int SERVE_MARGIN_PS = 20;
@@ -110,6 +110,10 @@ module gate_rules_top_tb;
   int region_reset_lo = NEVER;
   int region_reset_hi = NEVER;
 
+  // A shift may leave the top's enable flops at any value, so the rules of the top's gates hold again only
+  // once the next core reset has reached those flops, from edge R+6.
+  int top_free_until = -1;
+
   int accepted_count = 0;
   int dropped_count = 0;
   int reset_count = 0;
@@ -136,6 +140,9 @@ module gate_rules_top_tb;
     gate_rules_pkg::region_may_run = may_run && !scan_disp_off;
     gate_rules_pkg::region_must_run = coming >= region_must_from && coming <= region_must_until && !scan_disp_off;
     gate_rules_pkg::rail_off = scan_disp_off || (!scan_en && !may_run);
+    if (scan_en)
+      top_free_until = NEVER;
+    gate_rules_pkg::top_enables_free = coming <= top_free_until;
     gate_rules_pkg::scan_en = scan_en;
     gate_rules_pkg::scan_disp_off = scan_disp_off;
     if (gate_rules_pkg::checking) begin
@@ -163,6 +170,8 @@ module gate_rules_top_tb;
     if (rstn_history[0] && !rst_n) begin
       region_may_until = coming + 7 < region_may_until ? coming + 7 : region_may_until;
       region_must_until = coming + 4 < region_must_until ? coming + 4 : region_must_until;
+      if (top_free_until == NEVER)
+        top_free_until = coming + RESET_DEPTH;
       reset_count++;
     end
     crossing_age = {crossing_age[AGES-2:1], accepted, 1'b0};
@@ -297,7 +306,8 @@ module gate_rules_top_tb;
     ticks(10 + $urandom_range(40));
     scan_en = 1'b0;
     scan_disp_off = 1'b0;
-    ticks(12);
+    ticks(2 + $urandom_range(10));
+    core_reset(3 + $urandom_range(5));
   endtask
 
   task automatic random_episode();
@@ -360,9 +370,11 @@ module gate_rules_top_tb;
              dropped_count, reset_count, release_count, clamp_count);
     $display("cycles with scan_en %0d, with scan_disp_off %0d, with the region stopped %0d", scan_cycles,
              railoff_cycles, region_off_cycles);
-    if (gate_rules_pkg::gate_count != TILES * TILE_GATES + TOP_GATES || gate_rules_pkg::unknown_count != 0) begin
-      $display("%0d clock gates found, %0d without a rule; the chip has %0d", gate_rules_pkg::gate_count,
-               gate_rules_pkg::unknown_count, TILES * TILE_GATES + TOP_GATES);
+    if (gate_rules_pkg::gate_count != TILES * TILE_GATES + TOP_GATES || gate_rules_pkg::top_gate_count != TOP_GATES ||
+        gate_rules_pkg::unknown_count != 0) begin
+      $display("%0d clock gates found, %0d of the top and %0d without a rule; the chip has %0d and the top %0d",
+               gate_rules_pkg::gate_count, gate_rules_pkg::top_gate_count, gate_rules_pkg::unknown_count,
+               TILES * TILE_GATES + TOP_GATES, TOP_GATES);
       finish_fail();
     end else if (gate_rules_pkg::violation_count != 0) begin
       finish_fail();
