@@ -339,3 +339,122 @@ control logic (85%). Its three survivors:
 * 108 (``register_port.sv:41``): the reset value of ``request_we`` inverted. ``request_we`` is loaded with
   ``cfg_we`` in the first cycle of every request, and ``request`` rises only in the cycle after, so the reset
   value is never read while a request is pending. No port shows it.
+
+Release 2.1 (clock gate rules)
+------------------------------
+
+Eight of release 2.0's nine survivors change only when registers are clocked, so no bench at the ports can
+see them. We added a bench that holds every clock gate to the cycles in which the specification lets it
+open. ``tb/gate_rules_probe.sv`` is bound into the kit's gate cell ``ICGx1_ASAP7_75t_R``, so it stands
+beside every gate at RTL and in the flattened design that sign-off mutates. It finds its group from its
+instance name, and at every rising edge of ``clk`` it checks:
+
+* the enable against the group's rule below, and the test enable against ``scan_en`` (``scan_en &
+  ~scan_disp_off`` for the region gate);
+* that every edge of the gated clock falls in the same time step as the same edge of ``clk``, with at most
+  one rising edge per cycle;
+* that no gate of ``u_disp``, nor the region gate, gives a clock edge while the rail may be off.
+
+``tb/gate_rules_tile_tb.sv`` drives ``sorter_tile`` at its ports and ``tb/gate_rules_top_tb.sv`` drives
+``muon_sorter`` with random crossings at the peak (every second cycle) and the operational rate (one in
+27), held and random strobes, core resets at every edge of a crossing, DISP_OFF writes through the register
+port, and short periods with ``scan_en`` or ``scan_disp_off`` at 1. Each fails on the first violation, on a
+gate without a rule, on a gate count other than the specification's, and on too little traffic. Both stand
+as extra benches in ``signoff/sorter_tile.toml`` and ``signoff/muon_sorter.toml`` with ``+seed=1`` and
+``+seed=2``, and ``make bench.gates`` runs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (instances)
+     - enable may be 1 in the cycle ending at edge
+     - must be 1
+   * - tile, stage valid bit k
+     - k+1 of an accepted crossing, or a reset edge where the enable has ``rst_q`` or ``ctl_disp_rst_q``
+     - k+1, when no reset edge came since edge 0
+   * - ``u_disp_clock_gate``
+     - edges after one that sampled ``ctl_disp_off`` at 0, with ``scan_disp_off`` at 0
+     - the same
+   * - top list input (``u_list_input0..7``)
+     - 8 and 9 of a crossing, none from R+6 to H+5
+     - the same
+   * - merge compare, rank, select
+     - 9 and 10, 10 and 11, 11 and 12, as above
+     - the same
+
+At the tile the bench takes the registered port values from its own drive. At the top, edge 0 and the
+reset edges R+5 to H+4 follow from ``rx_strobe`` and ``rst_n``. The region clock follows each DISP_OFF
+write's serve edge W, which the bench bounds from the request's arrival at the synchronizer (C2) as the
+first to the fourth ``clk`` edge after it.
+
+Where the documents leave a gate's cycles open, the bench holds it to the tightest rule that they give:
+
+* The interface gives W only as at most four edges after C2. The region clock may therefore restart from
+  W+3 and stop after W+2 anywhere in a range of four edges, and the region reset of a release is allowed on
+  seven edges, where the design uses four.
+* The specification does not give the edge at which a core reset stops the region clock. The bench lets it
+  run up to R+7 (DISP_OFF resets at R+5, and a write stops the clock three edges after its serve) and
+  requires it only up to R+4.
+* It does not say whether a core reset stops a tile gate from opening at the later edges of a crossing in
+  flight, so those edges are allowed but not required at the tile. At the top the text is exact.
+* It gives no edge at which the board removes ``VDD_DISP``. The bench takes the rail as off in every cycle
+  in which the region clock must be stopped.
+* After ``scan_en`` has been 1, the top's enables are free until the next core reset acts, as the
+  specification says. The RTL has no scan chains, so the tile's enables keep to their rule throughout.
+* A core reset during a region reset is not described, so the top bench keeps resets and DISP_OFF writes
+  apart.
+
+``make bench.gates.bad`` applies ``tests/cases/bad_gate_enable_held.patch`` (the displaced output register
+gates' enable held at 1) to a copy and passes only when both seeds fail and name that gate::
+
+    gate_rules_tile_tb       seed=1   BENCH FAIL    0.10 s
+    gate_rules_tile_tb       seed=2   BENCH FAIL    0.09 s
+    PASS: both seeds catch tests/cases/bad_gate_enable_held.patch
+    edge 7: gate_rules_tile_tb.dut.u_disp.g_slot[0].u_clock_gate.u_cell.u_gate_rules_probe: enable 1 outside its cycles
+
+On the sources each tile run takes about 0.5 s and each top run 10 to 17 s.
+
+Tile
+^^^^
+
+``signoff run signoff/sorter_tile.toml -j 4 --only bench,coverage,mutants --out build/so_tile_fn`` on
+ddc15c8 passed all three groups. It drew the same mutants as release 2.0's run of record, 0 to 29 and 90 to
+109::
+
+    mutants all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    mutants control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    coverage lines pass 100 % (at least 90), 190 of 190 covered
+    coverage branches pass 100 % (at least 90), 27 of 27 covered
+
+The gate bench catches eight mutants, among them 22 and 97, which release 2.0 set aside as scan-only, and
+96 (``rst`` inverted in a prompt slot gate's enable), which release 2.0's proof had counted as equivalent.
+Release 2.0's replacements 30, 110 and 111 were therefore not drawn. We ran 111 by hand on release 2.0's
+mutated tile (``so_tile_fn`` has no such mutant), with the gate bench built against it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - tile
+     - change
+     - first failing line (``gate_rules_tile_tb``, ``+seed=2`` in sign-off, ``+seed=1`` by hand)
+   * - 1
+     - region gate enable stuck at 1
+     - ``u_disp_clock_gate``: gated clock rises while the region rail is off
+   * - 6
+     - displaced output slot 1 enable stuck at 1
+     - ``u_disp.g_slot[1]``: enable 1 outside its cycles
+   * - 24
+     - ``clk`` inverted at a prompt entry's stage 4 gate
+     - ``u_prompt_sorter.g_entry[1].u_clock_gate_s4``: gated clock rises at 17556, not at a rising edge of clk
+   * - 99
+     - displaced sorter slot 1 enable stuck at 1
+     - ``u_disp.u_sorter.g_slot[1]``: enable 1 outside its cycles
+   * - 103
+     - ``~ctl_disp_off_q`` stuck at 1 at the region gate
+     - ``u_disp_clock_gate``: gated clock rises while the region rail is off
+   * - 111
+     - ``scan_en`` inverted in the region gate's test enable (by hand)
+     - ``u_disp_clock_gate``: test enable 1, expected 0 (scan_en 0, scan_disp_off 0)
+
+The design's own bench alone still gives 86.7% and 70.0% of this draw, which is what binds at a release.

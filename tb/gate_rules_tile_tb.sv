@@ -81,7 +81,10 @@ module gate_rules_tile_tb;
 
   // PORT REGISTERS OF THE TILE
   // The tile registers rst, ctl_disp_off and ctl_disp_rst at every edge, and the stage valid bits
-  // follow the strobe rule.
+  // follow the strobe rule. The specification does not say whether a core reset closes the gates of a
+  // crossing already in flight, only that none of its lists appears, so such a crossing's later gate edges
+  // are allowed but not required. The rail is taken as off whenever the region clock must be stopped, since
+  // the documents give no edge at which the board removes it.
   logic rst_q = 1'b1;
   logic off_q = 1'b1;
   logic region_rst_q = 1'b0;
