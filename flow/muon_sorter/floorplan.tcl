@@ -27,10 +27,9 @@ if {$channel > 12.0} {
   error "channel of [format %.3f $channel] um is over 12 um"
 }
 
-# At 45 um the spine's horizontal layers overflowed by about a fifth over tiles 1 and 6 and the merge unit,
-# where the list wires of the west tiles meet the merge logic. At 67 um about 1,900 tracks still overflowed
-# in the rows over the edge pins of the south tiles, where the edge links of that row pass over each other,
-# and at 80 um about 400, so the spine is 80 um.
+# The spine is at least SPINE_HEIGHT. Its list and edge wires crowd into a band along each tile edge that
+# deepens toward the merge unit. With the top's clock gates and spares, a 74.5 um spine overflowed those
+# bands on both placements tried, so the spine stays at 80 um (runs/spine_height_2_1.rst).
 set spine_rows [expr {round([setting SPINE_HEIGHT 80.0] / $row_height)}]
 set tile_rows [expr {round(ceil($tile_height / $row_height - 1e-9))}]
 # Rows between the die edge and the candidate edges hold the rx port buffers, 657 under each tile. Ten rows
@@ -40,8 +39,9 @@ set edge_rows [setting EDGE_ROWS 24]
 set core_margin_y [expr {2 * $row_height}]
 
 # A horizontal edge of a tile that falls on an M6 strap of the top grid leaves strap pieces over the tile's
-# pins, where the router then shorts to them. The band and the spine grow by a row until every tile edge
-# stands clear of the straps, which lie in pairs at 5.4 um from the core's edge.
+# pins, where the router then shorts to them. The band and the spine grow by whole rows until every tile
+# edge stands clear of the straps, which lie in pairs at 5.4 um from the core's edge. Of the fits, the
+# lowest die is taken, and then the tallest spine, so that a deeper band never buys a spine row.
 proc clear_of_m6 {y} {
   foreach centre {0.513 0.897} {
     set offset [expr {fmod($y - $::core_margin_y - $centre + 1000 * 5.4, 5.4)}]
@@ -51,20 +51,24 @@ proc clear_of_m6 {y} {
   }
   return 1
 }
-for {set tries 0} {$tries < 400} {incr tries} {
-  set band_rows [expr {$edge_rows + $tries % 20}]
-  set spine_extra [expr {$tries / 20}]
-  set margin_y [expr {$band_rows * $row_height}]
-  set spine [expr {($spine_rows + $spine_extra) * $row_height}]
-  set edges [list $margin_y [expr {$margin_y + $tile_rows * $row_height}] \
-    [expr {$margin_y + $tile_rows * $row_height + $spine}] [expr {$margin_y + 2 * $tile_rows * $row_height + $spine}]]
-  if {[llength [lmap y $edges {if {[clear_of_m6 $y]} continue; set y}]] == 0} {
-    break
+set fits {}
+for {set spine_extra 0} {$spine_extra < 20} {incr spine_extra} {
+  for {set band_rows $edge_rows} {$band_rows < $edge_rows + 20} {incr band_rows} {
+    set margin_y [expr {$band_rows * $row_height}]
+    set spine [expr {($spine_rows + $spine_extra) * $row_height}]
+    set edges [list $margin_y [expr {$margin_y + $tile_rows * $row_height}] \
+      [expr {$margin_y + $tile_rows * $row_height + $spine}] [expr {$margin_y + 2 * $tile_rows * $row_height + $spine}]]
+    if {[llength [lmap y $edges {if {[clear_of_m6 $y]} continue; set y}]] == 0} {
+      lappend fits [list [expr {2 * $band_rows + $spine_extra}] [expr {-$spine_extra}] $band_rows $spine_extra]
+    }
   }
 }
-if {$tries == 400} {
+if {![llength $fits]} {
   error "no band and spine height keeps the tile edges clear of the M6 straps"
 }
+lassign [lrange [lindex [lsort -integer -index 0 [lsort -integer -index 1 $fits]] 0] 2 3] band_rows spine_extra
+set margin_y [expr {$band_rows * $row_height}]
+set spine [expr {($spine_rows + $spine_extra) * $row_height}]
 set die_width [expr {2 * $margin_x + 4 * $tile_width + 3 * $channel}]
 set die_width [snap_up $die_width $x_step]
 set die_height [expr {2 * $margin_y + 2 * $tile_rows * $row_height + $spine}]
