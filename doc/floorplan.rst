@@ -267,24 +267,29 @@ Die
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 15 27 27
+   :widths: 22 10 23 23 22
 
    * - figure
      - planned
      - measured, release 1.x
      - measured, release 2.0
+     - release 2.1, trial
    * - width, 4 x 84.6 + 3 x 10 + 2 x 5.8 um
      - 380 um
      - 432.4 um (top-37), 4 x 98.3 + 3 x 10.1 + 4.3 + 4.5 um in top-39
      - 406.512 um (top-47), 4 x 91.746 + 3 x 10.206 + 4.32 + 4.59 um
+     - 409.536 um (spine21-80b), 4 x 92.394 + 3 x 10.422 + 4.32 + 4.374 um
    * - height, 2 x 70.5 + 45 + 2 x 4.5 um
      - 195 um
      - 260.8 um (top-37), 2 x 82.6 + 79.9 + 2 x 7.8 um in top-39
      - 248.940 um (top-47), 2 x 76.680 + 79.920 + 2 x 7.830 um
+     - 250.020 um (spine21-80b), 2 x 77.220 + 79.920 + 2 x 7.830 um
    * - spine height
      - 45 um
      - 79.9 um, set from the congestion maps of top-8 to top-23
      - 79.920 um, 296 rows (top-47)
+     - 79.920 um, 296 rows, derived again from the congestion map
+       (runs/spine_height_2_1.rst)
 
 The die came out larger than planned for three reasons. The tile is 98.3 x 82.6 um,
 because the first synthesis gave 25,429 cells with every register kept rather
@@ -300,6 +305,17 @@ Release 2.0 keeps the spine and the band and takes the smaller tile, so the
 die shrinks to 406.512 x 248.940 um in top-47. The band is again 29 rows.
 The east margin is 4.59 um rather than 4.32 um because the die width is
 rounded up to the 0.432 um step.
+
+For release 2.1 we derived the spine's height again from the congestion map
+of top-49 (runs/spine_height_2_1.rst). The horizontal wires fill a band along
+each tile edge that deepens toward the merge unit, while the middle of the
+spine outside the merge unit uses about a quarter of its tracks. On release
+2.0's netlist a 74.52 um spine routed on two placements and kept ``VDD`` and
+``VSS`` within the top's 2.0% share, but with the top's clock gates and spare
+cells it overflowed the bands on both placements tried, and 79.92 um passed on
+one of two. The spine therefore stays at 79.92 um. The floorplan script takes
+the spine height as a least value and, of the band and spine heights that keep
+the tile edges clear of the M6 straps, takes the one with the lowest die.
 
 The band holds the ``rx_*`` pins and the buffers of the rx ports. Each pin
 sits above its tile pin, or on the first track clear of an M5 strap where it
