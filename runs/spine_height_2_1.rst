@@ -18,7 +18,7 @@ adjusted capacity after repair and 154 after spreading, all within the reserve, 
 route stage's own check is therefore the bar.
 
 Every run used 4 threads, one layout at a time, and ran the stage scripts into its own build folder
-(``build/trial_<height>``), not through make. The name of a run gives the requested height, and ``b``
+(``build/trial_<height>``, in the scratch copy for the 2.1 runs), not through make. The name of a run gives the requested height, and ``b``
 marks the second placement seed. The first reading (``spine-*``) took release 2.0's top netlist and tile
 views from the closing run of record (8194de9) with the floorplan of 47293cc. The second (``spine21-*``)
 took the 2.1 netlist, described below.
@@ -333,9 +333,9 @@ to 200 um as in top-49. To see which change fills them, each was laid out alone 
 placement: the clock gates on release 2.0's tile (1,235, 1,172 and 1,509 tracks, 4 in the worst gcell)
 and the spares with their tile (3,386, 1,487 and 1,000, 4 in the worst gcell). Each fails alone, and
 together they fail by far more. The gates add the trees behind 56 gates in the merge unit and under the
-tiles, and of the 1,354 spares, 141 stand in the 20 um bands along the tile edges at x = 120 to 240 um
-(53 of the grid clusters and 88 of the clusters beside the list input registers), where the list wires
-turn.
+tiles, and of the 1,354 spares, 141 stand in the 20 um bands along the tile edges at x = 120 to 240 um in
+spine21-80 (53 of the grid clusters and 88 of the clusters beside the list input registers), where the
+list wires turn.
 
 Choice
 ------
