@@ -18,10 +18,10 @@ adjusted capacity after repair and 154 after spreading, all within the reserve, 
 route stage's own check is therefore the bar.
 
 Every run used 4 threads, one layout at a time, and ran the stage scripts into its own build folder
-(``build/trial_<height>``, in the scratch copy for the 2.1 runs), not through make. The name of a run gives the requested height, and ``b``
-marks the second placement seed. The first reading (``spine-*``) took release 2.0's top netlist and tile
-views from the closing run of record (8194de9) with the floorplan of 47293cc. The second (``spine21-*``)
-took the 2.1 netlist, described below.
+(``build/trial_<height>``, in the scratch copy for the 2.1 runs), not through make. The name of a run gives
+the requested height, and ``b`` marks the second placement seed. The first reading (``spine-*``) took
+release 2.0's top netlist and tile views from the closing run of record (8194de9) with the floorplan of
+47293cc. The second (``spine21-*``) took the 2.1 netlist, described below.
 
 Where the spine is full
 -----------------------
@@ -37,8 +37,9 @@ The routed wires of top-49 show the cause. At a vertical cut through the merge u
 horizontal wires cross the spine on M4 and M6, and 663 short ones on M2. They are not spread over the
 height. Each tile's list and edge wires turn along the spine next to the tile's edge and run toward the
 merge unit, so the horizontal tracks are full in a band along each tile edge that deepens from the ends
-of the spine to the centre, and nearly empty between the bands outside the merge unit. Use of the M4 and
-M6 tracks, in 5 um bands between the tile edges at x = 120 to 240 um:
+of the spine to the centre, and nearly empty between the bands outside the merge unit. The use of the M4
+and M6 tracks below was counted from the horizontal wires of top-49's routed DEF in 2 x 1 um bins and
+averaged over 5 um bands between the tile edges at x = 120 to 240 um:
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +219,13 @@ top-49's figures.
 Static drop
 -----------
 
-The drop was taken on the first placement of the heights that passed the route check there, by ``signoff run build/so_cfg_<height>.toml
---only ir --out build/so_ir_<height>``, where ``so_cfg_<height>.toml`` is ``signoff/muon_sorter.toml``
-with the trial's final DEF and bump feed points in place of the build's. The tiles were charged with the
-14.76 mW of release 2.0's tile sign-off, copied into ``build/signoff/sorter_tile``. Each run took 16 to 22 minutes. The ``VDD_DISP`` row is the command's figure, which charges every tile's whole power to that
-rail; the project's figure at the region's 14.6% share is beside it.
+The drop was taken on the first placement of the heights that passed the route check there, by ``signoff run
+build/so_cfg_<height>.toml --only ir --out build/so_ir_<height>``, where ``so_cfg_<height>.toml`` is
+``signoff/muon_sorter.toml`` with the trial's final DEF and bump feed points in place of the build's. The
+tiles were charged with the 14.76 mW of release 2.0's tile sign-off, copied into
+``build/signoff/sorter_tile``. Each run took 16 to 22 minutes. The ``VDD_DISP`` row is the command's figure,
+which charges every tile's whole power to that rail; the project's figure at the region's 14.6% share is
+beside it.
 
 .. list-table::
    :header-rows: 1
