@@ -54,6 +54,12 @@ if {[catch {
     # A rule for register or tree takes both kinds. A cell that no rule takes is left out of every group, and
     # the sums then miss the figure. POWER_GROUPS names a file of other rules.
     set rules {
+        tile spares gate {spare_* u_disp/spare_*}
+        tile spares register {spare_* u_disp/spare_*}
+        tile spares cell {spare_* u_disp/spare_*}
+        top spares gate spare_*
+        top spares register spare_*
+        top spares cell spare_*
         tile clock_free_tree free_tree *
         tile clock_gates gate *
         tile clock_gated_trees gated_tree *
