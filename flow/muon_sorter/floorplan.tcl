@@ -325,11 +325,14 @@ foreach inst [$block getInsts] {
 }
 spare_sites_init $keepouts
 
-# Always-on grid over the spine, and one cluster in the middle of each channel.
+# Always-on rows over the spine, and one cluster in the middle of each channel. The rows keep out of the
+# bands along the tile edges, where the list and edge wires turn and the global route is fullest.
 set index 0
-foreach point [spare_grid $core_x0 $spine_y0 $core_x1 $spine_y1 $spare_pitch] {
-  spare_cluster $spare_plan a $index "" {*}$point $clock_net $enable_net spare_any_row ""
-  incr index
+foreach y [list [expr {$spine_y0 + $spare_edge_clearance}] [expr {$spine_y1 - $spare_edge_clearance}]] {
+  foreach point [spare_grid $core_x0 $y $core_x1 $y $spare_pitch] {
+    spare_cluster $spare_plan a $index "" {*}$point $clock_net $enable_net spare_any_row ""
+    incr index
+  }
 }
 for {set column 1} {$column < 4} {incr column} {
   set x [expr {$margin_x + $column * $tile_pitch - $channel / 2}]
@@ -362,7 +365,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # List input registers: a third of the way from the tile's list pins towards the middle of the spine, and
-# 10 um into the spine.
+# clear of the edge band.
 set index 0
 foreach name [lsort -dictionary $tiles] {
   set inst [$block findInst $name]
@@ -377,7 +380,7 @@ foreach name [lsort -dictionary $tiles] {
   }
   set pins_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set x [expr {$pins_x + 0.35 * ($die_width / 2 - $pins_x)}]
-  set y [expr {[$inst getOrient] eq "R0" ? $spine_y1 - 10.0 : $spine_y0 + 10.0}]
+  set y [expr {[$inst getOrient] eq "R0" ? $spine_y1 - $spare_edge_clearance : $spine_y0 + $spare_edge_clearance}]
   spare_cluster $spare_plan l $index "" $x $y $clock_net $enable_net spare_any_row ""
   incr index
 }

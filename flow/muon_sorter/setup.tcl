@@ -21,6 +21,7 @@ set spare_plan flow/muon_sorter/spares.tsv
 set spare_pitch 36                   ;# um between clusters
 set spare_spine_pitch 100            ;# um between repair buffer groups along the spine
 set spare_reach 30                   ;# um from any logic cell to a cluster
+set spare_edge_clearance 23          ;# um from a tile edge to the spine's spare rows
 
 # LAYERS
 set signal_layers M2-M7

@@ -5,13 +5,13 @@ open_stage 3_place
 
 # GATE PLACEMENT
 # Each register gate goes to the centre of the registers on its output, so that its own branch is short.
-# The region's gate drives the region's gates, not registers, and stays at the region's border. The tree
-# builder may still move a gate towards its branches. Holding the gates in place made the tree about 55 ps
-# deeper and took about 800 more hold buffers.
+# The region's gate drives the region's gates, not registers, and stays at the region's border. Spare gates
+# are fixed in their clusters. The tree builder may still move a gate towards its branches. Holding the
+# gates in place made the tree about 55 ps deeper and took about 800 more hold buffers.
 set block [ord::get_db_block]
 set moved_gates 0
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getPlacementStatus] eq "FIRM"} continue
     set x 0
     set y 0
     set registers 0
