@@ -4,7 +4,7 @@ package gate_rules_pkg;
   localparam int AGES = 32;                // edges of crossing history, more than any load edge
   localparam int REPORT_LIMIT = 20;
 
-  typedef enum int {RULE_UNKNOWN, RULE_STAGE, RULE_TOP_STAGE, RULE_REGION} rule_t;
+  typedef enum int {RULE_UNKNOWN, RULE_INPUT, RULE_STAGE, RULE_TOP_STAGE, RULE_REGION} rule_t;
   typedef enum int {RESET_NONE, RESET_CORE, RESET_REGION} reset_term_t;
 
   // CLOCK
@@ -18,6 +18,7 @@ package gate_rules_pkg;
   // RULES OF THE NEXT EDGE
   // Written at the falling edge before it, read by the probes at the edge.
   bit              checking = 1'b0;
+  bit              strobe = 1'b0;           // cand_strobe as the edge will sample it
   logic [AGES-1:0] crossing_age = '0;      // bit n: edge 0 of an accepted crossing n edges before
   logic [AGES-1:0] crossing_kept = '0;     // the same, with no reset edge since
   bit              core_reset_may = 1'b0;  // the tile's registered rst may be high

@@ -1,6 +1,7 @@
 // Checker bound into every clock gate cell, holding the gate to the rule of its group.
 module gate_rules_probe
   import gate_rules_pkg::*;
+  import sorter_pkg::EDGE_CANDS;
 (
   input logic CLK,
   input logic ENA,
@@ -13,6 +14,7 @@ module gate_rules_probe
   int          load_edge = 0;              // edge of a crossing at which the group loads
   reset_term_t reset_term = RESET_NONE;
   bit          in_region = 1'b0;           // clocked by the region clock, or the region gate itself
+  bit          reset_test = 1'b0;          // rst_q on the test enable, for the gates of reset flops
   realtime     last_rise = -1.0;
 
   // GROUPS
@@ -22,7 +24,11 @@ module gate_rules_probe
     int stage;
     in_region = contains(name, "u_disp");
     stage = digit_after(name, "u_clock_gate_s");
-    if (contains(name, "u_list_input")) begin
+    if (contains(name, "g_input[")) begin
+      rule = RULE_INPUT;
+      load_edge = 0;
+      reset_test = contains(name, "u_clock_gate_position") || digit_after(name, "g_input[") < EDGE_CANDS;
+    end else if (contains(name, "u_list_input")) begin
       rule = RULE_TOP_STAGE;
       load_edge = 8;
     end else if (contains(name, "u_merge_unit.g_compare[")) begin
@@ -93,7 +99,7 @@ module gate_rules_probe
     bit may_open;
     bit must_open;
     if (checking && rule != RULE_UNKNOWN) begin
-      expected_test = rule == RULE_REGION ? scan_en & ~scan_disp_off : scan_en;
+      expected_test = rule == RULE_REGION ? scan_en & ~scan_disp_off : scan_en | (reset_test & core_reset_may);
       if (SE !== expected_test)
         violation($sformatf("%s: test enable %b, expected %b (scan_en %b, scan_disp_off %b)", name, SE,
                             expected_test, scan_en, scan_disp_off));
@@ -101,6 +107,10 @@ module gate_rules_probe
         RULE_REGION: begin
           may_open = region_may_run;
           must_open = region_must_run;
+        end
+        RULE_INPUT: begin
+          may_open = strobe;
+          must_open = strobe;
         end
         RULE_TOP_STAGE: begin
           must_open = (crossing_kept[load_edge] || crossing_kept[load_edge + 1]) && !top_enables_free;

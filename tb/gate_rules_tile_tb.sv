@@ -6,7 +6,7 @@ module gate_rules_tile_tb;
   import sorter_pkg::*;
   import gate_rules_pkg::AGES;
 
-  localparam int TILE_GATES = 140;
+  localparam int TILE_GATES = 176;
   localparam int SERVE_SPACING = 100;                // clk edges between two changes of ctl_disp_off
   localparam logic [PROMPT_WEIGHT_BITS-1:0] PROMPT_WEIGHTS_RESET = 8'h1F;
   localparam logic [DISP_WEIGHT_BITS-1:0] DISP_WEIGHTS_RESET = 12'h11F;
@@ -120,6 +120,7 @@ module gate_rules_tile_tb;
 
   // Rules of the coming edge, from the registered ports and the scan inputs, just before it.
   task automatic publish_rules();
+    gate_rules_pkg::strobe = cand_strobe;
     gate_rules_pkg::core_reset_may = rst_q;
     gate_rules_pkg::region_reset_may = region_rst_q;
     gate_rules_pkg::region_may_run = !off_q && !scan_disp_off;

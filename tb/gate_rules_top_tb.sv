@@ -6,7 +6,7 @@ module gate_rules_top_tb;
   import sorter_pkg::*;
   import gate_rules_pkg::AGES;
 
-  localparam int TILE_GATES = 140;
+  localparam int TILE_GATES = 176;
   localparam int TOP_GATES = 56;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int RESET_DEPTH = 5;                    // rst_n sampled at R, first reset edge R+5
@@ -135,6 +135,7 @@ module gate_rules_top_tb;
     may_run = coming >= region_may_from && coming <= region_may_until;
     gate_rules_pkg::crossing_age = crossing_age;
     gate_rules_pkg::crossing_kept = crossing_kept;
+    gate_rules_pkg::strobe = rx_strobe;
     gate_rules_pkg::core_reset_may = reset_edge(0);
     gate_rules_pkg::region_reset_may = coming >= region_reset_lo && coming <= region_reset_hi;
     gate_rules_pkg::region_may_run = may_run && !scan_disp_off;
