@@ -351,6 +351,7 @@ instance name, and at every rising edge of ``clk`` it checks:
 
 * the enable against the group's rule below, and the test enable against ``scan_en`` (``scan_en &
   ~scan_disp_off`` for the region gate);
+* for the candidate input gates, ``scan_en | rst_q`` on the gates of reset flops;
 * that every edge of the gated clock falls in the same time step as the same edge of ``clk``, with at most
   one rising edge per cycle;
 * that no gate of ``u_disp``, nor the region gate, gives a clock edge while the rail may be off.
@@ -372,6 +373,9 @@ as extra benches in ``signoff/sorter_tile.toml`` and ``signoff/muon_sorter.toml`
    * - tile, stage valid bit k
      - k+1 of an accepted crossing, or a reset edge where the enable has ``rst_q`` or ``ctl_disp_rst_q``
      - k+1, when no reset edge came since edge 0
+   * - tile candidate input (``g_input[0..8]``)
+     - 0 of every strobe, so exactly while ``cand_strobe`` is 1
+     - the same
    * - ``u_disp_clock_gate``
      - edges after one that sampled ``ctl_disp_off`` at 0, with ``scan_disp_off`` at 0
      - the same
@@ -458,3 +462,65 @@ mutated tile (``so_tile_fn`` has no such mutant), with the gate bench built agai
      - ``u_disp_clock_gate``: test enable 1, expected 0 (scan_en 0, scan_disp_off 0)
 
 The design's own bench alone still gives 86.7% and 70.0% of this draw, which is what binds at a release.
+
+Top
+^^^
+
+``signoff run signoff/muon_sorter.toml -j 4 --only bench,coverage,mutants --out build/so_top_fn`` on
+a4b3dbd, with the top's 56 gates merged, passed all three groups in 35 min::
+
+    coverage lines pass 100 % (at least 90), 438 of 438 covered
+    coverage branches pass 100 % (at least 90), 116 of 116 covered
+    mutants all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    mutants control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The gate bench catches both slot gate survivors, at the first edges it checks::
+
+    101: edge 110: gate_rules_top_tb.dut.u_tile1.u_disp.g_slot[1].u_clock_gate.u_cell.u_gate_rules_probe: enable 1 outside its cycles
+    106: edge 110: gate_rules_top_tb.dut.u_tile7.u_disp.u_sorter.g_slot[0].u_clock_gate.u_cell.u_gate_rules_probe: enable 1 outside its cycles
+
+Three mutants survive:
+
+* 108 (``register_port.sv:41``, the reset value of ``request_we`` inverted) keeps release 2.0's argument:
+  the value is loaded in the first cycle of every request, before ``request`` rises, so it is never read.
+  It is not a clock gate mutant, and the gate bench does not reach it.
+* 20 (``par_prompt_weights[4]`` stuck at 1 in the register block's load) was set aside in release 2.0 and
+  97 (the reset value of ``release_count_q`` in the power control) was proved equivalent. In this run the
+  prover did not start, because the mutated design now holds a ``$mem_v2`` cell that it cannot model
+  (``mutants/proofs/proof_model.log``: ``Cannot find the model for subcircuit $mem_v2``), so both stay as
+  survivors. Neither changes when a gate opens, and no better test was written for them in this work.
+
+The draw reached the top's new gate logic in 7, 12 and 94 (a merge type bit's reset, a list input valid
+bit, ``input_prompt_q`` stuck at 0), all caught by the design's own bench. None of the top's gate
+enables was drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - release 2.0 (run of record)
+     - with the gate bench
+   * - tile, all
+     - 27 of 30
+     - 30 of 30
+   * - tile, control
+     - 19 of 20
+     - 20 of 20
+   * - top, all
+     - 30 of 30
+     - 29 of 30
+   * - top, control
+     - 17 of 20
+     - 18 of 20
+
+Not run or open
+^^^^^^^^^^^^^^^
+
+* The candidate input gates of the tile trees (36 a tile) were merged after both sign-off runs. The bench
+  holds them to ``cand_strobe`` and was run on the tile from the sources (both seeds pass, 176 gates), and
+  a copy with ``rst_q`` on every input gate's test enable fails. Neither sign-off run was repeated with
+  them, and the top bench was not run with 176 gates a tile.
+* The sign-off ``design`` check reports the main bench's 11 runs, so it may not read the extra benches.
+  They reach the design only through the bind into the kit's gate cell, and use no ``dut.`` reference.
+* No netlist was simulated with the gate benches, and no bench shifts a scan chain. Half-cycle and glitch
+  faults show here only as edges in the wrong time step, since the simulation has no delays.
