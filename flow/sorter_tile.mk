@@ -13,3 +13,8 @@ sorter_tile.eco: build/sorter_tile/db/5_eco.odb
 # names as its inputs.
 build/sorter_tile/views/sorter_tile.lef build/sorter_tile/views/sorter_tile_SS.lib build/sorter_tile/views/sorter_tile_TT.lib: build/sorter_tile/views/sorter_tile_FF.lib ;
 build/sorter_tile/final/sorter_tile.gds: build/sorter_tile/db/6_final.odb ;
+
+# The top's final stage exports the tile's GDS and LEF for its merge, and make passes target variables on to
+# the prerequisites that it builds in the same run. The tile's own GDS merges nothing.
+build/sorter_tile/db/6_final.odb: export MACRO_GDS :=
+build/sorter_tile/db/6_final.odb: export MACRO_LEF :=
