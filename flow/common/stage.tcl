@@ -65,45 +65,10 @@ proc report_corner_slacks {name} {
 }
 
 # TEST ENABLE TREE
-# scan_en is constant under every mode's case analysis, so its buffer tree shows no slew to repair, while
-# sign-off reads the slew at every pin. The tree is read with the port free, and each buffer whose loads see
-# more than limit_ps gets the next drive up.
-proc size_up_test_tree {port limit_ps} {
-    set block [ord::get_db_block]
-    set ladder {HB1xp67 BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f}
+# scan_en is constant under every mode's case analysis, so repair sees no slew on its tree, while sign-off
+# reads the slew at every pin. Slew is repaired once more with the port free.
+proc repair_test_enable_slew {port margin} {
     unset_case_analysis [get_ports $port]
-    set resized 0
-    for {set round 0} {$round < [llength $ladder]} {incr round} {
-        set changed 0
-        set nets [list [[$block findBTerm $port] getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            set worst 0.0
-            set driver ""
-            foreach iterm [$net getITerms] {
-                set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                    continue
-                }
-                set worst [expr {max($worst, [sta::get_property [get_pins $name] slew_max])}]
-                set load [$iterm getInst]
-                if {[regexp {^(HB1xp67|BUF\w+)_ASAP7_75t_} [[$load getMaster] getName]]} {
-                    lappend nets [[$load findITerm Y] getNet]
-                }
-            }
-            if {$driver eq "" || $worst <= $limit_ps} continue
-            if {![regexp {^(HB1xp67|BUF\w+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> base tag]} continue
-            set step [lsearch $ladder $base]
-            if {$step < 0 || $step == [llength $ladder] - 1} continue
-            $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$tag]
-            incr changed
-        }
-        incr resized $changed
-        if {$changed == 0} break
-    }
+    repair_design -slew_margin $margin
     set_case_analysis [expr {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "shift"}] [get_ports $port]
-    puts "test enable: $resized buffers of the $port tree sized up to keep its slew under $limit_ps ps"
-    return $resized
 }

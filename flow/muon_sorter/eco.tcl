@@ -62,7 +62,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $tile_buffers tile outputs over $tile_slew_limit ps buffered at the pin"
-size_up_test_tree scan_en 250
 
 # Hold is repaired in each mode in turn, because shift and railoff time scan and clamp paths that the
 # functional case analysis switches off. The functional constraints are read last and stay.

@@ -164,7 +164,7 @@ estimate_parasitics -placement
 # through logic that synthesis buffered, and that net came out of routing at the slew limit.
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin 20
-size_up_test_tree scan_en $test_tree_slew_limit
+repair_test_enable_slew scan_en $test_tree_slew_margin
 repair_timing -hold -hold_margin $hold_margin
 join_region_group
 global_connect

@@ -30,7 +30,7 @@ set old_places [cell_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-size_up_test_tree scan_en $test_tree_slew_limit
+repair_test_enable_slew scan_en $test_tree_slew_margin
 join_region_group
 global_connect
 connect_region_supply

@@ -58,7 +58,7 @@ set placed_slack_limit -46           ;# ps of setup, 5% of the period, before ro
 set insertion_limit 350              ;# ps from the clk pin at SS
 set port_register_window 20          ;# ps around the mean arrival
 set clock_slew_limit 60              ;# ps at register clock pins at TT
-set test_tree_slew_limit 250         ;# ps at the scan_en tree's loads, 70 under sign-off's limit
+set test_tree_slew_margin 20         ;# percent under the slew limit on the scan_en tree
 set test_constants {scan_en scan_disp_off}
 set slvt_limit 28                    ;# percent of the cells after layout
 set port_buffer BUFx2_ASAP7_75t_R
