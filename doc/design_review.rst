@@ -425,3 +425,84 @@ cover them are release 2.0's closing run of 8194de9 (tile-18 and top-49,
        figures beside them, then what is closed and open, how to build and
        one line a release. The detail is in ``runs/``.
      - The README as committed with release 2.0.
+
+Review of the release 2.1 plan (new in 2.1)
+-------------------------------------------
+
+Release 2.1 adds spare cells at both levels, gates the top's list input and
+merge registers and the tile's candidate input registers, and rebuilds the
+tile's trees behind its gates, on a new base-layer spin with release 2.0's
+function. Its plan was reviewed from the requirements, the plan and release
+2.0's design and records, and was fixed for all four findings. R-8 was found
+in the project's own documents at the same time. The runs that cover them
+are release 2.1's closing run (tile-22 and top-53, ``runs/release_2_1.rst``) and the runs named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - Release 1.2's change added 496 cells, 235 of them repair buffers on
+       about 40 nets of 100 to 380 um along the spine, and only resizing
+       timed its 340 um write into tile 4's mask register. Spares at 1% of
+       the top's cells would be fewer than that change, and a metal-only
+       change can neither place nor resize a cell.
+     - high
+     - The top's spares are sized by type and place from that change: 40
+       BUFx12f repair buffers every 100 um along the spine, flops and
+       multiplexers beside each tile's list input registers, gates at the
+       register block and in each candidate band, 3.6% of the top's cells.
+     - The spare trial (``runs/spare_trial.rst``): the 340 um path built
+       from placed spares alone, routed and timed at SS and FF. The
+       project's spare check (``make checks.spares``) on both final
+       databases.
+   * - SP-2
+     - The operational target needs 5.31 mW, and the plan's gated flop
+       count took in the 786 tx output registers, which stay ungated. The
+       levers came to about 4.5 to 5.5 mW before the gates' and spares' own
+       power.
+     - high
+     - The expected savings were written from release 2.0's measured
+       breakdown and the RTL's flop counts before the change. The candidate
+       input registers are gated by leaf gates, kept after a trial. Spare
+       flops sit behind a spare gate tied closed.
+     - The specification's expected-saving table (power-3,
+       ``runs/power_reading_2_1.rst``), the input gate trial
+       (``runs/tile_tree_2_1.rst``) and ``make power.operational`` on the
+       closing run (``runs/power_results_2_1.rst``).
+   * - SP-3
+     - A spare flop with its scan input tied is on no chain. Region spares
+       would break the rule that the region's flops have chains of their
+       own, and a flop taken into use later would have no scan access.
+     - medium
+     - Every spare flop is on a chain of its own domain with its data input
+       tied and its scan enable on ``scan_en``: always-on spares on the
+       always-on chains, region spares behind the region's gate on the
+       displaced chains, ``cfg_clk`` spares on that clock's chain. They are
+       stitched last in each chain, so that equivalence passes over them.
+     - The scan check's chain lengths by domain and the shift simulation
+       through every chain with the rail on and off (``make checks.scan``),
+       and the floorplan check on the placed tile and top, in the closing
+       run.
+   * - SP-4
+     - Gating the top's list input registers on ``list_strobe`` alone shuts
+       the gate for the displaced pair's load at edge 9, so ``tx_disp``
+       would carry prompt entries in every crossing.
+     - medium
+     - The enable is ``list_strobe | list_disp``.
+     - The locked testbench's displaced list comparisons at RTL and on the
+       final netlists (``bench`` and ``gatesim``); a copy with
+       ``list_strobe`` alone fails ``workload`` and ``mask_shift``. Flat
+       timing's gating check across the tile boundary.
+   * - R-8
+     - A clone need not carry tags, and the README and
+       ``runs/releases.rst`` gave no commit for ``v2.0``.
+     - low
+     - Each release's commit is named beside its tag in both, with how it
+       is rebuilt from that commit.
+     - The README and ``runs/releases.rst`` as committed with release 2.1.

@@ -1189,8 +1189,9 @@ pitch.
    * - top
      - 36 um (spine buffers 100 um)
      - 30 um
-     - always-on clusters over the spine, one in the middle of each channel
-       in each row; the other types as below
+     - always-on clusters in two rows along the spine, 23 um from the tile
+       edges, one in the middle of each channel in each row; the other types
+       as below
 
 The reach is the greatest distance from the middle of any logic cell to the
 middle of the nearest cluster of its own domain (for the tile, region or
@@ -1283,7 +1284,7 @@ BUFx2 of the other clusters serve the short stubs.
 The list input registers, the register block and the register port have no
 fixed place before placement. Their clusters go where release 2.0's placement
 put them: about a third of the way from each tile's list pins towards the middle
-of the spine and 10 um into the spine, and at 17% (register block) and 10%
+of the spine and 23 um into the spine, and at 17% (register block) and 10%
 (register port) of the core width from its west edge, level with the middle
 of the ``cfg_*`` pins.
 
@@ -1294,7 +1295,9 @@ The floorplan places the spares after the taps and the scan swap and before
 the first global placement. Each cell goes to the free site nearest its
 cluster's centre, gate and flops first, and is fixed there. The rows in front
 of each tile's spine edge, which the top keeps free for the turns of the list
-and edge wires, take no spares. Once the chains are stitched every spare and
+and edge wires, take no spares. The spine's always-on rows and the list input
+clusters stand 23 um from the tile edges, because the global route is fullest
+in the bands along them. Once the chains are stitched every spare and
 its own nets are held from sizing, buffering and removal. The core of the
 tile at 52% is sized from the cell area with the spares counted, and the
 region's rows from ``u_disp``'s area with its spares.

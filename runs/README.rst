@@ -595,9 +595,103 @@ that decided something are listed below the table.
      - 0 (router); clean in sign-off's drc
      - tile 3848, top 4540 own cells
 
+   * - tree-1 to tree-4, trial-1 to trial-3
+     - 0f3b496 to 3259cc2
+     - tile to 6_final; the gate trees and the candidate input gate trial (tile_tree_2_1.rst)
+     - tree-2 +20.2 (sign-off)
+     - 0
+     - tree-2 +6.9 (sign-off)
+     - none (router)
+     - 0 (router)
+     - tree-2 3783
+
+   * - spare-1 to spare-3
+     - 9e0a74b to 1ee87a7
+     - tile and top to 6_final with spares (spares_trial.rst); spare-2's tile passed every sign-off group
+       that judges spares, with electrical and ir open
+     - spare-2 tile +7.6, top +41.0 (the stage's own extraction)
+     - 0
+     - spare-2 tile +8.7, top +9.3
+     - none (router)
+     - 0 (router)
+     - not recorded
+
+   * - topgate-1
+     - 1093d90
+     - top to 6_final on tile-18 with the top's 56 clock gates; sign-off slack, clocks and electrical passed,
+       flat timing passed (release_2_1.rst)
+     - top +39.7 (sign-off); flat +38.4 (script)
+     - 0
+     - top +8.9 (sign-off); flat +8.7 gated against free at FF (script)
+     - within the reserve
+     - 0 (router)
+     - top 35,313 cells
+
+   * - spine-64 to spine-76, spine21-74 and spine21-80
+     - 47293cc and scratch copies
+     - top to global route, some to 6_final and sign-off's ir; the spine height (spine_height_2_1.rst)
+     - placed +32.0 to +81.2
+     - 0
+     - not recorded
+     - 217 to 6,481 tracks, worst gcell 2 to 5
+     - 0 where routed
+     - not recorded
+
+   * - tile-19, top-50
+     - dbd59c6 (its cts.tcl also holds the skip of fixed spare gates), PNR_THREADS=8
+     - tile to 6_final and a whole sign-off (electrical failed: 0.41 ns at twelve gate test enables behind
+       an HB1xp67 on the scan_en tree; ir passed; power 13.562 mW); top stopped at global route with 858
+       tracks over in 751 gcells, one gcell 4 over, at the south edge band by the merge unit
+     - tile +10.8 (the stage's own extraction)
+     - 0
+     - tile +9.7
+     - top 858 tracks, worst gcell 4
+     - tile 0 (router)
+     - tile 3827
+
+   * - top-51
+     - f30e22a, spine 81.81 um (SPINE_HEIGHT), PNR_THREADS=4
+     - top to 6_final: a taller spine as the fallback for top-50's overflow
+     - not recorded
+     - 0
+     - not recorded
+     - 292 tracks, worst gcell 3
+     - 0 (router)
+     - not recorded
+
+   * - tile-20, top-52
+     - babff6c, PNR_THREADS=4
+     - tile and top to 6_final: the spine's spare rows and list input clusters 23 um clear of the tile
+       edges; the top's sign-off (so_top, whole run) on it; the tile's electrical failed as in tile-19
+     - tile +10.8, top +41.3 (the stages' own extraction)
+     - 0
+     - tile +9.7, top +9.4
+     - top 365 tracks, worst gcell 3
+     - 0 (router)
+     - tile 3827
+
+   * - tile-21
+     - 45647d9, PNR_THREADS=4
+     - tile to 6_final with slew repaired on the scan_en tree with the port free; sign-off's parasitics,
+       electrical, slack and clocks passed
+     - +15.3 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - none (router)
+     - 0 (router)
+     - not recorded
+
 Records
 -------
 
+* ``release_2_1.rst``: release 2.1's closing run, the expected savings against the results, the spare
+  trial, the report lines, what failed or went unchecked.
+* ``power_reading_2_1.rst``: power-3, release 2.0's power read apart at both workloads, and the script
+  that reads it.
+* ``tile_tree_2_1.rst``: tree-1 to tree-4 and trial-1 to trial-3, the tile's gate trees and the candidate
+  input gates.
+* ``spares_trial.rst``: spare-1 to spare-3, the spares through the flow and sign-off's logic checks.
+* ``spine_height_2_1.rst``: the spine height from the congestion map, on release 2.0's and 2.1's netlists.
 * ``spare_trial.rst``: release 1.2's longest path rebuilt from spine buffers on release 2.0's top, twelve
   pairs of buffer and spacing, and the choice of ``BUFx12f_ASAP7_75t_R`` every 100 um.
 * ``release_2_0.rst``: release 2.0's closing runs, tile-16 and top-47 and the run of record tile-18 and top-49, its report lines, the figures

@@ -353,6 +353,23 @@ one gcell, and spine21-80b passed with 3, at the reserve. Release 2.0's own top 
 The spares in the edge bands and the gates' trees in the merge unit are where tracks can be won back. If
 they move, 74.52 um is the height to try again, since it passed every bar on release 2.0's netlist.
 
+The release's netlist
+--------------------
+
+The merged 2.1 design (the tile's input gates and trees as well, tile 91.854 x 76.680 um) showed the same
+edge at 79.92 um. top-50 stopped at the route check with 858 tracks over in 751 gcells and one gcell 4
+over, at x = 160.7, y = 90.1 um in the south row's edge band beside the merge unit::
+
+   Error: route.tcl, 98 global route leaves 858 tracks over the adjusted capacity in 751 gcells, 4 in the worst
+
+Of its spares, 140 stood in the edge bands at x = 110 to 210 um: 96 of the always-on grid, whose two
+rows sat 20 um from each tile edge, and 44 in the list input clusters 10 um from it. Both were moved to 23
+um from the tile edges (``spare_edge_clearance``), out of the fullest tracks and still within the 30 um
+reach. top-52, at 79.92 um with that change, passed with 365 tracks in 318 gcells, 3 in the worst, and
+routed clean. top-51, the same netlist with the spine at the next height that clears the straps (81.81
+um), passed with 292 tracks and 3 in the worst; the lower spine was kept. The closing run's top (top-53)
+is the record's figure for the kept height.
+
 What was not run
 ----------------
 
