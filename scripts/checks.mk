@@ -284,6 +284,7 @@ CI_STEPS = \
   ci.bench.sorter_tile \
   ci.bench.muon_sorter \
   bench \
+  bench.request \
   model.check \
   sorter_tile.place \
   sorter_tile.equivalence \

@@ -131,6 +131,36 @@ bench.gates.bad: $(GATE_TILE_SOURCES) $(GATE_BAD_PATCH)
 	done
 	@echo "PASS: both seeds catch $(GATE_BAD_PATCH)"; grep -m1 'outside its cycles' $(GATE_BAD_BUILD)/runs/seed=1.log
 
+# REQUEST HELD THROUGH A CORE RESET
+# Runs on the sources, where it must pass, and on a copy with request_we toggling on every cfg_clk edge
+# while a request is held, where it must fail.
+REQUEST_BENCH_BUILD = build/tb/request
+REQUEST_BENCH_FILES = $(filter-out tb/muon_sorter_tb.sv,$(BENCH_SOURCES)) tb/request_reset_tb.sv
+REQUEST_BAD_PATCH = tests/cases/bad_request_we_toggle.patch
+
+# Builds the bench from the sources $(1) into $(2) and runs it, with its verdict in $(2)/verdict.
+define request_bench_run
+	@mkdir -p $(2)
+	$(VERILATE_BENCH) --top-module request_reset_tb $(1) --Mdir $(2) -o request_reset_tb > $(2)/build.log 2>&1 \
+	  || { tail -30 $(2)/build.log; exit 1; }
+	@$(2)/request_reset_tb +period_ns=$(BENCH_PERIOD_NS) > $(2)/run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(2)/run.log | grep -v '^$$' | tail -1); \
+	  verdict=$$(test "$$last" = "BENCH PASS" && echo pass || echo fail); echo $$verdict > $(2)/verdict; \
+	  printf '%-40s %s\n' $(2) "$$(grep -E 'checks,' $(2)/run.log || echo 'no count')"
+endef
+
+bench.request: $(REQUEST_BENCH_FILES) $(REQUEST_BAD_PATCH)
+	$(call request_bench_run,$(REQUEST_BENCH_FILES),$(REQUEST_BENCH_BUILD)/rtl)
+	@rm -rf $(REQUEST_BENCH_BUILD)/bad && mkdir -p $(REQUEST_BENCH_BUILD)/bad/src
+	@cp -r rtl tb $(REQUEST_BENCH_BUILD)/bad/src/
+	@patch -p1 -s --no-backup-if-mismatch -d $(REQUEST_BENCH_BUILD)/bad/src < $(REQUEST_BAD_PATCH) \
+	  || { echo "$(REQUEST_BAD_PATCH) does not apply"; exit 1; }
+	$(call request_bench_run,$(addprefix $(REQUEST_BENCH_BUILD)/bad/src/,$(REQUEST_BENCH_FILES)),$(REQUEST_BENCH_BUILD)/bad)
+	@test "$$(cat $(REQUEST_BENCH_BUILD)/rtl/verdict)" = pass || { echo "FAIL: the bench fails on the sources"; exit 1; }
+	@test "$$(cat $(REQUEST_BENCH_BUILD)/bad/verdict)" = fail || { echo "FAIL: $(REQUEST_BAD_PATCH) is not caught"; exit 1; }
+	@echo "PASS: the sources pass and $(REQUEST_BAD_PATCH) is caught"; \
+	  grep -m1 'cfg_rdata expected' $(REQUEST_BENCH_BUILD)/bad/run.log
+
 # The model's own checks of the specification's examples, and the crossing files from it.
 model.check:
 	python3 model/test_model.py
@@ -138,5 +168,5 @@ model.check:
 cases:
 	python3 model/make_cases.py
 
-.PHONY: bench bench.bad bench.gates bench.gates.bad bench.list bench.tile model.check cases FORCE
+.PHONY: bench bench.bad bench.gates bench.gates.bad bench.list bench.request bench.tile model.check cases FORCE
 FORCE:
