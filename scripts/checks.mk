@@ -285,6 +285,7 @@ CI_STEPS = \
   ci.bench.muon_sorter \
   bench \
   bench.request \
+  proof.release_count \
   model.check \
   sorter_tile.place \
   sorter_tile.equivalence \
@@ -304,7 +305,7 @@ CI_EARLY_JOBS ?= 2
 
 tools.present:
 	@test -n '$(TOOL_COMMANDS)' || { echo "tools/tools.mk names no tool commands (TOOL_COMMANDS)"; exit 1; }
-	@missing=0; for tool in $(TOOL_COMMANDS) signoff openroad sta iverilog vvp python3; do \
+	@missing=0; for tool in $(TOOL_COMMANDS) signoff openroad sta iverilog vvp python3 yosys; do \
 	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing $$tool"; missing=1; fi; \
 	done; exit $$missing
 

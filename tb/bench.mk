@@ -161,6 +161,36 @@ bench.request: $(REQUEST_BENCH_FILES) $(REQUEST_BAD_PATCH)
 	@echo "PASS: the sources pass and $(REQUEST_BAD_PATCH) is caught"; \
 	  grep -m1 'cfg_rdata expected' $(REQUEST_BENCH_BUILD)/bad/run.log
 
+# RELEASE COUNT RESET PROOF
+# Top mutant 96 sets the reset value of release_count_q to 1. The proof compares every port of power_control
+# on the sources with the same module on a patched copy, from the edge that samples a core reset on, by
+# induction over any defined inputs. It must prove that copy equal and find the difference in the bad copy.
+PROOF_BUILD = build/proof
+PROOF_PATCH = tests/cases/equivalent_release_count_reset.patch
+PROOF_BAD_PATCH = tests/cases/bad_pulse_count_reset.patch
+PROOF_SAT = sat -tempinduct -prove trigger 0 -set-at 1 in_rst 1 -set-init-undef -set-def-inputs -seq 1 -maxsteps 20 miter
+
+# Proves power_control patched by $(1) against the sources in $(2), with the outcome in $(2)/outcome.
+define power_control_proof
+	@rm -rf $(2) && mkdir -p $(2)/src
+	@cp -r rtl $(2)/src/
+	@patch -p1 -s --no-backup-if-mismatch -d $(2)/src < $(1) || { echo "$(1) does not apply"; exit 1; }
+	@sed 's/^module power_control (/module power_control_copy (/' $(2)/src/rtl/top/power_control.sv > $(2)/copy.sv
+	@yosys -q -l $(2)/proof.log -p 'read_verilog -sv rtl/top/power_control.sv $(2)/copy.sv; prep; async2sync; \
+	  miter -equiv -flatten -make_outputs power_control power_control_copy miter; hierarchy -top miter; flatten; \
+	  $(PROOF_SAT)' > /dev/null 2>&1; \
+	  if grep -q 'Induction step proven: SUCCESS' $(2)/proof.log; then echo equal > $(2)/outcome; \
+	  elif grep -q 'model found for base case: FAIL' $(2)/proof.log; then echo different > $(2)/outcome; \
+	  else echo undecided > $(2)/outcome; fi; printf '%-24s %s\n' $(2) "$$(cat $(2)/outcome)"
+endef
+
+proof.release_count: rtl/top/power_control.sv $(PROOF_PATCH) $(PROOF_BAD_PATCH)
+	$(call power_control_proof,$(PROOF_PATCH),$(PROOF_BUILD)/release_count)
+	$(call power_control_proof,$(PROOF_BAD_PATCH),$(PROOF_BUILD)/bad)
+	@test "$$(cat $(PROOF_BUILD)/release_count/outcome)" = equal || { echo "FAIL: $(PROOF_PATCH) not proved equal"; exit 1; }
+	@test "$$(cat $(PROOF_BUILD)/bad/outcome)" = different || { echo "FAIL: $(PROOF_BAD_PATCH) not found different"; exit 1; }
+	@echo "PASS: $(PROOF_PATCH) proved equal at every port, $(PROOF_BAD_PATCH) found different"
+
 # The model's own checks of the specification's examples, and the crossing files from it.
 model.check:
 	python3 model/test_model.py
@@ -168,5 +198,5 @@ model.check:
 cases:
 	python3 model/make_cases.py
 
-.PHONY: bench bench.bad bench.gates bench.gates.bad bench.list bench.request bench.tile model.check cases FORCE
+.PHONY: bench bench.bad bench.gates bench.gates.bad bench.list bench.request bench.tile proof.release_count model.check cases FORCE
 FORCE:
