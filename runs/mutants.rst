@@ -524,3 +524,95 @@ Not run or open
   They reach the design only through the bind into the kit's gate cell, and use no ``dut.`` reference.
 * No netlist was simulated with the gate benches, and no bench shifts a scan chain. Half-cycle and glitch
   faults show here only as edges in the wrong time step, since the simulation has no delays.
+
+Release 2.1 closing run
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The closing run ``signoff run signoff/muon_sorter.toml`` on 45647d9 drew a new set of mutants at the top,
+with the locked bench and the gate bench as extra bench. Its ``mutants/mutants.csv`` gives 29 of 30 caught
+over all modules and 18 of 20 in control logic. The tile's closing run caught 30 of 30 and 20 of 20, after
+sign-off had set aside its mutant 1 (the reset value of ``g_input[7].held_valid``) by rule and redrawn. The
+prover did not start at the top, for the ``$mem_v2`` cell given above, so the three survivors were not tried
+for equivalence by sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - top
+     - change
+     - reason, and the better test
+   * - 21
+     - ``register_block.sv:211``, ``par_prompt_weights[4]`` stuck at 1 in the hold of the active set
+     - Equivalent while ``scan_en`` is 0 (``func`` and ``railoff``). Only the tiles read the active set, into their parameter port registers,
+       whose gate opens on ``stage_valid[0]``, so exactly at edge 1 of an accepted crossing. At edge 1 the
+       active set still holds what edge 0 loaded, since the mutant's 1 is first loaded at edge 1 itself and a
+       strobe at edge 1 is never accepted. The reset value 0x1F has bit 4 at 1 already. Only ``scan_en``
+       opens that gate otherwise, and a shift replaces every flop's value. The gate bench holds this gate to
+       edge 1 of accepted crossings. Worked out from the RTL, not proved by a tool.
+   * - 96
+     - ``power_control.sv:65``, reset value of ``release_count_q`` set to 1
+     - Equivalent. Every reset also sets ``off_port_q``, which clears ``release_count_q`` at the first edge
+       after the reset, and the count is read only while ``off_port_q`` is 0. ``make proof.release_count``
+       proves the patched ``power_control`` equal to the sources at every port from the edge that samples a
+       core reset, by induction over any defined inputs.
+   * - 106
+     - ``register_port.sv:41``, ``request_we`` loads the inverse of its next value
+     - Caught by ``tb/request_reset_tb.sv`` (``make bench.request``). ``request_we`` takes ``~cfg_we`` at
+       the first edge of ``cfg_req``, and then toggles at every ``cfg_clk`` edge. At C2, where the request
+       leaves for the synchronizer, it holds ``cfg_we`` again. A serve at most four ``clk`` edges after C2
+       always falls before C3, 20 ns later, so an access that is not held up shows nothing. A request
+       held through a core reset is served only after the reset, and the mutant then serves a write as a
+       read, or a read as a write, when the reset ends an odd number of ``cfg_clk`` edges after C2.
+
+The request bench drives ``muon_sorter`` with no crossings. After a plain write and read of ETA_WINDOW, it
+holds ``rst_n`` low, raises a request and releases ``rst_n`` 2 ns after the edge C2+k, for k from 1 to 4.
+The core serves it about six ``clk`` edges later, well before the next ``cfg_clk`` edge. For each k it
+writes ETA_WINDOW and reads it back, and reads PROMPT_WEIGHTS (0x1F after the reset) twice, 18 checks in
+all. It runs in 0.01 s. ``make bench.request`` on d2e0712 runs it on the sources, where it must pass, and on a copy
+patched with ``tests/cases/bad_request_we_toggle.patch`` (mutant 106 written in the RTL), where it must
+fail. Built against sign-off's own ``mutants/mutated.v``, it fails only with ``+signoff_mutant=106``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - checks failed
+   * - sources
+     - 0 of 18
+   * - patched copy
+     - 6 of 18 (k = 1 and 3)
+   * - ``mutated.v``, no mutant, 21 or 96
+     - 0 of 18
+   * - ``mutated.v``, mutant 106
+     - 6 of 18
+
+The first failing line in both failing designs::
+
+    994.1 ns: read of ETA_WINDOW after the write held 1 cfg_clk cycle: cfg_rdata expected 000000cf, seen 00000000
+
+``make proof.release_count`` is a Yosys miter of ``power_control`` against a copy patched with
+``tests/cases/equivalent_release_count_reset.patch`` (run on dcd5be2), with a temporal induction that starts from any state
+at an edge with ``rst`` high. It proves that copy equal in 2 s. The same proof finds a difference in a copy
+patched with ``tests/cases/bad_pulse_count_reset.patch``, where ``ctl_disp_rst`` pulses after every reset.
+It says nothing of the rest of the chip, which reads ``power_control`` only at its ports.
+
+Both targets are in ``make ci``. Sign-off's configuration stays as it was run, so neither is in this
+release's mutant count. The request bench joins sign-off's extra benches at the next release, which would
+give 30 of 30 and 19 of 20 on this draw. That count comes from the runs above on ``mutated.v``, not from a
+sign-off run.
+
+These numbers differ from the run on a4b3dbd in Top above, because the draw changed. Closing mutant 21 is
+the change of that run's 20, and 96 that of its 97. Closing 106 is a new change on the line of release 2.0's
+108, which inverted only the reset value of ``request_we``. That one stays equivalent for the reason given
+in Release 2.0, and the request bench does not reach it.
+
+Of release 2.0's survivors the gate bench caught, in the runs described above, tile 1, 6, 24, 99 and 103 in
+sign-off and 111 by hand, and top 101 and 106. Top 108 is not a clock gate mutant and was not caught.
+
+Not run in this work:
+
+* the request bench on a netlist, and with ``cfg_rst_n`` or traffic during the held request;
+* a proof of mutant 21, whose reason rests on the parameter gate's enable and the strobe rule as read
+  from the RTL;
+* a sign-off run with the request bench as extra bench.
