@@ -148,14 +148,22 @@ puts [format "clk registers %d of %d with an arrival; tile roots %s ps" $counted
     [join [lmap {tile value} $tile_roots { format %.0f $value }] " "]]
 
 # Every register gets a clock edge, but for the displaced regions' registers in railoff, whose region gate
-# is held off.
+# is held off, and the spare flops. A spare gate's enable is on its cluster's tie-low cell, and here the tie's
+# constant outweighs the case analysis that opens the gate in each level's own SDC, so its flops see no edge.
+# Each level's sign-off times them with the gates open, and they have no path across the tile boundary.
 set unclocked {}
+set spares_unclocked 0
 foreach pin $clock_pins {
     if {[late_rise $pin] ne ""} continue
     set name [get_full_name $pin]
     if {$mode eq "railoff" && [regexp {^u_tile\d/u_disp/} $name]} continue
+    if {[regexp {(^|/)spare_[a-z]\d+_dff\d+/CLK$} $name]} {
+        incr spares_unclocked
+        continue
+    }
     lappend unclocked $name
 }
+puts "spare flops without a clock edge, left to each level's sign-off: $spares_unclocked"
 judge "every register clocked" [expr {[llength $unclocked] == 0}] \
     [format "%d registers without a clock edge%s" [llength $unclocked] \
         [expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]]

@@ -293,7 +293,9 @@ if {[catch {
             }
         }
         $pins finish
-        if {$clock_network} {
+        # A clock gate counts as clock network, as report_power takes it, even where its output carries no
+        # clock because its enable is tied low (the spare gates).
+        if {$clock_network || [string match ICG* [$library_cell name]]} {
             set group clock
         } elseif {[dict exists $registers $name]} {
             set group sequential
