@@ -56,19 +56,19 @@ module merge_unit
   logic                                compare_disp_q;
   logic [MERGE_ENTRIES-1:0]            compare_valid_q;
   logic [PAIRS-1:0]                    lower_wins_q;      // lower entry's key >= upper entry's key
-  logic [OBJ_BITS-1:0]                 compare_data_q [MERGE_ENTRIES];
+  logic [MERGE_ENTRIES-1:0][OBJ_BITS-1:0] compare_data_q;
 
   logic [MERGE_ENTRIES-1:0]            beaten_by [MERGE_ENTRIES];
   logic                                rank_prompt_q;
   logic                                rank_disp_q;
   logic [MERGE_ENTRIES-1:0]            rank_valid_q;
-  logic [RANK_BITS-1:0]                rank_q [MERGE_ENTRIES];
-  logic [OBJ_BITS-1:0]                 rank_data_q [MERGE_ENTRIES];
+  logic [MERGE_ENTRIES-1:0][RANK_BITS-1:0] rank_q;
+  logic [MERGE_ENTRIES-1:0][OBJ_BITS-1:0] rank_data_q;
 
   logic                                select_prompt_q;
   logic                                select_disp_q;
-  logic [MERGE_ENTRIES-1:0]            select_q [OUT_LIST];
-  logic [OBJ_BITS-1:0]                 select_data_q [MERGE_ENTRIES];
+  logic [OUT_LIST-1:0][MERGE_ENTRIES-1:0] select_q;
+  logic [MERGE_ENTRIES-1:0][OBJ_BITS-1:0] select_data_q;
 
   logic                                compare_load;      // a list in the list input registers
   logic                                rank_load;         // a list in the compare stage
