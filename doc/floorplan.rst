@@ -28,45 +28,54 @@ counted, and never by a fixed die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 19 19 20 20
 
    * - figure
      - planned
      - measured, release 1.x
      - measured, release 2.0
+     - measured, release 2.1
    * - cell area with scan flops
      - 3,100 um2
      - 4,024 um2 (tile-9)
      - 3,472.5 um2 (tile-16)
+     - 3,426.4 um2 and 50.0 um2 of spares (tile-22)
    * - core area (cell area / 0.52)
      - 5,960 um2
      - 7,738 um2 (tile-9)
      - 6,676 um2 (tile-16)
+     - 6,684 um2 (tile-22)
    * - core height (sqrt(area / 1.2))
      - 70.5 um, 261 rows of 0.27 um
      - 80.46 um, 298 rows (tile-9)
      - 74.520 um, 276 rows (tile-16)
+     - 74.520 um, 276 rows (tile-22)
    * - core width (1.2 x height)
      - 84.6 um
      - 96.17 um (tile-9)
      - 89.586 um (tile-16)
+     - 89.694 um (tile-22)
    * - die (core and 1.08 um on each side)
      - 86.8 x 72.7 um
      - 98.3 x 82.6 um (tile-9)
      - 91.746 x 76.680 um (tile-16)
+     - 91.854 x 76.680 um (tile-22)
    * - ``u_disp`` cell area
      - 625 to 715 um2
      - 827 um2 with scan, region 52.1% full (tile-9)
      - 691.8 um2 with scan, region 50.4% full (tile-16)
+     - 692.5 um2 with scan and spares, region 49.5% full (tile-22)
    * - ``PAIR_UNITS`` after the first synthesis
      - 27
      - 27, 25,429 cells (runs/sizing.rst)
      - 27, 20,126 cells (tile-16)
+     - 27, 19,790 cells (tile-22)
 
 The 2.0 figures are those that the floorplan script prints in the closing
 run. The cell area fell by 14% from 1.x because the 139 clock gates replaced
 the enable multiplexers of 4,806 flops, as the specification lists them under
-Clock gates (new in 2.0).
+Clock gates (new in 2.0). In 2.1 the candidate input gates took the multiplexers of
+657 more flops, and the 384 spares took their place, so the core grew by 0.1%.
 
 If the first synthesis lands far from 22,000 cells at 27 pair units, the
 planned size is corrected in the specification rather than the logic cut or
@@ -273,22 +282,22 @@ Die
      - planned
      - measured, release 1.x
      - measured, release 2.0
-     - release 2.1, trial
+     - measured, release 2.1
    * - width, 4 x 84.6 + 3 x 10 + 2 x 5.8 um
      - 380 um
      - 432.4 um (top-37), 4 x 98.3 + 3 x 10.1 + 4.3 + 4.5 um in top-39
      - 406.512 um (top-47), 4 x 91.746 + 3 x 10.206 + 4.32 + 4.59 um
-     - 409.536 um (spine21-80b), 4 x 92.394 + 3 x 10.422 + 4.32 + 4.374 um
+     - 406.512 um (top-53), 4 x 91.854 + 3 x 10.098 + 4.32 + 4.482 um
    * - height, 2 x 70.5 + 45 + 2 x 4.5 um
      - 195 um
      - 260.8 um (top-37), 2 x 82.6 + 79.9 + 2 x 7.8 um in top-39
      - 248.940 um (top-47), 2 x 76.680 + 79.920 + 2 x 7.830 um
-     - 250.020 um (spine21-80b), 2 x 77.220 + 79.920 + 2 x 7.830 um
+     - 248.940 um (top-53), 2 x 76.680 + 79.920 + 2 x 7.830 um
    * - spine height
      - 45 um
      - 79.9 um, set from the congestion maps of top-8 to top-23
      - 79.920 um, 296 rows (top-47)
-     - 79.920 um, 296 rows, derived again from the congestion map
+     - 79.920 um, 296 rows (top-53), derived again from the congestion map
        (runs/spine_height_2_1.rst)
 
 The die came out larger than planned for three reasons. The tile is 98.3 x 82.6 um,
@@ -541,8 +550,11 @@ gates' clock pins saw the edge at 82 ps against a mean of 204.6 ps at the
 registers. The enable of a gate has that much less than a cycle, and its
 gating check is timed like a register's setup in every mode at SS and FF.
 The candidate input registers, whose enable ``cand_strobe`` arrives 660 ps
-after the mean, stay on their multiplexers for this reason, since their
-gates' check missed by 27.5 ps at SS in the trial. In a hold path of the
+after the mean, stayed on their multiplexers in 2.0 for this reason, since
+their gates' check missed by 27.5 ps at SS in the trial. In 2.1 each of their
+36 gates is an ICGx5 that drives its registers directly, with buffers ahead
+of its clock pin to bring its registers to the mean arrival, so the gate sees
+the edge with its registers, and the check meets (runs/tile_tree_2_1.rst). In a hold path of the
 closing run's flat timing at SS, the edge reaches the gate of tile 3's
 ``g_edge[2]`` registers at about 303 ps and the registers at 403.3 ps, one
 gate and two buffers later.

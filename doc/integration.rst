@@ -12,17 +12,17 @@ document derives the pin placement, the bump plan and the budgets. These
 notes give what the chip integration needs to place, feed, time and program
 the die.
 
-Release 2.0 has the function of release 1.2, sector masks included, and
-clocks most tile registers that load once a crossing through clock gates.
-Every figure in these notes comes from release 2.0's first closing run
-(bf75344), tile-16 and top-47 in ``runs/README.rst``, a whole ``make
-signoff`` from a clean checkout. Its layouts differ from those of the closing
-run of record (8194de9, tile-18 and top-49) in the names of three clock
-buffers alone, and every sign-off and timing figure of the two runs is equal
-(``runs/release_2_0.rst``). Layout figures are read from its final DEF files and the
-flow's final reports, power and drop from its sign-off reports, and check
-results from its ``make checks.final``. Release 1.2 is rebuilt from its tag
-``v1.2``, which holds its own copy of these notes.
+Release 2.1 has the function of release 2.0. It carries spare cells at both
+levels for a later change in metal alone, clocks the top's list input and
+merge registers and the tile's candidate input registers through clock gates,
+and rebuilds the tile's trees behind its gates. Every figure in these notes
+comes from release 2.1's closing run (45647d9, tile-22 and top-53 in
+``runs/README.rst``), a whole ``make signoff`` from a clean checkout with an
+empty build folder (``runs/release_2_1.rst``). Layout figures are read from its
+final DEF files and the flow's final reports, power and drop from its sign-off
+reports, and check results from its ``make checks.final``. Earlier releases
+are rebuilt from their commits (``runs/releases.rst``), each with its own copy
+of these notes.
 
 Hand-off views
 --------------
@@ -270,13 +270,20 @@ Clocks and resets
 Both clocks carry 28 ps of setup and 8 ps of hold uncertainty and a 5% derate
 on cells and nets.
 
-In every tile, 4,806 of the 5,612 flops are clocked through 139 clock gates,
-and the region's flops sit behind the region's own gate as well, as the
-specification lists them under Clock gates (new in 2.0). Each gate's test
-enable is ``scan_en``. While
-``scan_en`` is 1 every gate is open and the gated registers load in every
-cycle. The lists and register reads do not change then, but the gates save
-power only while ``scan_en`` is 0. The top's registers are not gated.
+In every tile, 5,463 of the 5,612 flops are clocked through 175 register
+gates: the 139 of release 2.0 and 36 leaf gates of the candidate input
+registers, which drive their registers directly. The region's flops sit behind
+the region's own gate as well, as the specification lists them under Clock
+gates. At the top, 3,672 of the 4,650 ``clk`` flops are clocked through 56
+gates: one for each tile's list input registers and one for each entry of the
+merge unit's compare, rank and select stages. The tx output registers, the
+register block and the ``cfg_clk`` registers are not gated. Each gate's test
+enable is ``scan_en`` (for the candidate gates of reset flops, ``scan_en`` or
+the tile's internal reset). While ``scan_en`` is 1 every gate is open and the
+gated registers load in every cycle. The lists and register reads do not
+change then, but the gates save power only while ``scan_en`` is 0. The spare
+flops (48 a tile, 96 at the top) sit behind spare gates whose enables are
+tied low, and clock only in shift.
 
 The flow's final stage reports the tree on its own extraction. In the
 closing run it gives:
@@ -289,36 +296,36 @@ closing run it gives:
      - SS
      - FF
    * - chip pin to the tile clock pins
-     - 203.8 to 209.1 ps
-     - 123.3 to 127.3 ps
+     - 204.8 to 207.7 ps
+     - 124.1 to 126.5 ps
    * - chip pin to the tiles' flops
-     - 362.1 to 401.1 ps
-     - 221.5 to 246.2 ps
+     - 378.0 to 416.0 ps
+     - 230.4 to 258.3 ps
    * - chip pin to the spine's flops
-     - 385.8 to 406.0 ps
-     - 218.5 to 231.4 ps
+     - 395.7 to 431.2 ps
+     - 221.7 to 256.2 ps
    * - skew over every flop of the chip
-     - 43.9 ps
-     - 27.7 ps
+     - 53.1 ps
+     - 36.6 ps
    * - mean arrival at the top's own registers
-     - 397.4 ps
-     - 225.2 ps
+     - 410.3 ps
+     - 237.0 ps
    * - tile pin to the tile's flops, in the tile's own run
-     - 175.9 to 196.4 ps
-     - 104.4 to 119.1 ps
+     - 190.6 to 213.8 ps
+     - 111.6 to 132.0 ps
 
 Sign-off reads the same trees on its own extraction. The tile's sign-off
-gives a mean of 183.9 ps from the tile pin at SS and 19.2 ps of skew, and the
-top's gives a mean of 399.4 ps at SS and 227.8 ps at FF at the top's own
-registers, with 20.4 ps of skew among them. The ``cfg_clk`` tree reaches its
-60 registers at a mean of 79.8 ps at SS in both reports.
+gives a mean of 198.6 ps from the tile pin at SS and 23.7 ps of skew, and the
+top's gives a mean of 415.1 ps at SS and 241.4 ps at FF at the top's own
+registers, with 35.5 ps of skew among them. The ``cfg_clk`` tree reaches its
+68 registers, eight of them spares, at a mean of 87.9 ps at SS.
 
 The project's flat timing check times both levels together on sign-off's
-parasitics. In every mode it reads at most 441.5 ps from the chip pin to any
-flop, 198.6 ps from a tile's pin to its flops and 43.5 ps of skew at SS, and
-263.1 ps, 120.8 ps and 25.7 ps at FF. Its worst hold is +16.5 ps at SS and
-+7.9 ps at FF, and the worst hold between gated and free registers in either
-direction +16.5 ps and +8.7 ps.
+parasitics. In the functional mode at SS it reads at most 473.1 ps from the
+chip pin to any flop, 215.9 ps from a tile's pin to its flops and 56.2 ps of
+skew, setup +45.0 ps and hold +22.7 ps, and the worst hold between gated and
+free registers +22.7 ps (free into gated) and +39.0 ps (gated into free).
+The other modes and corners are in ``runs/release_2_1.rst``.
 
 The chip's port budgets below count from the mean arrival at the top's own
 registers, so the link receivers and serializers must be clocked from a tree
@@ -579,28 +586,28 @@ parasitics, over the bench's workload run from its first to its last crossing
      - combinational
      - leakage
    * - tile, one copy
-     - 14.760
-     - 3.990
-     - 7.013
-     - 3.757
-     - 0.039
+     - 13.564
+     - 3.786
+     - 6.610
+     - 3.169
+     - 0.030
    * - top without its tiles
-     - 23.720
-     - 3.066
-     - 8.319
-     - 12.336
-     - 0.037
+     - 27.357
+     - 7.024
+     - 8.157
+     - 12.175
+     - 0.070
    * - chip (eight tiles and the top)
-     - 141.802
-     - 34.985
-     - 64.422
-     - 42.394
-     - 0.353
+     - 135.871
+     - 37.311
+     - 61.037
+     - 37.523
+     - 0.310
 
 The chip's total is the top's sign-off figure, which counts every tile at
-the 14.760 mW of the tile's own run, and its groups are the sums of eight
-tiles and the top. It is 25.5% below release 1.2's 190.33 mW on the same
-window (``runs/power_baseline.rst``).
+the 13.564 mW of the tile's own run, and its groups are the sums of eight
+tiles and the top. It is 4.2% below release 2.0's 141.80 mW on the same
+window.
 
 The limit is 3% static drop on each rail at 1.25 times the workload's power.
 The drops of the two levels add and scale with the current, so we share the
@@ -618,13 +625,13 @@ them. Both levels are read at the power above.
      - measured
    * - tile, each rail
      - 0.4%
-     - ``VDD`` 0.376%, ``VDD_DISP`` 0.287%, ``VSS`` 0.342% (tile sign-off)
+     - ``VDD`` 0.354%, ``VDD_DISP`` 0.277%, ``VSS`` 0.307% (tile sign-off)
    * - top, ``VDD`` and ``VSS``
      - 2.0%
-     - ``VDD`` 1.761%, ``VSS`` 1.387% (top sign-off)
+     - ``VDD`` 1.621%, ``VSS`` 1.331% (top sign-off)
    * - top, ``VDD_DISP``
      - 2.0%
-     - 3.616% as the command charges it (see below)
+     - 3.339% as the command charges it (see below)
 
 The sign-off command's top-level check charges each tile's whole power to
 every supply net of the tile, so ``VDD_DISP`` is charged far more than the
@@ -715,14 +722,15 @@ release 2.1, so this table has not been run.
 Not checked or not met
 ----------------------
 
-The design is not signed off. In the closing run the tile's sign-off passes
-(SIGNOFF PASS, 27 checks passed and 7 not applicable to the tile). The top's
-ends SIGNOFF OPEN, with 28 checks passed, 5 not applicable and its ``ir``
-check open on the one row in ``signoff/pending``: the sign-off command's
-``VDD_DISP`` drop at the top (3.616%), which charges each tile's whole power
-to the net. The static IR drop document gives the project's figure in its
-place. The project's flat timing check passes in all three modes at SS and
-FF.
+The design is not signed off. In release 2.1's first closing run the tile's
+sign-off passes (SIGNOFF PASS, 27 checks passed and 7 not applicable to the
+tile). The top's ends SIGNOFF FAIL on its ``rtl`` check, which could not read
+five register arrays of the merge unit's RTL (fixed in the RTL since, and not
+yet run again), with 27 checks passed and its ``ir`` check open on the one row
+in ``signoff/pending``: the sign-off command's ``VDD_DISP`` drop at the top
+(3.339%), which charges each tile's whole power to the net. The static IR
+drop document gives the project's figure in its place. These notes read that
+run's layouts; a layout of the fixed RTL will differ in the merge unit.
 
 These views and properties are handed over without a check of their own:
 

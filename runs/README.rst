@@ -681,6 +681,18 @@ that decided something are listed below the table.
      - 0 (router)
      - not recorded
 
+   * - tile-22, top-53
+     - 45647d9, clean checkout
+     - 6_final, GDS, views, hand-off; release 2.1's first closing run (release_2_1.rst): tile SIGNOFF
+       PASS, top SIGNOFF FAIL on rtl (five merge unit arrays read as memories), flat timing stopped on the
+       spare flops
+     - tile +16.4, top +37.4 (sign-off); flat +45.0 at func SS (script)
+     - 0
+     - tile +8.9, top +8.9 (sign-off); flat +22.7 at func SS (script)
+     - top 448 tracks, worst gcell 3
+     - 0 (router); clean in sign-off's drc and two more draws
+     - tile 3829, top 4839 own cells
+
 Records
 -------
 

@@ -60,6 +60,14 @@ signoff.eco`` at the tag rebuild both releases. A clean checkout of ``v1.2`` wit
 build folder rebuilt all three of release 1.2's files byte for byte before release 2.0's baseline power runs
 (``power_baseline.rst``).
 
+Release 2.1 has no tag yet. Its first closing run at 45647d9 (``release_2_1.rst``) gave these files, which
+a release will not keep, since the top's RTL changed after it:
+
+::
+
+    999a9eda4446aa06bca87b116a1c69a92818b2c5cad90dcd14fabbe30b2c367d  sorter_tile.gds (tile-22)
+    c0a3cfa1fd9115ee2d97531661302c59e807401d4082e2b13f7c1b0050a7f926  muon_sorter.gds (top-53)
+
 Rebuilding a release
 --------------------
 
