@@ -170,18 +170,21 @@ windows of 10 um, drawn apart.
     seed 3:  FAIL  drc          3 of 4 items passed, 3870 s
                  fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (322.72, 84.14) in muon_sorter; stock blocks have none
 
-The third draw found one V4 spacing fault, a 24 x 30 nm gap between two V4 cuts at (322.704, 84.120) to
-(322.728, 84.150) um. That is inside tile 4's outline, 0.36 um from its pin edge on the spine (y = 84.51
-um), in the top's merged GDS. Whether both cuts are the tile's own or one is the top's at a tile pin was not
-found out, and the tile's own draws (its sign-off's and release 2.0's) did not cover that window. It is an
-open fault of the layout: the next run has to find its cause and cover every window along the tiles' pin
-edges.
+The third draw found one V4 spacing fault, a 30 nm gap between two V4 cuts at x = 322.704 to 322.728 um.
+Reading the shapes of the top's GDS there gives its cause. The top reaches a pin of tile 4 (M5, on the
+tile's edge at y = 84.51 um) from an M4 wire of its own at y = 84.096 to 84.120 um, 0.4 um inside the tile's
+outline, through a V4 of the top's. The tile has its own V4 on the same pin 30 nm above it (y = 84.150 to
+84.174 um), where its M4 wire leaves the pin. The tile's abstract near its pin edges lets the top route there
+and does not show the tile's V4 cuts, so the top's router could not see the spacing. The fix belongs in the
+tile's abstract (``flow/sorter_tile/abstract_pins.py``): an obstruction on V4, or on M4 over the pin's own
+cut, beside each pin. It was not made. How many other pins share it is not known: the three draws cover at
+most 615 of the 1,025 windows between them.
 
 What failed or went unchecked
 -----------------------------
 
 * The top's ``rtl`` check (above); the fixed RTL was not yet signed off.
-* The V4 spacing fault of the third DRC draw (above).
+* The V4 spacing fault of the third DRC draw at a tile pin, from the tile's abstract (above), not fixed.
 * Flat timing ran only its first mode and corner in the run, and the operational power script stopped
   before its figures; both were run again on the run's build with the fixed scripts (above).
 * The ``VDD_DISP`` row stays open as a fault of the command, re-stated with this run's figure.
