@@ -693,6 +693,28 @@ that decided something are listed below the table.
      - 0 (router); clean in sign-off's drc and two more draws
      - tile 3829, top 4839 own cells
 
+   * - top-54
+     - 6da9b6b on tile-22, PNR_THREADS=4
+     - top with the merge unit's arrays packed, stopped at the route check: 908 tracks over in 812 gcells,
+       one gcell 4 over at (160.7, 159.6) um, in the north edge band by the merge unit
+     - placed +16.4 at the spread route
+     - 0
+     - +6.8
+     - 908 tracks, worst gcell 4
+     - not routed
+     - not recorded
+
+   * - top-55
+     - 6da9b6b on tile-22, spine 81.81 um (SPINE_HEIGHT), PNR_THREADS=4
+     - top to 6_final with the merge unit's arrays packed: the spine height for the next closing run
+       (spine_height_2_1.rst); sign-off's rtl, equiv and structure run on it (release_2_1.rst)
+     - not recorded
+     - 0
+     - not recorded
+     - 367 tracks, worst gcell 3
+     - 0 (router)
+     - not recorded
+
 Records
 -------
 

@@ -180,6 +180,21 @@ tile's abstract (``flow/sorter_tile/abstract_pins.py``): an obstruction on V4, o
 cut, beside each pin. It was not made. How many other pins share it is not known: the three draws cover at
 most 615 of the 1,025 windows between them.
 
+The top with the fixed RTL
+--------------------------
+
+The top laid out again from the fixed RTL on the run's tile (top-54, 6da9b6b) stopped at the route check
+with one gcell 4 tracks over, in the north edge band beside the merge unit, where top-50 had stopped in the
+south one::
+
+    Error: route.tcl, 98 global route leaves 908 tracks over the adjusted capacity in 812 gcells, 4 in the worst
+
+The 2.1 netlist sits at the route check's limit at 79.92 um: the closing run passed with 3 in its worst gcell
+and 448 tracks, top-50 and top-54 failed with 4. top-51 passed with the spine at 81.81 um (292 tracks, 3 in
+the worst). The fixed RTL at 81.81 um (top-55) passed with 367 tracks and 3 in the worst, and routed
+clean, so the spine is now 81.81 um, on a die 1.89 um taller (406.512 x 250.830 um), with its bump feed
+points written again. The next closing run is made at that height.
+
 What failed or went unchecked
 -----------------------------
 

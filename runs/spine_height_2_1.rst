@@ -370,6 +370,15 @@ routed clean. top-51, the same netlist with the spine at the next height that cl
 um), passed with 292 tracks and 3 in the worst; the lower spine was kept. The closing run's top (top-53)
 is the record's figure for the kept height.
 
+The kept height did not hold. top-54, the same design with the merge unit's register arrays packed (a
+fix of the RTL that moves the merge unit's cells), stopped at the route check with one gcell 4 over at
+79.92 um, this time in the north edge band (908 tracks in 812 gcells). The same design at 81.81 um, the
+next height that clears the straps (top-55), passed with 367 tracks in 335 gcells and 3 in the worst, and
+routed clean. The 2.1 netlist passed at 79.92 um on two placements of five (spine21-80b, top-53) and
+failed on three (spine21-80, top-50, top-54), so the spine is now 81.81 um (``SPINE_HEIGHT``), on a die
+of 406.512 x 250.830 um with the same 8 x 5 bump array. Its static drop has not been taken yet; the next
+closing run gives it.
+
 What was not run
 ----------------
 

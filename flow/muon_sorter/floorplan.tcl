@@ -29,8 +29,9 @@ if {$channel > 12.0} {
 
 # The spine is at least SPINE_HEIGHT. Its list and edge wires crowd into a band along each tile edge that
 # deepens toward the merge unit. With the top's clock gates and spares, a 74.5 um spine overflowed those
-# bands on both placements tried, so the spine stays at 80 um (runs/spine_height_2_1.rst).
-set spine_rows [expr {round([setting SPINE_HEIGHT 80.0] / $row_height)}]
+# bands on both placements tried, and 79.9 um left one gcell over the route check's limit on two of three,
+# so the spine is 81.8 um, the next height that clears the straps (runs/spine_height_2_1.rst).
+set spine_rows [expr {round([setting SPINE_HEIGHT 81.81] / $row_height)}]
 set tile_rows [expr {round(ceil($tile_height / $row_height - 1e-9))}]
 # Rows between the die edge and the candidate edges hold the rx port buffers, 657 under each tile. Ten rows
 # left no room for the stubs to step around the buffers and straps, so the band is at least 24 rows deep.
