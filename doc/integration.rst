@@ -324,8 +324,10 @@ The project's flat timing check times both levels together on sign-off's
 parasitics. In the functional mode at SS it reads at most 473.1 ps from the
 chip pin to any flop, 215.9 ps from a tile's pin to its flops and 56.2 ps of
 skew, setup +45.0 ps and hold +22.7 ps, and the worst hold between gated and
-free registers +22.7 ps (free into gated) and +39.0 ps (gated into free).
-The other modes and corners are in ``runs/release_2_1.rst``.
+free registers +22.7 ps (free into gated) and +39.0 ps (gated into free). At
+FF it reads 281.2 ps, 134.5 ps and 34.5 ps, hold +8.9 ps, and +10.3 ps and
++11.3 ps between gated and free registers. Every mode gives the same hold
+figures (``runs/release_2_1.rst``).
 
 The chip's port budgets below count from the mean arrival at the top's own
 registers, so the link receivers and serializers must be clocked from a tree
@@ -730,7 +732,8 @@ yet run again), with 27 checks passed and its ``ir`` check open on the one row
 in ``signoff/pending``: the sign-off command's ``VDD_DISP`` drop at the top
 (3.339%), which charges each tile's whole power to the net. The static IR
 drop document gives the project's figure in its place. These notes read that
-run's layouts; a layout of the fixed RTL will differ in the merge unit.
+run's layouts. The next layout has the fixed RTL and an 81.81 um spine, so
+its die is 406.512 x 250.830 um and the merge unit and bumps move.
 
 These views and properties are handed over without a check of their own:
 

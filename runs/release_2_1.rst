@@ -64,7 +64,50 @@ Flat timing before the fix, mode func at SS, on sign-off's parasitics::
     ok   hold gated to free           worst slack 39.0 ps at u_merge_unit/tx_prompt_strobe$_SDFF_PP0_/SI (47848 gated, 2170 free registers)
     ok   hold on edge links           worst slack 228.9 ps over 1000 endpoints, at u_tile3/g_edge[0].held_address[15]$_DFF_P_/D
 
-The fixed check on the run's build is below, as far as it ran.
+The fixed check on the run's build (``make checks.flat_timing`` with the script of b9474c5), worst figures
+of each mode at SS and FF; every register clocked but the spare flops in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - free into gated
+     - gated into free
+     - chip insertion, skew
+   * - func, SS
+     - +45.0 ps
+     - +22.7 ps
+     - +22.7 ps
+     - +39.0 ps
+     - 473.1 ps, 56.2 ps
+   * - func, FF
+     - +213.4 ps
+     - +8.9 ps
+     - +10.3 ps
+     - +11.3 ps
+     - 281.2 ps, 34.5 ps
+   * - railoff, SS
+     - +55.6 ps
+     - +22.7 ps
+     - +22.7 ps
+     - +39.0 ps
+     - 473.1 ps, 56.2 ps
+   * - railoff, FF
+     - +212.1 ps
+     - +8.9 ps
+     - +10.3 ps
+     - +11.3 ps
+     - 281.2 ps, 34.5 ps
+   * - shift, SS
+     - +165.7 ps
+     - +22.7 ps
+     - +22.7 ps
+     - +39.0 ps
+     - 473.1 ps, 56.2 ps
+
+SHIFTFF
 
 What the run gives
 ------------------
@@ -198,7 +241,8 @@ points written again. The next closing run is made at that height.
 What failed or went unchecked
 -----------------------------
 
-* The top's ``rtl`` check (above); the fixed RTL was not yet signed off.
+* The top's ``rtl`` check (above); the fixed RTL passed rtl, equiv and structure on top-55, and no whole
+  sign-off of it was run.
 * The V4 spacing fault of the third DRC draw at a tile pin, from the tile's abstract (above), not fixed.
 * Flat timing ran only its first mode and corner in the run, and the operational power script stopped
   before its figures; both were run again on the run's build with the fixed scripts (above).
