@@ -297,7 +297,8 @@ Die
      - 45 um
      - 79.9 um, set from the congestion maps of top-8 to top-23
      - 79.920 um, 296 rows (top-47)
-     - 79.920 um, 296 rows (top-53), derived again from the congestion map
+     - 79.920 um, 296 rows (top-53); 81.810 um, 303 rows, on a die 250.830 um
+       high from top-55 on, derived again from the congestion map
        (runs/spine_height_2_1.rst)
 
 The die came out larger than planned for three reasons. The tile is 98.3 x 82.6 um,

@@ -106,8 +106,22 @@ of each mode at SS and FF; every register clocked but the spare flops in each:
      - +22.7 ps
      - +39.0 ps
      - 473.1 ps, 56.2 ps
+   * - shift, FF
+     - +529.7 ps
+     - +8.9 ps
+     - +10.3 ps
+     - +11.3 ps
+     - 281.2 ps, 34.5 ps
 
-SHIFTFF
+::
+
+    PASS: flat timing in every mode and corner
+
+``make checks.spares`` and ``make checks.scan`` ran on the same build beside it: the spares of both
+levels follow their plans (reach 12.8 um in the tile's always-on rows, 13.0 um in the region, 28.9 um at
+the top), and the shift passes through the tile's 14 chains and the top's 125 with the rail on and off.
+The four-state runs and the tile bench on the tile netlist ran only
+in the run's own ``checks.final``, which had not ended when this was written.
 
 What the run gives
 ------------------
@@ -145,6 +159,15 @@ Sign-off's figures, release 2.0's closing run (tile-18 and top-49) in brackets:
    * - die
      - 91.854 x 76.680 um (91.746 x 76.680)
      - 406.512 x 248.940 um (the same)
+
+``make checks.ir`` on the run's sign-off reports::
+
+    the displaced region draws 15.6% of a tile's power; the top's VDD_DISP drop 3.339% is taken at that share, 0.522%
+    rail         tile %     top %     sum %      x1.25 %
+    VDD           0.354     1.621     1.974        2.468
+    VDD_DISP      0.277     0.522     0.799        0.998
+    VSS           0.307     1.331     1.639        2.048
+    PASS: every rail within 3.0% at 1.25 times the power
 
 The layout stages' own figures: the top's global route left 448 tracks over in 393 gcells, 3 in the
 worst, and routed clean; chip insertion at most 431.2 ps and 53.1 ps of skew at SS in the flow's report.
