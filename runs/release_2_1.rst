@@ -120,8 +120,22 @@ of each mode at SS and FF; every register clocked but the spare flops in each:
 ``make checks.spares`` and ``make checks.scan`` ran on the same build beside it: the spares of both
 levels follow their plans (reach 12.8 um in the tile's always-on rows, 13.0 um in the region, 28.9 um at
 the top), and the shift passes through the tile's 14 chains and the top's 125 with the rail on and off.
-The four-state runs and the tile bench on the tile netlist ran only
-in the run's own ``checks.final``, which had not ended when this was written.
+The run's own ``checks.final`` ended after 158 min 38 s of the whole run. Beside the flat timing failure
+above, the four-state run through the region's power-on failed, and the clamped four-state run did not run
+after it; the IR sum, scan shift, tile bench on the tile netlist and the spare check passed::
+
+    FAIL: simulator exit 1, testbench PASS; 2028 cycles with unknown outputs, see build/checks/four_state_power_on/simulation.log
+    UNKNOWN 789000 bench.dut.scan_out_disp
+    PASS: the sorter_tile_tb bench on build/sorter_tile/final/sorter_tile.v, 2 runs
+
+The unknown output is ``scan_out_disp``. The spare flops are stitched last in each chain, so the last flop
+of every displaced chain is now a spare, which no functional edge ever loads. The displaced chain leaves
+the tile through a copy of a clamp gate, so the port is 0 while the clamps are set and follows that flop
+once the region is released, unknown in simulation and an undefined constant in silicon. The always-on
+chains leave through an AND gate with ``scan_en`` and stay 0 outside shift. The fix is to take each
+displaced chain's output through an AND gate with ``scan_en`` too, after its clamp copy
+(``flow/sorter_tile/place.tcl``), or to end each displaced chain on a functional flop; neither was made or
+run.
 
 What the run gives
 ------------------
@@ -267,6 +281,8 @@ What failed or went unchecked
 * The top's ``rtl`` check (above); the fixed RTL passed rtl, equiv and structure on top-55, and no whole
   sign-off of it was run.
 * The V4 spacing fault of the third DRC draw at a tile pin, from the tile's abstract (above), not fixed.
+* ``scan_out_disp`` unknown after the region's power-on, from the spare flops at the end of the displaced
+  chains (above), not fixed; the clamped four-state run did not run.
 * Flat timing ran only its first mode and corner in the run, and the operational power script stopped
   before its figures; both were run again on the run's build with the fixed scripts (above).
 * The ``VDD_DISP`` row stays open as a fault of the command, re-stated with this run's figure.
