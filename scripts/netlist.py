@@ -604,7 +604,7 @@ PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 
 def pass_through(graph, name):
     master = graph.cells[name].master
-    gate = "/u_disp_clamp/" in "/" + name or name.split("/")[-1].startswith("scan_out_gate")
+    gate = "/u_disp_clamp/" in "/" + name or name.split("/")[-1].startswith(("scan_out_gate", "scan_out_disp_gate"))
     return master.startswith(PASS_THROUGH) or (master.startswith("AND2") and gate)
 
 

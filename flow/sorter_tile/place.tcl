@@ -62,10 +62,20 @@ foreach flops [spare_last [scan_order $displaced $scan_chains_disp $row_height]]
     $clamp setLocation $x $y
     $clamp setPlacementStatus PLACED
 
+    # The chain ends on a spare flop, which no functional edge loads, so once the region is released the port
+    # is also held at 0 outside shift, as the always-on chains' ports are.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_disp_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_disp_gated_$chain"]
+    [$gate findITerm A] connect $clamped
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $gated
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
     # The clamp gate is held against repair, so buffer_ports leaves its port alone. It gets its buffer here.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_disp_buffer_$chain"]
     set buffered [odb::dbNet_create $block "scan_out_disp_buffered_$chain"]
-    [$buffer findITerm A] connect $clamped
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $buffered
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
