@@ -1365,7 +1365,9 @@ the region's flops do not shift.
 
 Each always-on chain leaves through an AND gate with ``scan_en``, so its
 scan output is 0 outside shift. Each displaced chain leaves through a clamp
-gate, so its scan output is 0 while the clamps are set.
+gate and then an AND gate with ``scan_en``, so its scan output is 0 while the
+clamps are set and outside shift. Each chain ends on its spare flops, which
+no functional edge loads (new in 2.1).
 
 Modes: in ``func``, ``scan_en`` and ``scan_disp_off`` are 0; in ``railoff``,
 ``scan_en`` is 0 and ``scan_disp_off`` is 1, so the clamps are set and the

@@ -134,8 +134,10 @@ the tile through a copy of a clamp gate, so the port is 0 while the clamps are s
 once the region is released, unknown in simulation and an undefined constant in silicon. The always-on
 chains leave through an AND gate with ``scan_en`` and stay 0 outside shift. The fix is to take each
 displaced chain's output through an AND gate with ``scan_en`` too, after its clamp copy
-(``flow/sorter_tile/place.tcl``), or to end each displaced chain on a functional flop; neither was made or
-run.
+(``flow/sorter_tile/place.tcl``), or to end each displaced chain on a functional flop. The first was made
+after the run (680177c): the tile laid out with it closes (+10.7 ps setup at SS, +9.2 ps hold at FF in the
+flow's own extraction), shift through its 14 chains passes with the rail on and off, and the clamp check
+passes. The top and the four-state runs were not run on it.
 
 What the run gives
 ------------------
@@ -282,7 +284,8 @@ What failed or went unchecked
   sign-off of it was run.
 * The V4 spacing fault of the third DRC draw at a tile pin, from the tile's abstract (above), not fixed.
 * ``scan_out_disp`` unknown after the region's power-on, from the spare flops at the end of the displaced
-  chains (above), not fixed; the clamped four-state run did not run.
+  chains (above); fixed in the flow afterwards, and the four-state runs not run again. The clamped
+  four-state run did not run.
 * Flat timing ran only its first mode and corner in the run, and the operational power script stopped
   before its figures; both were run again on the run's build with the fixed scripts (above).
 * The ``VDD_DISP`` row stays open as a fault of the command, re-stated with this run's figure.
