@@ -30,7 +30,9 @@ write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $v
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $view_dir/$block_name.lef
     # The abstract has no cut layers, so the top placed its vias 30 nm from the tile's own at the pins
-    # (V4 spacing in the GDS). The tile's cuts near its edges are written in as obstructions.
+    # (V4 spacing in the GDS). The tile's cuts near its edges are written in as obstructions, over the
+    # whole band that the abstract leaves exact and open to the top's router (1.0 um) and a cut spacing
+    # beyond it: with 0.3 um, a top V4 0.4 um inside the tile met a tile V4 0.36 um from the edge.
     puts [exec python3 flow/sorter_tile/abstract_pins.py $view_dir/$block_name.lef \
-        --def $build_dir/final/$block_name.def --tech $platform_dir/lef/asap7_tech_1x_201209.lef]
+        --def $build_dir/final/$block_name.def --tech $platform_dir/lef/asap7_tech_1x_201209.lef --band 1.1]
 }
