@@ -145,6 +145,15 @@ top = "gate_rules_top_tb"
 files = ["tb/gate_rules_pkg.sv", "tb/gate_rules_probe.sv", "tb/gate_rules_top_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# REGISTER REQUESTS THROUGH A CORE RESET
+# A write or read held at the register port through a core reset is served once, after it, and reads the
+# reset values back. The main bench never holds a request; the first closing draw of release 2.1 left a
+# mutant alive there (request_we loading the inverse of its next value), which this bench catches.
+[[extra_bench]]
+top = "request_reset_tb"
+files = ["tb/request_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
 # POWER WINDOW
 # The workload run's 1,100 crossings, as in the tile's configuration.
 [power]
