@@ -39,37 +39,37 @@ counted, and never by a fixed die.
      - 3,100 um2
      - 4,024 um2 (tile-9)
      - 3,472.5 um2 (tile-16)
-     - 3,426.4 um2 and 50.0 um2 of spares (tile-22)
+     - 3,426.4 um2 and 50.0 um2 of spares (tile-22, tile-28)
    * - core area (cell area / 0.52)
      - 5,960 um2
      - 7,738 um2 (tile-9)
      - 6,676 um2 (tile-16)
-     - 6,684 um2 (tile-22)
+     - 6,684 um2 (tile-22, tile-28)
    * - core height (sqrt(area / 1.2))
      - 70.5 um, 261 rows of 0.27 um
      - 80.46 um, 298 rows (tile-9)
      - 74.520 um, 276 rows (tile-16)
-     - 74.520 um, 276 rows (tile-22)
+     - 74.520 um, 276 rows (tile-22, tile-28)
    * - core width (1.2 x height)
      - 84.6 um
      - 96.17 um (tile-9)
      - 89.586 um (tile-16)
-     - 89.694 um (tile-22)
+     - 89.694 um (tile-22, tile-28)
    * - die (core and 1.08 um on each side)
      - 86.8 x 72.7 um
      - 98.3 x 82.6 um (tile-9)
      - 91.746 x 76.680 um (tile-16)
-     - 91.854 x 76.680 um (tile-22)
+     - 91.854 x 76.680 um (tile-22, tile-28)
    * - ``u_disp`` cell area
      - 625 to 715 um2
      - 827 um2 with scan, region 52.1% full (tile-9)
      - 691.8 um2 with scan, region 50.4% full (tile-16)
-     - 692.5 um2 with scan and spares, region 49.5% full (tile-22)
+     - 692.5 um2 with scan and spares, region 49.5% full (tile-22, tile-28)
    * - ``PAIR_UNITS`` after the first synthesis
      - 27
      - 27, 25,429 cells (runs/sizing.rst)
      - 27, 20,126 cells (tile-16)
-     - 27, 19,790 cells (tile-22)
+     - 27, 19,790 cells (tile-22, tile-28)
 
 The 2.0 figures are those that the floorplan script prints in the closing
 run. The cell area fell by 14% from 1.x because the 139 clock gates replaced
@@ -181,32 +181,68 @@ over the region only, so the top's M7 straps reach them over the east 45% of
 each tile. Taps are placed within 30 um of every cell, inside the region as
 well. In tile-16 the tile has 14 ``VDD``, 14 ``VSS`` and 7 ``VDD_DISP`` pins.
 
-The M5 and M6 straps stand every 5.4 um. ``VSS`` has one more M5 strap, 0.5 um
-inside the east end of the always-on rows beside the region's west border.
-That border lies midway between two M5 straps, so the cells along it are the
-farthest from one, and the region's clock gate and the roots of its trees sit
-there. The tile's ``VSS`` drop at the windowed peak, from sign-off's power
-and IR checks:
+The M6 straps stand every 5.4 um and the M5 supply pairs every 2.7 um (every
+5.4 um up to tile-23). One more M5 pair, ``VDD`` and ``VSS`` side by side,
+stands 0.5 um inside the east end of the always-on rows beside the region's
+west border (``VSS`` alone up to tile-23). That border lies midway between two
+5.4 um M5 pitches, on the ``VDD`` strap of a 2.7 um pair, which the region's
+supply cut removes beside the region. The region's clock gate and the roots of
+its trees sit along it. The tile's drop at the
+windowed peak, from sign-off's power and IR checks, and for tile-24 to tile-26
+from sign-off's IR script run again on each layout with tile-23's cell powers
+(``runs/README.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - extra ``VSS`` strap on M5
+     - M5 pairs
+     - extra M5 strap
+     - ``VDD`` drop (share 0.4%)
      - ``VSS`` drop (share 0.4%)
    * - tile-13
+     - 5.4 um
      - none
+     - not recorded
      - 0.408%
    * - tile-14
-     - on the region's west border
+     - 5.4 um
+     - ``VSS`` on the region's west border
+     - not recorded
      - 0.404%
    * - tile-15, tile-16
-     - 0.5 um inside the always-on rows
+     - 5.4 um
+     - ``VSS`` 0.5 um inside the always-on rows
+     - 0.376% (tile-16)
      - 0.342%
+   * - tile-23
+     - 5.4 um
+     - as tile-16
+     - 0.418%
+     - 0.439%
+   * - tile-24
+     - 2.7 um
+     - as tile-16
+     - 0.36%
+     - 0.23%
+   * - tile-26
+     - 2.7 um
+     - ``VDD`` and ``VSS`` pair 0.5 um inside the always-on rows
+     - 0.15%
+     - 0.16%
+   * - tile-28 (closing run)
+     - 2.7 um
+     - as tile-26
+     - 0.147%
+     - 0.177%
 
 On the border itself the strap met no rail, since the rows stop short of the
-border on both sides. The closing run (tile-16) reads ``VDD`` 0.376% and
-``VDD_DISP`` 0.287% beside it.
+border on both sides. Release 2.1's gate trees put a cluster of clock buffers,
+about 70 uW in a 2.7 um box, by (46 to 52, 22 to 27) um, which took tile-23
+over the share on both rails; the denser M5 pairs and the border ``VDD`` strap
+are its fix. A ``VDD`` strap drawn by a command of its own beside the
+``VSS`` one (tile-25) was not drawn by the grid generator, and left the drop
+as it was.
 
 Top
 ---
@@ -287,18 +323,19 @@ Die
      - 380 um
      - 432.4 um (top-37), 4 x 98.3 + 3 x 10.1 + 4.3 + 4.5 um in top-39
      - 406.512 um (top-47), 4 x 91.746 + 3 x 10.206 + 4.32 + 4.59 um
-     - 406.512 um (top-53), 4 x 91.854 + 3 x 10.098 + 4.32 + 4.482 um
+     - 406.512 um (top-59), 4 x 91.854 + 3 x 10.098 + 4.32 + 4.482 um
    * - height, 2 x 70.5 + 45 + 2 x 4.5 um
      - 195 um
      - 260.8 um (top-37), 2 x 82.6 + 79.9 + 2 x 7.8 um in top-39
      - 248.940 um (top-47), 2 x 76.680 + 79.920 + 2 x 7.830 um
-     - 248.940 um (top-53), 2 x 76.680 + 79.920 + 2 x 7.830 um
+     - 250.830 um (top-59), 2 x 76.680 + 81.810 + 2 x 7.830 um (248.940 um with a
+       79.920 um spine in top-53)
    * - spine height
      - 45 um
      - 79.9 um, set from the congestion maps of top-8 to top-23
      - 79.920 um, 296 rows (top-47)
-     - 79.920 um, 296 rows (top-53); 81.810 um, 303 rows, on a die 250.830 um
-       high from top-55 on, derived again from the congestion map
+     - 81.810 um, 303 rows (top-55 to top-59), derived again from the
+       congestion map; 79.920 um, 296 rows, in top-53
        (runs/spine_height_2_1.rst)
 
 The die came out larger than planned for three reasons. The tile is 98.3 x 82.6 um,

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The muon sorter is one die of 406.5 x 248.9 um. Eight copies of the hardened
+The muon sorter is one die of 406.5 x 250.8 um. Eight copies of the hardened
 tile ``sorter_tile`` sit in two rows about a spine that holds the merge unit,
 the register block and the clock and reset roots. It has two clocks, ``clk``
 for the trigger data and ``cfg_clk`` for the register port, asynchronous to
@@ -16,7 +16,7 @@ Release 2.1 has the function of release 2.0. It carries spare cells at both
 levels for a later change in metal alone, clocks the top's list input and
 merge registers and the tile's candidate input registers through clock gates,
 and rebuilds the tile's trees behind its gates. Every figure in these notes
-comes from release 2.1's closing run (45647d9, tile-22 and top-53 in
+comes from release 2.1's closing run (a723e00, tile-28 and top-59 in
 ``runs/README.rst``), a whole ``make signoff`` from a clean checkout with an
 empty build folder (``runs/release_2_1.rst``). Layout figures are read from its
 final DEF files and the flow's final reports, power and drop from its sign-off
@@ -31,7 +31,7 @@ Hand-off views
 ``build/handoff/sorter_tile`` and ``build/handoff/muon_sorter``. Each folder
 holds ``MANIFEST.sha256`` (checked with ``sha256sum -c``) and ``COMMIT``, the
 source commit as ``git describe`` gives it. In the closing run both folders'
-``COMMIT`` reads ``v1.2-9-gbf7534441290``.
+``COMMIT`` reads ``v2.0-82-ga723e00f6135``.
 
 .. list-table::
    :header-rows: 1
@@ -108,24 +108,24 @@ the files name these pins:
      - reference pin
    * - tile
      - func, shift
-     - ``g_edge[0].held_quality[2]$_DFF_P_/CLK`` (edge port register), for
-       every port
+     - ``u_matrix.g_unit[13].u_pair.phi_distance_s2[1]$_DFF_P_/CLK`` (pair
+       unit register), for every port
    * - tile
      - railoff
-     - ``u_matrix.g_unit[14].u_pair.phi_distance_s2[1]$_DFF_P_/CLK`` (pair
-       unit register), for every port
+     - ``g_candidate[6].held_cand_s1[13]$_DFF_P_/CLK`` (delayed candidate
+       register), for every port
    * - top
      - func, railoff, shift
-     - ``u_list_input2.entry_data[45]$_DFF_P_/CLK`` for the ``clk`` ports,
-       ``u_register_port.cfg_rdata[17]$_DFFE_PP_/CLK`` for the ``cfg_clk``
-       ports
+     - ``u_reset_tree.rst_tile[0]$_DFF_P_/CLK`` (reset tree register) for the
+       ``clk`` ports, ``u_register_port.request_wdata[1]$_DFFE_PP_/CLK`` for
+       the ``cfg_clk`` ports
 
-In railoff the region's clock gate is held off, so the region's 913 flops
-leave the tile's mean and its reference moves. The read-back of the hand-off
-SDC files against ``constraints/`` (``runs/checks.rst``) was made on an
-earlier build and has not been repeated on release 2.0's files. The written
-files carry no comments, so the reason for each exception is found in
-``constraints/``.
+In railoff the region's clock gate is held off, so the region's 921 flops,
+eight spares among them, leave the tile's mean and its reference moves. The
+read-back of the hand-off SDC files against ``constraints/``
+(``runs/checks.rst``) was made on an earlier build and has not been repeated
+on the files of release 2.0 or 2.1. The written files carry no comments, so
+the reason for each exception is found in ``constraints/``.
 
 The timing views leave out the driving cell of the clock port. With it, every
 arc of a view would carry that cell's delay, and the top would read hold into
@@ -162,49 +162,49 @@ south-west corner.
        0 to 2591)
      - north
      - M5
-     - x = 8.4 to 397.9, each bit over its tile pin
+     - x = 8.4 to 398.0, each bit over its tile pin
    * - ``rx_valid``, ``rx_data`` of tiles 4 to 7 (bits 36 to 71 and
        2592 to 5183)
      - south
      - M5
-     - x = 8.4 to 397.9, each bit under its tile pin
+     - x = 8.4 to 398.0, each bit under its tile pin
    * - ``tx_prompt_strobe``, ``tx_prompt_valid``, ``tx_prompt_data``
      - west
      - M4, M6
-     - y = 95.4 to 146.0
+     - y = 95.7 to 147.5
    * - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,
        ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
      - west
      - M4, M6
-     - y = 146.2 to 156.1
+     - y = 147.6 to 157.8
    * - ``scan_en``, ``scan_disp_off``, ``scan_in_cfg``, ``scan_out_cfg``
      - west
      - M4, M6
-     - y = 156.3 to 156.6
+     - y = 157.9 to 158.4
    * - ``tx_disp_strobe``, ``tx_disp_valid``, ``tx_disp_data``
      - east
      - M4, M6
-     - y = 93.9 to 155.1
+     - y = 94.0 to 156.8
    * - ``scan_in``, ``scan_out`` bits 0 to 23 and 72 to 107 (tiles 0, 1, 6,
        7 and the top's twelve chains), ``scan_in_disp``, ``scan_out_disp``
        bits 0 to 3 and 12 to 15
      - west
      - inputs M4, outputs M6
-     - y = 85.1 to 163.9
+     - y = 85.1 to 165.8
    * - ``scan_in``, ``scan_out`` bits 24 to 71 (tiles 2 to 5),
        ``scan_in_disp``, ``scan_out_disp`` bits 4 to 11
      - east
      - inputs M4, outputs M6
-     - y = 85.1 to 163.9
+     - y = 85.1 to 165.7
 
 The west edge carries 611 pins and the east edge 505, alternating between M4
-and M6 within the spine band. 930 of the 5,256 ``rx`` pins stand up to
+and M6 within the spine band. 932 of the 5,256 ``rx`` pins stand up to
 0.34 um off their tile pin, on the first track clear of an M5 strap.
 ``rx_strobe`` sits on the edge from which its longest path to the eight
-``cand_strobe`` pins is shortest (317.5 um), which the top's floorplan script
+``cand_strobe`` pins is shortest (319.5 um), which the top's floorplan script
 works out.
 
-The tile is 91.7 x 76.7 um. Its pins are on M5, two tracks apart, at the
+The tile is 91.9 x 76.7 um. Its pins are on M5, two tracks apart, at the
 positions below, read from the tile's final DEF of the same run. In the
 south row the tiles are mirrored about the x axis, so their north edge faces
 the die's south edge and the x positions stay as below.
@@ -218,33 +218,37 @@ the die's south edge and the x positions stay as below.
      - position (um)
    * - ``cand_valid``, ``cand_data``
      - north
-     - x = 4.1 to 87.7, candidate c in the c-th ninth of the core width
+     - x = 4.1 to 87.8, candidate c in the c-th ninth of the core width
    * - ``list_strobe``, ``list_disp``, ``list_valid``, ``list_data``,
        ``list_key``
      - south
-     - x = 9.9 to 22.5
+     - x = 9.8 to 22.5
    * - ``edge_out_valid``, ``edge_in_valid``, ``edge_out_data``,
        ``edge_in_data``
      - south
-     - x = 24.1 to 67.1, each output one slot west of its input
+     - x = 24.2 to 67.2, each output one slot west of its input
    * - ``rst``, ``clk``, ``cand_strobe``
      - south
-     - x = 45.4, 45.9 and 46.3, the same in every tile
+     - x = 45.5, 45.9 and 46.4, the same in every tile
    * - ``edge_kill_out``, ``edge_kill_in``
      - south
-     - x = 67.2 to 67.6
+     - x = 67.3 to 67.7
    * - ``par_*``, ``ctl_disp_off``, ``ctl_disp_rst``
      - south
-     - x = 69.2 to 79.0
+     - x = 69.3 to 79.1
    * - ``scan_en``, ``scan_disp_off``, ``scan_in``, ``scan_out``,
        ``scan_in_disp``, ``scan_out_disp``
      - south
-     - x = 79.9 to 89.7
+     - x = 80.0 to 89.8
 
-The tile's supply pins are its M6 straps, 14 of ``VDD``, 14 of ``VSS`` and 7
-of ``VDD_DISP``. ``VDD`` and ``VSS`` run over the whole tile and ``VDD_DISP``
-over the displaced region alone, on the tile's east side, where the top's M7
-straps reach them.
+The tile's supply pins are its M6 straps, which stand every 5.4 um: 14 of
+``VDD``, 14 of ``VSS`` and 7 of ``VDD_DISP``. ``VSS`` runs over the whole
+width of the tile, and so do seven of the ``VDD`` straps. The other seven
+``VDD`` straps stop at the displaced region's west border, and the
+``VDD_DISP`` straps carry on over the region alone, on the tile's east side,
+where the top's M7 straps reach them. Below the M6 straps the tile's M5
+supply pairs stand every 2.7 um, with one more ``VDD`` and ``VSS`` pair
+0.5 um inside the east end of the always-on rows (floorplan document).
 
 Clocks and resets
 -----------------
@@ -296,38 +300,39 @@ closing run it gives:
      - SS
      - FF
    * - chip pin to the tile clock pins
-     - 204.8 to 207.7 ps
-     - 124.1 to 126.5 ps
+     - 206.8 to 213.6 ps
+     - 126.7 to 132.1 ps
    * - chip pin to the tiles' flops
-     - 378.0 to 416.0 ps
-     - 230.4 to 258.3 ps
+     - 389.0 to 433.1 ps
+     - 239.4 to 269.7 ps
    * - chip pin to the spine's flops
-     - 395.7 to 431.2 ps
-     - 221.7 to 256.2 ps
+     - 411.2 to 448.3 ps
+     - 228.0 to 260.7 ps
    * - skew over every flop of the chip
-     - 53.1 ps
-     - 36.6 ps
+     - 59.2 ps
+     - 41.7 ps
    * - mean arrival at the top's own registers
-     - 410.3 ps
-     - 237.0 ps
+     - 432.8 ps
+     - 250.9 ps
    * - tile pin to the tile's flops, in the tile's own run
-     - 190.6 to 213.8 ps
-     - 111.6 to 132.0 ps
+     - 197.5 to 223.7 ps
+     - 117.9 to 137.9 ps
 
 Sign-off reads the same trees on its own extraction. The tile's sign-off
-gives a mean of 198.6 ps from the tile pin at SS and 23.7 ps of skew, and the
-top's gives a mean of 415.1 ps at SS and 241.4 ps at FF at the top's own
-registers, with 35.5 ps of skew among them. The ``cfg_clk`` tree reaches its
-68 registers, eight of them spares, at a mean of 87.9 ps at SS.
+gives a mean of 206.6 ps from the tile pin at SS and 25.4 ps of skew, and the
+top's gives a mean of 432.1 ps at SS and 251.5 ps at FF at the top's own
+registers, with 33.6 ps of skew among them. The ``cfg_clk`` tree reaches its
+68 registers, eight of them spares, at a mean of 91.6 ps at SS.
 
 The project's flat timing check times both levels together on sign-off's
-parasitics. In the functional mode at SS it reads at most 473.1 ps from the
-chip pin to any flop, 215.9 ps from a tile's pin to its flops and 56.2 ps of
-skew, setup +45.0 ps and hold +22.7 ps, and the worst hold between gated and
-free registers +22.7 ps (free into gated) and +39.0 ps (gated into free). At
-FF it reads 281.2 ps, 134.5 ps and 34.5 ps, hold +8.9 ps, and +10.3 ps and
-+11.3 ps between gated and free registers. Every mode gives the same hold
-figures (``runs/release_2_1.rst``).
+parasitics. In the functional mode at SS it reads at most 481.1 ps from the
+chip pin to any flop, 226.8 ps from a tile's pin to its flops and 58.0 ps of
+skew, setup +46.4 ps and hold +21.7 ps, and the worst hold between gated and
+free registers +23.1 ps (free into gated) and +31.2 ps (gated into free). At
+FF it reads 285.0 ps, 141.4 ps and 26.1 ps, hold +7.5 ps, and +10.1 ps and
++10.4 ps between gated and free registers. Every mode gives the same hold
+figures, and the check passes in every mode and corner
+(``runs/release_2_1.rst``).
 
 The chip's port budgets below count from the mean arrival at the top's own
 registers, so the link receivers and serializers must be clocked from a tree
@@ -565,7 +570,7 @@ Supplies, power and IR drop
      - no
 
 The bumps lie on a 50 um pitch in 8 columns by 5 rows, centred on the die
-(x = 28.3 to 378.3 um, y = 24.5 to 224.5 um), so every tile lies under a
+(x = 28.3 to 378.3 um, y = 25.4 to 225.4 um), so every tile lies under a
 block of four sites. In each block the site nearest the displaced region
 takes ``VDD_DISP``, the one diagonal from it ``VDD`` and the two beside it
 ``VSS``. The row over the spine takes ``VDD``. The top's floorplan writes the
@@ -588,28 +593,29 @@ parasitics, over the bench's workload run from its first to its last crossing
      - combinational
      - leakage
    * - tile, one copy
-     - 13.564
-     - 3.786
-     - 6.610
-     - 3.169
-     - 0.030
+     - 13.639
+     - 3.812
+     - 6.649
+     - 3.179
+     - 0.033
    * - top without its tiles
-     - 27.357
-     - 7.024
-     - 8.157
-     - 12.175
-     - 0.070
+     - 27.289
+     - 6.883
+     - 8.269
+     - 12.137
+     - 0.072
    * - chip (eight tiles and the top)
-     - 135.871
-     - 37.311
-     - 61.037
-     - 37.523
-     - 0.310
+     - 136.403
+     - 37.376
+     - 61.461
+     - 37.566
+     - 0.339
 
 The chip's total is the top's sign-off figure, which counts every tile at
-the 13.564 mW of the tile's own run, and its groups are the sums of eight
-tiles and the top. It is 4.2% below release 2.0's 141.80 mW on the same
-window.
+the 13.639 mW of the tile's own run, and its groups are the sums of eight
+tiles and the top. The clock network, register and combinational groups add
+up to the total and include the leakage, which the last column gives apart.
+The chip's total is 3.8% below release 2.0's 141.80 mW on the same window.
 
 The limit is 3% static drop on each rail at 1.25 times the workload's power.
 The drops of the two levels add and scale with the current, so we share the
@@ -627,13 +633,13 @@ them. Both levels are read at the power above.
      - measured
    * - tile, each rail
      - 0.4%
-     - ``VDD`` 0.354%, ``VDD_DISP`` 0.277%, ``VSS`` 0.307% (tile sign-off)
+     - ``VDD`` 0.147%, ``VDD_DISP`` 0.150%, ``VSS`` 0.177% (tile sign-off)
    * - top, ``VDD`` and ``VSS``
      - 2.0%
-     - ``VDD`` 1.621%, ``VSS`` 1.331% (top sign-off)
+     - ``VDD`` 1.741%, ``VSS`` 1.379% (top sign-off)
    * - top, ``VDD_DISP``
      - 2.0%
-     - 3.339% as the command charges it (see below)
+     - 2.954% as the command charges it (see below)
 
 The sign-off command's top-level check charges each tile's whole power to
 every supply net of the tile, so ``VDD_DISP`` is charged far more than the
@@ -724,16 +730,13 @@ release 2.1, so this table has not been run.
 Not checked or not met
 ----------------------
 
-The design is not signed off. In release 2.1's first closing run the tile's
+The design is not signed off. In release 2.1's closing run the tile's
 sign-off passes (SIGNOFF PASS, 27 checks passed and 7 not applicable to the
-tile). The top's ends SIGNOFF FAIL on its ``rtl`` check, which could not read
-five register arrays of the merge unit's RTL (fixed in the RTL since, and not
-yet run again), with 27 checks passed and its ``ir`` check open on the one row
-in ``signoff/pending``: the sign-off command's ``VDD_DISP`` drop at the top
-(3.339%), which charges each tile's whole power to the net. The static IR
-drop document gives the project's figure in its place. These notes read that
-run's layouts. The next layout has the fixed RTL and an 81.81 um spine, so
-its die is 406.512 x 250.830 um and the merge unit and bumps move.
+tile). The top's ends SIGNOFF OPEN, with 28 checks passed, 5 not applicable
+and its ``ir`` check open on the one row in ``signoff/pending``: the sign-off
+command's ``VDD_DISP`` drop at the top (2.954%), which charges each tile's
+whole power to the net. The static IR drop document gives the project's
+figure in its place.
 
 These views and properties are handed over without a check of their own:
 

@@ -690,7 +690,8 @@ that decided something are listed below the table.
      - 0
      - tile +8.9, top +8.9 (sign-off); flat +22.7 at func SS (script)
      - top 448 tracks, worst gcell 3
-     - 0 (router); clean in sign-off's drc and two more draws
+     - 0 (router); sign-off's drc and seed 2 clean, seed 3 one V4 spacing fault at a tile pin (322.72,
+       84.14) um
      - tile 3829, top 4839 own cells
 
    * - top-54
@@ -715,11 +716,77 @@ that decided something are listed below the table.
      - 0 (router)
      - not recorded
 
+   * - top-56
+     - 0db0939 with the abstract of 4afc462 (via cuts within 1.1 um of the tile's edges as obstructions),
+       on a tile of the same source, PNR_THREADS=4
+     - tile and top to 6_final, a scratch test of the abstract: a V3/V4/V5 cut spacing probe (KLayout, not a
+       sign-off check) over the merged GDS found 0 pairs under 33 nm, against 1 V4 pair on top-53's GDS
+       (sign-off seed 3's fault) and 28 V3 and 1 V4 on top-55's
+     - top +16.47 (the stage's own extraction)
+     - 0
+     - top +8.32
+     - not recorded
+     - 0 (router)
+     - not recorded
+
+   * - tile-23, top-57
+     - 5b195cf, clean checkout
+     - release 2.1's second closing run: tile SIGNOFF FAIL on ir alone (VDD 0.41829%, VSS 0.43943%, limit
+       0.4%, at the clock buffer cluster by (46-52, 22-27) um), the other 26 checks passed; the top's GDS
+       equal to top-56's; the top's sign-off stopped by hand after slack once the tile had failed, with
+       placement, structure, design, equiv, crossings, grid, rtl (7 of 7), lvs, parasitics, corners,
+       electrical and slack passed; sign-off DRC seed 2 on the top's GDS passed (214 of 1,066 windows)
+     - tile +5.6 (sign-off)
+     - 0
+     - tile +9.2 (sign-off)
+     - not recorded
+     - 0 (router)
+     - not recorded
+
+   * - tile-24, tile-25, tile-26
+     - 5b195cf with three tile grids, PNR_THREADS=4
+     - tile to 6_final with the M5 pairs every 2.7 um (tile-24), with that and a VDD strap of its own beside
+       the border VSS strap (tile-25, which pdngen did not draw) and with the border pair as one command
+       (tile-26, committed as a723e00); sign-off's tile ir script run again on each DEF with tile-23's cell
+       powers: VDD/VSS 0.42/0.44% (tile-23), 0.36/0.23%, 0.42/0.44% (unchanged), 0.15/0.16%. Placement
+       equal in all three
+     - tile-26 +21.46 (the stage's own extraction)
+     - 0
+     - tile-26 +7.56
+     - none (router)
+     - 0 (router)
+     - not recorded
+
+   * - tile-27, top-58
+     - a723e00, clean checkout
+     - release 2.1's third closing run, ended when the machine was shut down during the tile's sign-off
+       (all checks up to bench passed by then; ir not yet reported); top to 6_final with 0 routing
+       violations and 0 pairs in the cut spacing probe
+     - tile +21.46, top +2.61 on scan_out_disp[2] with test inputs free (the stages' own extraction)
+     - 0
+     - tile +7.56
+     - not recorded
+     - 0 (router)
+     - not recorded
+
+   * - tile-28, top-59
+     - a723e00, clean checkout
+     - 6_final, GDS, views, hand-off; release 2.1's closing run of record (release_2_1.rst): tile SIGNOFF
+       PASS, top SIGNOFF OPEN on the VDD_DISP row; every project check passed but the top's spare reach
+       (30.8 um against 30 um); sign-off DRC seeds 2 and 3 clean; CI passed beside it
+     - tile +17.6, top +27.7 (sign-off); flat +46.4 at func SS (script)
+     - 0
+     - tile +7.5, top +9.2 (sign-off); flat +7.5 at FF (script)
+     - top 299 tracks, worst gcell 3
+     - 0 (router); clean in sign-off's drc and seeds 2 and 3 (382 of 1,066 windows)
+     - tile 3827.5, top 4788.9 own cells
+
 Records
 -------
 
-* ``release_2_1.rst``: release 2.1's closing run, the expected savings against the results, the spare
-  trial, the report lines, what failed or went unchecked.
+* ``release_2_1.rst``: release 2.1's closing run of record (tile-28 and top-59) and the three before it,
+  the expected savings against the results, the spare trial, the report lines, the spare reach fault and
+  its fix, what failed or went unchecked.
 * ``power_reading_2_1.rst``: power-3, release 2.0's power read apart at both workloads, and the script
   that reads it.
 * ``tile_tree_2_1.rst``: tree-1 to tree-4 and trial-1 to trial-3, the tile's gate trees and the candidate

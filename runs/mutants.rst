@@ -525,10 +525,10 @@ Not run or open
 * No netlist was simulated with the gate benches, and no bench shifts a scan chain. Half-cycle and glitch
   faults show here only as edges in the wrong time step, since the simulation has no delays.
 
-Release 2.1 closing run
-^^^^^^^^^^^^^^^^^^^^^^^
+Release 2.1 first closing run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The closing run ``signoff run signoff/muon_sorter.toml`` on 45647d9 drew a new set of mutants at the top,
+The first closing run ``signoff run signoff/muon_sorter.toml`` on 45647d9 drew a new set of mutants at the top,
 with the locked bench and the gate bench as extra bench. Its ``mutants/mutants.csv`` gives 29 of 30 caught
 over all modules and 18 of 20 in control logic. The tile's closing run caught 30 of 30 and 20 of 20, after
 sign-off had set aside its mutant 1 (the reset value of ``g_input[7].held_valid``) by rule and redrawn. The
@@ -597,10 +597,8 @@ at an edge with ``rst`` high. It proves that copy equal in 2 s. The same proof f
 patched with ``tests/cases/bad_pulse_count_reset.patch``, where ``ctl_disp_rst`` pulses after every reset.
 It says nothing of the rest of the chip, which reads ``power_control`` only at its ports.
 
-Both targets are in ``make ci``. Sign-off's configuration stays as it was run, so neither is in this
-release's mutant count. The request bench joins sign-off's extra benches at the next release, which would
-give 30 of 30 and 19 of 20 on this draw. That count comes from the runs above on ``mutated.v``, not from a
-sign-off run.
+Both targets are in ``make ci``. In that run neither was among sign-off's benches. The request bench
+then joined the top's extra benches (5b195cf), and the closing run of record (below) counts it.
 
 These numbers differ from the run on a4b3dbd in Top above, because the draw changed. Closing mutant 21 is
 the change of that run's 20, and 96 that of its 97. Closing 106 is a new change on the line of release 2.0's
@@ -614,5 +612,30 @@ Not run in this work:
 
 * the request bench on a netlist, and with ``cfg_rst_n`` or traffic during the held request;
 * a proof of mutant 21, whose reason rests on the parameter gate's enable and the strobe rule as read
-  from the RTL;
-* a sign-off run with the request bench as extra bench.
+  from the RTL.
+
+Release 2.1 closing run of record (tile-28 and top-59)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The closing run on a723e00 (``release_2_1.rst``) ran sign-off's mutants with the request bench among the
+top's extra benches, beside the locked bench and the gate bench. Sign-off drew the same mutants at the top as
+in the first closing run. Its report::
+
+    tile  all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    tile  control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    top   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    top   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+          note: all: set aside by rule, without proof, and redrawn: 21. Each changes only a RAM's idle pins,
+          unused reads or order of words, or scan mode
+
+Of the first closing run's three survivors at the top, its ``mutants.csv`` gives:
+
+* 21 (``par_prompt_weights[4]`` stuck at 1): set aside by sign-off's rule, as a change that shows only in
+  scan mode, and redrawn; the argument above stands beside it.
+* 96 (reset value of ``release_count_q``): proved equivalent by sign-off, as ``make proof.release_count``
+  had proved it alone.
+* 106 (``request_we``): caught by ``request_reset_tb.seed=1``.
+
+No mutant survives at either level in this draw. The tile's draw set aside its mutant 1, as in the first
+closing run. By the designs' own bench alone, without the extra benches, sign-off reads 86.7% and 65.0% at
+the tile and 100.0% and 80.0% at the top.

@@ -1,9 +1,9 @@
 Power of release 2.1 against release 2.0 (power-4)
 ==================================================
 
-Release 2.1's figures are those of its first closing run (tile-22 and top-53, 45647d9, ``release_2_1.rst``).
-That run did not close the release, and a layout of the fixed merge unit RTL will move the top's own figure
-a little. Release 2.0's are those of its closing run (``power_results.rst``, ``power_reading_2_1.rst``).
+Release 2.1's figures are those of its closing run (tile-28 and top-59, a723e00, ``release_2_1.rst``), and
+its first closing run's (tile-22 and top-53, 45647d9) stand beside some of them. Release 2.0's are those of
+its closing run (``power_results.rst``, ``power_reading_2_1.rst``).
 
 Peak workload
 -------------
@@ -30,11 +30,11 @@ with extracted parasitics on the final netlists, mW:
      - 0.039
    * - tile
      - 2.1
-     - 13.564
-     - 3.786
-     - 6.610
-     - 3.169
-     - 0.030
+     - 13.639
+     - 3.812
+     - 6.649
+     - 3.179
+     - 0.033
    * - top, own cells
      - 2.0
      - 23.721
@@ -44,11 +44,11 @@ with extracted parasitics on the final netlists, mW:
      - 0.037
    * - top, own cells
      - 2.1
-     - 27.357
-     - 7.024
-     - 8.157
-     - 12.175
-     - 0.070
+     - 27.289
+     - 6.883
+     - 8.269
+     - 12.137
+     - 0.072
    * - chip
      - 2.0
      - 141.802
@@ -58,13 +58,15 @@ with extracted parasitics on the final netlists, mW:
      - 0.353
    * - chip
      - 2.1
-     - 135.871
-     - 37.311
-     - 61.037
-     - 37.523
-     - 0.310
+     - 136.403
+     - 37.376
+     - 61.461
+     - 37.566
+     - 0.339
 
-The target, no higher than release 2.0's 141.80 mW, is met: 135.87 mW, 4.2% below.
+The groups (clock network, registers, combinational) add up to the total; leakage is counted inside them
+and given apart as well. The target, no higher than release 2.0's 141.80 mW, is met: 136.40 mW, 3.8% below
+(135.87 mW in the first closing run).
 
 The tile's groups at the peak from ``make power.breakdown.peak.tile`` on the run (the same script as power-3),
 mW:
@@ -77,52 +79,96 @@ mW:
      - 2.1
    * - free-running tree
      - 0.884
-     - 0.970
+     - 0.973
    * - trees behind the gates
      - 2.918
-     - 2.553
+     - 2.575
    * - clock gates
      - 0.188 (140)
-     - 0.254 (176)
+     - 0.255 (176)
    * - gated registers
      - 5.579 (4,806)
-     - 6.305 (5,463, the candidate input registers among them)
+     - 6.343 (5,463, the candidate input registers among them)
    * - candidate input registers on the free tree
      - 1.141 (657)
      - none
    * - other free registers
      - 0.293
-     - 0.305
+     - 0.306
    * - combinational
      - 3.757
-     - 3.169
+     - 3.179
    * - spares
      -
      - 0.009 (384 cells)
 
 The candidate input registers' multiplexers went with their gates, and the combinational group fell by
-0.59 mW a tile. The trees behind the gates fell by 0.37 mW a tile, where the specification expected 0.81 mW
+0.58 mW a tile. The trees behind the gates fell by 0.34 mW a tile, where the specification expected 0.81 mW
 from the smaller roots: in tree-2 the gates drive 513 buffers (323 BUFx4, 103 BUFx8, 87 BUFx12f) against
 389 in release 2.0 (``tile_tree_2_1.rst``), about a fifth less drive but more cells. The free-running tree
 rose by 0.09 mW with the delay buffers ahead of the candidate input gates' clock pins.
 
-The top's own cells rose by 3.64 mW at the peak, almost all in its clock network (7.02 mW against 3.07).
+The top's own cells rose by 3.57 mW at the peak, almost all in its clock network (6.88 mW against 3.07).
 At the peak every gate opens at every strobe, so the 56 gates save nothing, and the trees behind them (one
 per entry and stage in the merge unit, built before the taps' trees and balanced to them) added buffers
-where the specification had expected 0.14 mW. The top's breakdown by group at the peak was not run on this
-run.
+where the specification had expected 0.14 mW. The top's groups at the peak from
+``make power.breakdown.peak.top`` on the run, mW (the tiles as sign-off counts them, 8 x 13.639):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+   * - clock tree
+     - 538
+     - 6.811
+   * - clock gates
+     - 56
+     - 0.059
+   * - list input registers
+     - 1,024
+     - 1.866
+   * - merge stage registers
+     - 2,648
+     - 4.650
+   * - tx output registers
+     - 786
+     - 1.469
+   * - register block registers
+     - 231
+     - 0.235
+   * - other registers
+     - 21
+     - 0.048
+   * - merge logic
+     - 11,003
+     - 4.206
+   * - other logic
+     - 20,783
+     - 7.931
+   * - spares
+     - 1,354
+     - 0.014
+   * - tiles
+     - 8
+     - 109.114
+
+::
+
+    PASS: peak breakdown of top gives 136.403 mW, the figure 136.403 mW
 
 Operational workload
 --------------------
 
 ``make power.operational`` on the run's final netlists with sign-off's TT parasitics: a crossing every 27
-cycles, the same stimulus, window and script as release 2.0's 35.389 mW, with the power script's clock gate
-grouping fixed after the run stopped on it (``release_2_1.rst``).
+cycles, the same stimulus, window and script as release 2.0's 35.389 mW. It ran beside the top's sign-off,
+its stimulus build 3,237 s and its timer 975 s.
 
 ::
 
-    POWER operational workload, window 6361.7 ns, activity on 100.00% of 883098 pins
-    PASS: operational power 23.674 mW over a 6361.7 ns window
+    POWER operational workload, window 6361.7 ns, activity on 100.00% of 880540 pins
+    PASS: operational power 24.010 mW over a 6361.7 ns window
 
 mW:
 
@@ -149,13 +195,13 @@ mW:
      - 24.548
    * - eight tiles
      - 2.1
-     - 11.134
-     - 5.657
-     - 2.024
-     - 11.836
-     - 6.686
-     - 0.292
-     - 18.815
+     - 11.456
+     - 5.707
+     - 2.035
+     - 12.110
+     - 6.768
+     - 0.319
+     - 19.198
    * - top
      - 2.0
      - 3.065
@@ -167,13 +213,13 @@ mW:
      - 10.841
    * - top
      - 2.1
-     - 2.058
-     - 1.801
-     - 1.000
-     - 3.060
-     - 1.714
-     - 0.085
-     - 4.859
+     - 1.980
+     - 1.831
+     - 1.001
+     - 3.008
+     - 1.718
+     - 0.086
+     - 4.812
    * - chip
      - 2.0
      -
@@ -188,17 +234,52 @@ mW:
      -
      -
      -
-     - 14.897
-     - 8.400
-     - 0.377
-     - 23.674
+     - 15.119
+     - 8.486
+     - 0.405
+     - 24.010
 
-The chip's operational power falls by 33.1%, from 35.389 to 23.674 mW (target: at least 15%, at most 30.08
-mW). The tiles fall by 5.73 mW and the top by 5.98 mW. The tiles' registers fall by 6.37 mW, the candidate
-input registers' clock pins now quiet between crossings, while their clock network rises by 1.01 mW with
-the candidate input gates and their delay buffers on the free-running tree. The top's registers fall by
-4.66 mW with its 56 gates, and its clock network by 1.01 mW, since the trees behind the gates are quiet
-between crossings.
+The chip's operational power falls by 32.2%, from 35.389 to 24.010 mW (target: at least 15%, at most 30.08
+mW; 23.674 mW in the first closing run). The tiles fall by 5.35 mW and the top by 6.03 mW. The tiles'
+registers fall by 6.32 mW, the candidate input registers' clock pins now quiet between crossings, while
+their clock network rises by 1.34 mW with the candidate input gates and their delay buffers on the
+free-running tree (0.974 mW a tile of free-running tree, ``make power.breakdown.operational``). The top's
+registers fall by 4.63 mW with its 56 gates, and its clock network by 1.09 mW, since the trees behind the
+gates are quiet between crossings.
+
+Drop on every rail
+------------------
+
+Sign-off's static drop at the peak window, % of the supply, release 2.0's closing run (tile-18 and top-49)
+against release 2.1's (tile-28 and top-59). The top's ``VDD_DISP`` figure is sign-off's, which charges each tile's
+whole power to that rail (the pending 'tool:' row); ``scripts/ir_scaled.py`` takes it at the region's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile, 2.0
+     - tile, 2.1 (share 0.4)
+     - top, 2.0
+     - top, 2.1 (share 2.0)
+   * - ``VDD``
+     - 0.376
+     - 0.147
+     - 1.761
+     - 1.741
+   * - ``VDD_DISP``
+     - 0.287
+     - 0.150
+     - 3.616 as sign-off charges it
+     - 2.954 as sign-off charges it, 0.469% at the region's share
+   * - ``VSS``
+     - 0.342
+     - 0.177
+     - 1.387
+     - 1.379
+
+The tile's drops fell with the M5 supply pairs every 2.7 um (``doc/floorplan.rst``); the top's ``VDD`` and
+``VSS`` stay within the share on the 81.81 um spine's die.
 
 Expected saving against the result
 ----------------------------------
@@ -216,19 +297,19 @@ negative):
    * - top's list input and merge registers gated
      - -0.14
      - 6.12
-     - top: -3.64 at the peak, 5.98 in operation
+     - top: -3.57 at the peak, 6.03 in operation
    * - tile trees rebuilt and candidate input registers gated
      - 11.00
      - 9.95
-     - eight tiles: 9.57 at the peak, 5.73 in operation
+     - eight tiles: 8.97 at the peak, 5.35 in operation
    * - spares
      - -0.17
      - -0.17
-     - -0.07 at the peak in the tiles' spares group; the top's not read apart
+     - -0.07 at the peak in the tiles' spares group (0.009 a tile), -0.014 in the top's
    * - chip
      - 10.69 (131.1 mW)
      - 15.90 (19.49 mW)
-     - 5.93 (135.87 mW) at the peak, 11.72 (23.67 mW) in operation
+     - 5.40 (136.40 mW) at the peak, 11.38 (24.01 mW) in operation
 
 Both targets are met. Each level's result holds all of its changes together, so the table sets them
 against the sums of the expected rows. The tiles saved less than expected in operation, because the

@@ -1,18 +1,278 @@
-Release 2.1 closing run (tile-22 and top-53)
+Release 2.1 closing run (tile-28 and top-59)
 ============================================
 
-Release 2.1 is not closed. Its first closing run gave the tile SIGNOFF PASS, but the top SIGNOFF FAIL on
-sign-off's ``rtl`` check, and the project's flat timing and operational power scripts stopped on the spare
-cells. The causes are fixed in later commits, and those fixes were checked on their own (below). A new
-closing run from a clean checkout is still to be made, and no ``v2.1`` tag was set.
+Release 2.1 is not closed. Its closing run of record gave the tile SIGNOFF PASS and the top SIGNOFF OPEN on
+the pending ``VDD_DISP`` row alone, and the project's checks passed but one: the top's spare check found a
+clock buffer 30.8 um from the nearest always-on spare cluster, where the specification allows 30 um. The
+fix, a second spare cluster in each half of each channel, is in a later commit and needs a new closing run.
+No ``v2.1`` tag was set.
 
 The run
 -------
 
-``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean clone of 45647d9 in a new folder, with an empty
-build folder and no copied build, on 15 cores (signoff 1.6d), started at 15:36. Every layout was built
-from the sources. The top's sign-off ended 1 h 53 min in, slowed by two more DRC draws and the
-operational power build that ran beside it. GDS files:
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean clone of a723e00 in a new folder, with an empty
+build folder and no copied build, on 15 cores (signoff 1.6d), started at 20:47 UTC. Every layout was built from
+the sources. The tile's sign-off ended about 45 min in and the top's about 2 h 42 min in, slowed by the two more DRC draws,
+the operational power build and the spare trial that ran beside it. ``checks.final`` ran from there to
+4 h 11 min, slowed by CI on the same commit beside it. GDS files:
+
+::
+
+    8dcbe707c9aec1e7fc4571fcc9fbcc15c2d9629c4f8bd37bdc90be9ed7b32ca4  build/sorter_tile/final/sorter_tile.gds
+    445d45a412ebb285cc556f859b6184a656f82c4f43d520dc671c929cc49080f3  build/muon_sorter/final/muon_sorter.gds
+
+The report lines::
+
+    SIGNOFF PASS sorter_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    OPEN  ir           2 of 3 items passed, 5099 s
+            fail drop/VDD_DISP: 2.954 % (at most 2), 20.7 mV at u_tile3 (381.969, 189.897) [open: tool: ...]
+    SIGNOFF OPEN muon_sorter (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is open on the pending ``VDD_DISP`` row alone. Sign-off's top-level drop check still charges each
+tile's whole power (13.64 mW) to every supply net of the tile, so the row was tried again and stays, re-stated
+in ``signoff/pending`` with this run's figure. ``--record`` wrote the figures of both levels into
+``runs/signoff.csv``.
+
+What the run gives
+------------------
+
+Sign-off's figures, release 2.0's closing run (tile-18 and top-49) in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - verdict
+     - SIGNOFF PASS, 27 checks (PASS, 27)
+     - SIGNOFF OPEN on the ``VDD_DISP`` row, 28 passed (OPEN, 28 passed)
+   * - setup at SS, hold at FF
+     - +17.6 ps, +7.5 ps (+16.2, +7.9)
+     - +27.7 ps, +9.2 ps (+50.1, +9.5)
+   * - mean clock arrival at SS, skew
+     - 206.6 ps, 25.4 ps (183.9, 19.2)
+     - 432.1 ps at the top's registers, 33.6 ps among them
+   * - power at the windowed peak
+     - 13.639 mW (14.760): clock 3.812, registers 6.649, logic 3.179, leakage 0.033
+     - chip 136.403 mW (141.802), the top's own cells 27.289 mW (23.721): clock 6.883,
+       registers 8.269, logic 12.137, leakage 0.072
+   * - static drop
+     - VDD 0.147%, VDD_DISP 0.150%, VSS 0.177% (0.376, 0.287, 0.342)
+     - VDD 1.741%, VSS 1.379% (1.761, 1.387); VDD_DISP 2.954% as sign-off charges it (3.616)
+   * - mutants
+     - 30 of 30, control 20 of 20
+     - 30 of 30, control 20 of 20 (one proved equivalent and redrawn)
+   * - coverage, lines and branches
+     - 100% and 100% (the design's own bench alone 100% and 96.9%)
+     - 100% and 100% (own bench 100% and 99.2%)
+   * - cells placed (``make report.cells``), spares among them
+     - 24,360 (24,396), 384 spares
+     - 38,444 (37,140), 1,354 spares; chip 233,324 (232,308), 4,426 spares
+   * - die
+     - 91.854 x 76.680 um (91.746 x 76.680)
+     - 406.512 x 250.830 um (406.512 x 248.940)
+
+The layout stages' own figures: the tile's final report +21.5 ps of setup and +7.6 ps of hold, the top's +2.6 ps
+(on ``scan_out_disp[2]``, with the test inputs free in the flow's constraints) and +9.2 ps; the top's global
+route left 299 tracks over in 280 gcells, 3 in the worst, and both levels routed with no violations.
+
+The project's checks
+--------------------
+
+``make checks.final``, run by ``make signoff`` on the run's databases, passed every check but the top's spare
+check::
+
+    PASS: signoff/muon_sorter.bumps.toml is the top floorplan's
+    PASS: 130 crossing nets, each read only by its clamp gate
+    PASS: SLVT share at most 28% at every level
+    PASS: sorter_tile views, 13 items
+    PASS: muon_sorter views, 13 items
+    PASS: flat timing in every mode and corner
+    PASS: every rail within 3.0% at 1.25 times the power
+    PASS: 14 chains, rail on
+    PASS: 14 chains, rail off
+    PASS: 125 chains, rail on
+    PASS: 125 chains, rail off
+    PASS: every top output and list_key known from reset on, through the region's power-on and release, and every list matched the model
+    PASS: every top output and list_key known from reset on, and every prompt list matched the model
+    PASS: the sorter_tile_tb bench on build/sorter_tile/final/sorter_tile.v, 2 runs
+    PASS: the spares of build/sorter_tile/final/sorter_tile.def follow flow/sorter_tile/spares.tsv
+    FAIL reach: clkbuf_leaf_7_clk_tap2_out is 30.8 um from the nearest always-on cluster, more than 30 um
+    FAIL: 1 fault with the spares of build/muon_sorter/final/muon_sorter.def
+
+The floorplan checks of both levels (19 items each) passed as well. Flat timing on sign-off's parasitics,
+worst figures of each mode and corner, with every register clocked and the spare flops left to each level's
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - free into gated
+     - gated into free
+     - chip insertion, skew
+   * - func, SS
+     - +46.4 ps
+     - +21.7 ps
+     - +23.1 ps
+     - +31.2 ps
+     - 481.1 ps, 58.0 ps
+   * - func, FF
+     - +214.2 ps
+     - +7.5 ps
+     - +10.1 ps
+     - +10.4 ps
+     - 285.0 ps, 26.1 ps
+   * - railoff, SS
+     - +54.7 ps
+     - +21.7 ps
+     - +23.1 ps
+     - +31.2 ps
+     - 481.1 ps, 58.0 ps
+   * - railoff, FF
+     - +212.9 ps
+     - +7.5 ps
+     - +10.1 ps
+     - +10.4 ps
+     - 285.0 ps, 24.5 ps
+   * - shift, SS
+     - +169.4 ps
+     - +21.7 ps
+     - +23.1 ps
+     - +31.2 ps
+     - 481.1 ps, 58.0 ps
+   * - shift, FF
+     - +535.9 ps
+     - +7.5 ps
+     - +10.1 ps
+     - +10.4 ps
+     - 285.0 ps, 26.1 ps
+
+Insertion from a tile's pin is at most 226.8 ps at SS (limit 350 ps). The IR sum::
+
+    the displaced region draws 15.9% of a tile's power; the top's VDD_DISP drop 2.954% is taken at that share, 0.469%
+    rail         tile %     top %     sum %      x1.25 %
+    VDD           0.147     1.741     1.887        2.359
+    VDD_DISP      0.150     0.469     0.619        0.773
+    VSS           0.177     1.379     1.557        1.946
+
+Both four-state runs pass: the power-on run (1,369 crossings, every tile's region powered up, none of its 7,368
+registers known at power-on) and the clamped run (1,100 crossings). The ``scan_out_disp`` fault of the first
+closing run is gone.
+
+The spare reach
+^^^^^^^^^^^^^^^
+
+The top's always-on spares are two rows of clusters along the spine, 23 um from the tile edges, and one
+cluster in the middle of each channel in each row. A channel runs 84 um from the core's edge to the spine,
+so the middle cluster reaches 30 um either way and leaves about 12 um at each end. The die-edge end lies
+within reach of the candidate band clusters, but the spine end is 23 um or more below the nearer spine row,
+and then up to 18 um along it. The clock tree put ``clkbuf_leaf_7_clk_tap2_out`` at (300.618, 72.900) um, in
+the channel between tiles 5 and 4, 11.6 um below the spine, 30.8 um from the nearest cluster. The flow's own
+placement report had shown it already (``3_place_spares.rpt``: 31.3 um at ``rebuffer6484``), but the flow
+does not stop on it. In the first closing run no logic cell happened to sit there (28.9 um at most).
+
+The fix puts two clusters in each channel of each row, at a quarter and three quarters of its length
+(``flow/muon_sorter/floorplan.tcl``), 12 channel clusters instead of 6: 96 more spare cells and 12 more spare
+flops at the top. The tile is unchanged.
+
+
+Expected saving against the result
+----------------------------------
+
+The specification's expected savings (power-3) against the run, chip figures in mW. The peak is sign-off's;
+the operational figures are ``make power.operational`` on the run's netlists and sign-off's TT parasitics
+(``power_results_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - expected, peak
+     - expected, operational
+     - result
+   * - the top's gates
+     - -0.14
+     - 6.12
+     - top's own cells: -3.57 at the peak, 6.03 in operation
+   * - the tiles' trees and candidate input gates
+     - 11.00
+     - 9.95
+     - eight tiles: 8.97 at the peak, 5.35 in operation
+   * - spares
+     - -0.17
+     - -0.17
+     - -0.07 at the peak in the tiles (their own group, 0.009 mW a tile); not read apart at the top
+   * - chip
+     - 10.69 (131.1 mW)
+     - 15.90 (19.49 mW)
+     - 5.40 (136.40 mW) at the peak, 11.38 (24.010 mW) in operation
+
+Both targets are met: the peak is 136.40 mW against release 2.0's 141.80 (3.8% below), and the operational
+workload 24.010 mW against 35.389 (32.2% below, target at least 15%).
+
+The spare trial
+---------------
+
+``make spare.trial SPARE_TRIAL_MODE=spares`` on a copy of the run's final top joined release 1.2's path from the
+spares nearest its two ends (``spare_a012_dff0`` of always-on cluster a012 by the register port, the BUFx12f
+spares of spine groups s000 and s001, and ``spare_l005_dff2`` of list input cluster l005; hops of 18.8, 99.7
+and 86.0 um), and routed and timed it:
+
+::
+
+    spare trial spares_spares_100: meets, wire 237.8 um, setup at SS 534.3 ps (needs 413), hold at FF 87.4 ps,
+    setup at FF 707.4 ps, hold at SS 164.9 ps, worst slew at SS 155.7 ps, 0 routing violations
+
+The nearest spares give a shorter wire than 1.2's 340 um. The full length was timed on release 2.0's top with
+new BUFx12f at the spares' 100 um spacing (453.2 ps) and on a trial top with spares (317 um, 517.7 ps), both
+in ``spare_trial.rst``.
+
+Two more DRC draws
+------------------
+
+``signoff run signoff/muon_sorter.toml --only drc --seed 2`` and ``--seed 3`` on the run's top GDS, each into its
+own folder, beside the run. Each draw covers 214 of the die's 1,066 windows of 10 um:
+
+::
+
+    run's own draw:  PASS  drc          3 of 3 items passed, 6608 s
+    seed 2:          PASS  drc          3 of 3 items passed, 1898 s
+    seed 3:          PASS  drc          3 of 3 items passed, 1758 s
+
+Between them the three draws cover 382 of the 1,066 windows, counted by the windows' centres: the draws
+overlap, 113 windows of seed 2 and 111 of seed 3 in the run's own. The tile's own sign-off drew 36 of its 80 windows. The cut spacing probe of the V4 fault below (V3, V4
+and V5 pairs under 33 nm over the whole merged GDS, a KLayout script outside the project, not a check of
+sign-off's) found none on this run's top.
+
+What failed or went unchecked
+-----------------------------
+
+* The ``VDD_DISP`` row stays open as a fault of the command, re-stated with this run's figure.
+* Sign-off's DRC at the top runs on drawn windows; the three draws of this GDS cover 382 of the die's 1,066 windows.
+* The top's own power at the peak is 3.57 mW above release 2.0's, mostly in the trees behind its gates
+  (6.81 mW of clock tree against 3.07 mW of clock network in 2.0), where the specification expected the
+  top's gates to cost about 0.14 mW at the peak. The chip meets its peak target all the same.
+* A metal-only change using the spares was not carried through sign-off's ``frozen`` check.
+* The top's spare reach (above), fixed after the run; the fixed top had no whole sign-off and no
+  ``checks.final`` in this run.
+* CI (``.ci/run`` with an empty HOME, from a clean clone of a723e00 with an empty build folder) passed its
+  14 steps in 3,485 s, beside the run's ``checks.final``; it was not run on the spare fix.
+
+Earlier closing runs
+--------------------
+
+Three closing runs came before the run of record. Each failure was fixed in a commit of its own and
+checked on its own before the next run.
+
+First closing run (tile-22 and top-53, 45647d9)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean clone of 45647d9, with two more DRC draws and
+the operational power build beside it; the top's sign-off ended 1 h 53 min in. GDS files:
 
 ::
 
@@ -29,269 +289,77 @@ operational power build that ran beside it. GDS files:
     SIGNOFF FAIL muon_sorter (not signed off): 27 passed; failed: rtl; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
     FAIL every register clocked       472 registers without a clock edge, such as spare_a000_dff0/CLK
     FAIL: flat timing, mode func, corner SS
-
-Failures and fixes
-------------------
-
-* **Top ``rtl``.** The merge unit's gates put each entry's compare, rank and select registers in a process
-  of its own, and five of those registers were unpacked arrays (``compare_data_q``, ``rank_q``,
-  ``rank_data_q``, ``select_q``, ``select_data_q``). Sign-off's RTL reader then kept each array as a
-  memory (``$mem_v2``) with a write port on every entry's gated clock, which its ``memory_map`` does not
-  lower. Synthesis and every other check read them as registers. The same cell had stopped the prover of
-  the gate bench's mutant run. The arrays are now packed. Sign-off's own read script, run on both RTLs,
-  gives five ``$mem_v2`` cells at 45647d9 and none after the fix, and ``make bench`` passes on the fixed
-  RTL (below). A synthesis and layout of the fixed top and its ``rtl`` and ``equiv`` checks were not run.
-* **Flat timing.** Each spare gate's enable is on its cluster's tie-low cell. The level's own SDC opens the
-  gate by case analysis, and sign-off at each level times the spare flops that way (its ``clocks`` and
-  ``constrained`` checks pass at both levels), but in the flat check the tie's propagated constant
-  outweighed the case analysis, so the 472 spare flops of the chip (48 a tile, 88 on the top's ``clk``)
-  had no clock edge. Every other line of the first mode and corner passed (below). The check now counts the
-  spare flops apart and leaves them to each level's sign-off, since they have no path across the tile
-  boundary.
-* **Operational power.** The power script checks that its per-level groups give report_power's rows
-  again. The 230 spare gates, whose outputs carry no clock with their enables tied low, fell out of its
-  clock group (7.154 mW against 7.224 mW of clock internal power). A clock gate now counts as clock
-  network, as report_power takes it.
-
-Flat timing before the fix, mode func at SS, on sign-off's parasitics::
-
-    ok   insertion from the tile pin  215.9 ps at u_tile6/g_input[5].held_position[11]$_DFF_P_/CLK, limit 350 ps
-    ok   insertion from the chip pin  473.1 ps at u_merge_unit/compare_data_q[7][47]$_DFF_P_/CLK, limit 590 ps
-    ok   skew over all registers      56.2 ps (late arrivals 416.9 to 473.1 ps), limit 100 ps
-    ok   setup                        worst slack 45.0 ps, TNS 0.0 ps
-    ok   hold                         worst slack 22.7 ps
-    ok   hold free to gated           worst slack 22.7 ps at u_tile3/g_candidate[1].held_cand_s1[24]$_DFF_P_/SI (47848 gated, 2170 free registers)
-    ok   hold gated to free           worst slack 39.0 ps at u_merge_unit/tx_prompt_strobe$_SDFF_PP0_/SI (47848 gated, 2170 free registers)
-    ok   hold on edge links           worst slack 228.9 ps over 1000 endpoints, at u_tile3/g_edge[0].held_address[15]$_DFF_P_/D
-
-The fixed check on the run's build (``make checks.flat_timing`` with the script of b9474c5), worst figures
-of each mode at SS and FF; every register clocked but the spare flops in each:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode, corner
-     - setup
-     - hold
-     - free into gated
-     - gated into free
-     - chip insertion, skew
-   * - func, SS
-     - +45.0 ps
-     - +22.7 ps
-     - +22.7 ps
-     - +39.0 ps
-     - 473.1 ps, 56.2 ps
-   * - func, FF
-     - +213.4 ps
-     - +8.9 ps
-     - +10.3 ps
-     - +11.3 ps
-     - 281.2 ps, 34.5 ps
-   * - railoff, SS
-     - +55.6 ps
-     - +22.7 ps
-     - +22.7 ps
-     - +39.0 ps
-     - 473.1 ps, 56.2 ps
-   * - railoff, FF
-     - +212.1 ps
-     - +8.9 ps
-     - +10.3 ps
-     - +11.3 ps
-     - 281.2 ps, 34.5 ps
-   * - shift, SS
-     - +165.7 ps
-     - +22.7 ps
-     - +22.7 ps
-     - +39.0 ps
-     - 473.1 ps, 56.2 ps
-   * - shift, FF
-     - +529.7 ps
-     - +8.9 ps
-     - +10.3 ps
-     - +11.3 ps
-     - 281.2 ps, 34.5 ps
-
-::
-
-    PASS: flat timing in every mode and corner
-
-``make checks.spares`` and ``make checks.scan`` ran on the same build beside it: the spares of both
-levels follow their plans (reach 12.8 um in the tile's always-on rows, 13.0 um in the region, 28.9 um at
-the top), and the shift passes through the tile's 14 chains and the top's 125 with the rail on and off.
-The run's own ``checks.final`` ended after 158 min 38 s of the whole run. Beside the flat timing failure
-above, the four-state run through the region's power-on failed, and the clamped four-state run did not run
-after it; the IR sum, scan shift, tile bench on the tile netlist and the spare check passed::
-
     FAIL: simulator exit 1, testbench PASS; 2028 cycles with unknown outputs, see build/checks/four_state_power_on/simulation.log
     UNKNOWN 789000 bench.dut.scan_out_disp
-    PASS: the sorter_tile_tb bench on build/sorter_tile/final/sorter_tile.v, 2 runs
 
-The unknown output is ``scan_out_disp``. The spare flops are stitched last in each chain, so the last flop
-of every displaced chain is now a spare, which no functional edge ever loads. The displaced chain leaves
-the tile through a copy of a clamp gate, so the port is 0 while the clamps are set and follows that flop
-once the region is released, unknown in simulation and an undefined constant in silicon. The always-on
-chains leave through an AND gate with ``scan_en`` and stay 0 outside shift. The fix is to take each
-displaced chain's output through an AND gate with ``scan_en`` too, after its clamp copy
-(``flow/sorter_tile/place.tcl``), or to end each displaced chain on a functional flop. The first was made
-after the run (680177c): the tile laid out with it closes (+10.7 ps setup at SS, +9.2 ps hold at FF in the
-flow's own extraction), shift through its 14 chains passes with the rail on and off, and the clamp check
-passes. The top and the four-state runs were not run on it.
+* **Top ``rtl``.** The merge unit's gates put each entry's compare, rank and select registers in a process
+  of their own, and five of those registers were unpacked arrays (``compare_data_q``, ``rank_q``,
+  ``rank_data_q``, ``select_q``, ``select_data_q``). Sign-off's RTL reader kept each array as a memory
+  (``$mem_v2``) with a write port on every entry's gated clock, which its ``memory_map`` does not lower.
+  The arrays are now packed (6da9b6b). The run of record passes ``rtl`` at the top (7 of 7).
+* **Flat timing.** Each spare gate's enable is on its cluster's tie-low cell, and in the flat check the
+  tie's propagated constant outweighed the SDC's case analysis, so the 472 spare flops of the chip had no
+  clock edge. The check now counts the spare flops apart and leaves them to each level's sign-off, whose
+  ``clocks`` and ``constrained`` checks time them (b9474c5); they have no path across the tile boundary.
+* **Operational power.** The 230 spare gates, whose outputs carry no clock with their enables tied low,
+  fell out of the power script's clock group. A clock gate now counts as clock network, as report_power
+  takes it.
+* **Four-state power-on run.** The spare flops are stitched last in each chain, so the last flop of every
+  displaced chain was a spare, which no functional edge loads, and ``scan_out_disp`` followed it once the
+  region was released. Each displaced chain's output now goes through an AND gate with ``scan_en`` after
+  its clamp copy, as the always-on chains' outputs do (680177c). The clamped run had not run after it.
+* **Spine.** The fixed RTL stopped at the route check at 79.92 um (top-54, 4 tracks over in the worst
+  gcell) and routed clean at 81.81 um (top-55), so the spine is now 81.81 um (``spine_height_2_1.rst``).
+* **DRC, seed 3.** ``--only drc --seed 3`` on top-53's GDS found one V4 spacing fault, a 30 nm gap at
+  (322.72, 84.14) um. The top reached a pin of tile 4 (M5, on the tile's edge at y = 84.51 um) from an M4
+  wire 0.4 um inside the tile's outline through a V4 of its own, 30 nm below the tile's own V4 on the same
+  pin. The tile's abstract had written the tile's cuts within 0.3 um of its edges as obstructions, so the
+  top's router could not see this one. The abstract now writes every cut within 1.1 um of the edges
+  (4afc462). A cut spacing probe in KLayout (V3, V4 and V5 pairs under 33 nm over the whole merged GDS; a
+  probe, not a sign-off check) found the one V4 pair on top-53's GDS, 28 V3 and 1 V4 on top-55's, and none
+  on top-56 (the same sources with the new abstract) or on the run of record's top. Seed 2 had passed.
 
-What the run gives
-------------------
+Second closing run (tile-23 and top-57, 5b195cf)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Sign-off's figures, release 2.0's closing run (tile-18 and top-49) in brackets:
+A clean clone of 5b195cf, with the fixes above and the request bench among the top's extra benches. The
+tile's sign-off gave SIGNOFF FAIL on ``ir`` alone, with the other 26 checks passed (setup +5.6 ps at SS,
+hold +9.2 ps at FF, 13.645 mW at the peak): ``VDD`` 0.41829% and ``VSS`` 0.43943% against 0.4%. The
+run's logs were lost with the machine's build folders; these figures are those copied from its report at
+the time.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - tile
-     - top
-   * - verdict
-     - SIGNOFF PASS, 27 checks (PASS, 27)
-     - SIGNOFF FAIL on ``rtl``, 27 passed, ``ir`` open (OPEN, 28 passed)
-   * - setup at SS, hold at FF
-     - +16.4 ps, +8.9 ps (+16.2, +7.9)
-     - +37.4 ps, +8.9 ps (+50.1, +9.5)
-   * - mean clock arrival at SS, skew
-     - 198.6 ps, 23.7 ps (183.9, 19.2)
-     - 415.1 ps at the top's registers, 35.5 ps among them
-   * - power at the windowed peak
-     - 13.564 mW (14.760): clock 3.786, registers 6.610, logic 3.169, leakage 0.030
-     - chip 135.871 mW (141.802), the top's own cells 27.357 mW (23.721): clock 7.024,
-       registers 8.157, logic 12.175, leakage 0.070
-   * - static drop
-     - VDD 0.354%, VDD_DISP 0.277%, VSS 0.307% (0.376, 0.287, 0.342)
-     - VDD 1.621%, VSS 1.331% (1.761, 1.387); VDD_DISP 3.339% as sign-off charges it (3.616)
-   * - mutants
-     - 30 of 30, control 20 of 20
-     - 29 of 30, control 18 of 20 (``mutants.rst``)
-   * - cells placed, with spares
-     - 24,445 (24,396), 384 spares
-     - 39,011 (37,140), 1,354 spares; chip 234,571 (232,308)
-   * - die
-     - 91.854 x 76.680 um (91.746 x 76.680)
-     - 406.512 x 248.940 um (the same)
-
-``make checks.ir`` on the run's sign-off reports::
-
-    the displaced region draws 15.6% of a tile's power; the top's VDD_DISP drop 3.339% is taken at that share, 0.522%
-    rail         tile %     top %     sum %      x1.25 %
-    VDD           0.354     1.621     1.974        2.468
-    VDD_DISP      0.277     0.522     0.799        0.998
-    VSS           0.307     1.331     1.639        2.048
-    PASS: every rail within 3.0% at 1.25 times the power
-
-The layout stages' own figures: the top's global route left 448 tracks over in 393 gcells, 3 in the
-worst, and routed clean; chip insertion at most 431.2 ps and 53.1 ps of skew at SS in the flow's report.
-
-Expected saving against the result
-----------------------------------
-
-The specification's expected savings (power-3) against the closing run, chip figures in mW. The peak is
-sign-off's; the operational figures are the project's script on the run's netlists and parasitics
-(``power_results_2_1.rst``).
+Both worst points lay in a cluster of clock buffers of the gate trees by (46 to 52, 22 to 27) um, about
+70 uW in a 2.7 um box, midway between two M5 supply pairs 5.4 um apart, where only the M1 and M2 rails
+carry the current. Sign-off's own drop script for the tile, run again with that run's cell powers on
+three new grids (tile-24 to tile-26 in ``README.rst``), read:
 
 .. list-table::
    :header-rows: 1
 
-   * - change
-     - expected, peak
-     - expected, operational
-     - result
-   * - the top's gates
-     - -0.14
-     - 6.12
-     - top's own cells: -3.64 at the peak, 5.98 in operation
-   * - the tiles' trees and candidate input gates
-     - 11.00
-     - 9.95
-     - eight tiles: 9.57 at the peak, 5.73 in operation
-   * - spares
-     - -0.17
-     - -0.17
-     - -0.07 at the peak in the tiles (their own group); not read apart at the top
-   * - chip
-     - 10.69 (131.1 mW)
-     - 15.90 (19.49 mW)
-     - 5.93 (135.87 mW) at the peak, 11.72 (23.674 mW) in operation
+   * - grid
+     - ``VDD``
+     - ``VSS``
+   * - tile-23: M5 pairs every 5.4 um, a ``VSS`` strap at the always-on rows' east end
+     - 0.418%
+     - 0.439%
+   * - tile-24: M5 pairs every 2.7 um
+     - 0.36%
+     - 0.23%
+   * - tile-25: as tile-24, with a ``VDD`` strap of its own command beside the border ``VSS`` strap
+     - 0.42%
+     - 0.44% (the grid generator did not draw the strap; the figures are those of the old grid)
+   * - tile-26: as tile-24, with the border strap a ``VDD`` and ``VSS`` pair of one command
+     - 0.15%
+     - 0.16%
 
-Both targets are met: the peak is 135.87 mW against release 2.0's 141.80 (4.2% below), and the
-operational workload 23.674 mW against 35.389 (33.1% below, target 15%). The operational figure is the
-fixed script's on the run's build.
+The placement was the same in all three. tile-26's grid was committed (a723e00); its tile routed clean
+with +21.46 ps of setup and +7.56 ps of hold in the flow's extraction. The top's sign-off of that run
+passed placement, structure, design, equiv (6 of 6), crossings (10 of 10), grid, rtl (7 of 7), lvs,
+parasitics, corners, electrical and slack (54 of 54) before it was stopped, since the tile had failed.
+``--only drc --seed 2`` on its top GDS (the same file as top-56's) passed on 214 of 1,066 windows.
 
-The spare trial
----------------
+Third closing run (tile-27 and top-58, a723e00)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make spare.trial SPARE_TRIAL_MODE=spares`` on a copy of the run's final top joined release 1.2's path
-from the spares nearest its two ends, a spare flop of always-on cluster a012 by the register port, two
-BUFx12f of spine groups s000 and s001 and a spare flop of list input cluster l005, and routed and timed it:
-
-::
-
-    spare trial spares_spares_100: meets, wire 228.5 um, setup at SS 553.3 ps (needs 413), hold at FF 78.1 ps,
-    setup at FF 721.2 ps, hold at SS 155.1 ps, worst slew at SS 147.0 ps, 0 routing violations
-
-The nearest spares give a shorter wire than 1.2's 340 um. The full length was timed on release 2.0's top
-with new BUFx12f at the spares' 100 um spacing (453.2 ps) and on a trial top with spares (317 um, 517.7 ps),
-both in ``spare_trial.rst``.
-
-Two more DRC draws
-------------------
-
-``signoff run signoff/muon_sorter.toml --only drc --seed 2`` and ``--seed 3`` on the run's top GDS, each
-into its own folder, beside the run. The run's own draw and each seed cover 205 of the die's 1,025
-windows of 10 um, drawn apart.
-
-::
-
-    seed 2:  PASS  drc          3 of 3 items passed, 3851 s
-    seed 3:  FAIL  drc          3 of 4 items passed, 3870 s
-                 fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (322.72, 84.14) in muon_sorter; stock blocks have none
-
-The third draw found one V4 spacing fault, a 30 nm gap between two V4 cuts at x = 322.704 to 322.728 um.
-Reading the shapes of the top's GDS there gives its cause. The top reaches a pin of tile 4 (M5, on the
-tile's edge at y = 84.51 um) from an M4 wire of its own at y = 84.096 to 84.120 um, 0.4 um inside the tile's
-outline, through a V4 of the top's. The tile has its own V4 on the same pin 30 nm above it (y = 84.150 to
-84.174 um), where its M4 wire leaves the pin. The tile's abstract near its pin edges lets the top route there
-and does not show the tile's V4 cuts, so the top's router could not see the spacing. The fix belongs in the
-tile's abstract (``flow/sorter_tile/abstract_pins.py``): an obstruction on V4, or on M4 over the pin's own
-cut, beside each pin. It was not made. How many other pins share it is not known: the three draws cover at
-most 615 of the 1,025 windows between them.
-
-The top with the fixed RTL
---------------------------
-
-The top laid out again from the fixed RTL on the run's tile (top-54, 6da9b6b) stopped at the route check
-with one gcell 4 tracks over, in the north edge band beside the merge unit, where top-50 had stopped in the
-south one::
-
-    Error: route.tcl, 98 global route leaves 908 tracks over the adjusted capacity in 812 gcells, 4 in the worst
-
-The 2.1 netlist sits at the route check's limit at 79.92 um: the closing run passed with 3 in its worst gcell
-and 448 tracks, top-50 and top-54 failed with 4. top-51 passed with the spine at 81.81 um (292 tracks, 3 in
-the worst). The fixed RTL at 81.81 um (top-55) passed with 367 tracks and 3 in the worst, and routed
-clean, so the spine is now 81.81 um, on a die 1.89 um taller (406.512 x 250.830 um), with its bump feed
-points written again. The next closing run is made at that height.
-
-What failed or went unchecked
------------------------------
-
-* The top's ``rtl`` check (above); the fixed RTL passed rtl, equiv and structure on top-55, and no whole
-  sign-off of it was run.
-* The V4 spacing fault of the third DRC draw at a tile pin, from the tile's abstract (above), not fixed.
-* ``scan_out_disp`` unknown after the region's power-on, from the spare flops at the end of the displaced
-  chains (above); fixed in the flow afterwards, and the four-state runs not run again. The clamped
-  four-state run did not run.
-* Flat timing ran only its first mode and corner in the run, and the operational power script stopped
-  before its figures; both were run again on the run's build with the fixed scripts (above).
-* The ``VDD_DISP`` row stays open as a fault of the command, re-stated with this run's figure.
-* The top's own power at the peak grew by 3.6 mW, mostly clock network (7.024 mW against 3.066), where
-  the specification expected the top's gates to cost about 0.14 mW at the peak. The breakdown by group of
-  the top at the peak was not run.
-* The request bench and the proof that answer two of the top's mutant survivors (``mutants.rst``) are not
-  yet among sign-off's benches.
-* CI was not run on this release's commits.
+Ended when the machine was shut down during the tile's sign-off, after lock to bench had passed. Its
+layouts gave the same flow figures as the run of record's.

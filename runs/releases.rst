@@ -60,8 +60,16 @@ signoff.eco`` at the tag rebuild both releases. A clean checkout of ``v1.2`` wit
 build folder rebuilt all three of release 1.2's files byte for byte before release 2.0's baseline power runs
 (``power_baseline.rst``).
 
-Release 2.1 has no tag yet. Its first closing run at 45647d9 (``release_2_1.rst``) gave these files, which
-a release will not keep, since the top's RTL changed after it:
+Release 2.1 has no tag yet. Its closing run of record at a723e00 (``release_2_1.rst``) failed the top's
+spare reach check, whose fix changes the top's layout, so a release will not keep these files:
+
+::
+
+    8dcbe707c9aec1e7fc4571fcc9fbcc15c2d9629c4f8bd37bdc90be9ed7b32ca4  sorter_tile.gds (tile-28)
+    445d45a412ebb285cc556f859b6184a656f82c4f43d520dc671c929cc49080f3  muon_sorter.gds (top-59)
+
+The first closing run at 45647d9 gave these, which a release will not keep either, since the top's RTL, the
+tile's abstract and the tile's grid changed after it:
 
 ::
 

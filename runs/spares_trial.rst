@@ -1,5 +1,5 @@
 Spare insertion trial (spare-1, spare-2)
-=======================================
+========================================
 
 The trial decided how release 2.1's spares enter the tile: placed by the flow at the floorplan, or
 instanced through an RTL wrapper. The flow's route was tried first, on a tile with the 384 spares of

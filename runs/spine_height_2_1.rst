@@ -354,7 +354,7 @@ The spares in the edge bands and the gates' trees in the merge unit are where tr
 they move, 74.52 um is the height to try again, since it passed every bar on release 2.0's netlist.
 
 The release's netlist
---------------------
+---------------------
 
 The merged 2.1 design (the tile's input gates and trees as well, tile 91.854 x 76.680 um) showed the same
 edge at 79.92 um. top-50 stopped at the route check with 858 tracks over in 751 gcells and one gcell 4
