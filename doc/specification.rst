@@ -1190,7 +1190,8 @@ pitch.
      - 36 um (spine buffers 100 um)
      - 30 um
      - always-on clusters in two rows along the spine, 23 um from the tile
-       edges, one in the middle of each channel in each row; the other types
+       edges, two in each channel of each row at a quarter and three quarters
+       of its length; the other types
        as below
 
 The reach is the greatest distance from the middle of any logic cell to the
@@ -1238,10 +1239,10 @@ three groups, and 40 buffers a group let about 40 nets cross at once, as in
      - 8
    * - top
      - ``a``
-     - ``clk``, spine grid (22) and channels (6)
-     - 28
-     - 448
-     - 56
+     - ``clk``, spine grid (22) and channels (12)
+     - 34
+     - 544
+     - 68
    * - top
      - ``s``
      - ``clk``, spine repair buffers, 4 um north of the clock trunk
@@ -1274,11 +1275,14 @@ three groups, and 40 buffers a group let about 40 nets cross at once, as in
      - 38
      - 8
 
-The tile carries 384 spares (1.6% of 24,396 cells) and the top 1,354 (3.6%
-of 37,140). Against 1.2's change this gives 32 flops for its 24, 96 NAND2 and
+The tile carries 384 spares (1.6% of 24,396 cells) and the top 1,450 (3.8%
+of 38,540, release 2.1's closing run's 38,444 cells with the 96 added in the
+channels). A channel runs 84 um from the core's edge to the spine, so a
+single cluster in its middle left the spine end of the channel out of reach.
+Against 1.2's change this gives 32 flops for its 24, 96 NAND2 and
 inverter pairs in the bands for its 72 AND gates, and 176 register block
 gates for its 165. Its 235 buffers came to about six on each of 40 nets,
-where 160 spine buffers at 100 um give three to each of 40 nets and the 86
+where 160 spine buffers at 100 um give three to each of 40 nets and the 92
 BUFx2 of the other clusters serve the short stubs.
 
 The list input registers, the register block and the register port have no

@@ -326,8 +326,10 @@ foreach inst [$block getInsts] {
 }
 spare_sites_init $keepouts
 
-# Always-on rows over the spine, and one cluster in the middle of each channel. The rows keep out of the
-# bands along the tile edges, where the list and edge wires turn and the global route is fullest.
+# Always-on rows over the spine, and two clusters in each channel of each row, at a quarter and three quarters
+# of its length. The rows keep out of the bands along the tile edges, where the list and edge wires turn and
+# the global route is fullest. One cluster in the middle of an 84 um channel left the clock buffers at its spine
+# end 30.8 um from the nearest cluster (release 2.1's closing run, reach 30 um).
 set index 0
 foreach y [list [expr {$spine_y0 + $spare_edge_clearance}] [expr {$spine_y1 - $spare_edge_clearance}]] {
   foreach point [spare_grid $core_x0 $y $core_x1 $y $spare_pitch] {
@@ -337,9 +339,11 @@ foreach y [list [expr {$spine_y0 + $spare_edge_clearance}] [expr {$spine_y1 - $s
 }
 for {set column 1} {$column < 4} {incr column} {
   set x [expr {$margin_x + $column * $tile_pitch - $channel / 2}]
-  foreach y [list [expr {($core_y0 + $spine_y0) / 2}] [expr {($spine_y1 + $core_y1) / 2}]] {
-    spare_cluster $spare_plan a $index "" $x $y $clock_net $enable_net spare_any_row ""
-    incr index
+  foreach {y0 y1} [list $core_y0 $spine_y0 $spine_y1 $core_y1] {
+    foreach share {0.25 0.75} {
+      spare_cluster $spare_plan a $index "" $x [expr {$y0 + $share * ($y1 - $y0)}] $clock_net $enable_net spare_any_row ""
+      incr index
+    }
   }
 }
 
