@@ -781,6 +781,18 @@ that decided something are listed below the table.
      - 0 (router); clean in sign-off's drc and seeds 2 and 3 (382 of 1,066 windows)
      - tile 3827.5, top 4788.9 own cells
 
+   * - top-60
+     - b43bb42's flow (two spare clusters in each channel half) on a tile of the same source, PNR_THREADS=4
+     - top stopped at the ECO stage's timing gate: -2.3 ps at SS on tile 1's scan_out_disp[1] to the port
+       scan_out_disp[3] in the flow's constraints; spare reach 28.9 um at placement and on the routed
+       database (release_2_1.rst)
+     - -2.3 (the stage's own extraction)
+     - -3.9
+     - +6.9
+     - 193 tracks, worst gcell 2
+     - 0 (router)
+     - not recorded
+
 Records
 -------
 

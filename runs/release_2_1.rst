@@ -179,6 +179,29 @@ The fix puts two clusters in each channel of each row, at a quarter and three qu
 (``flow/muon_sorter/floorplan.tcl``), 12 channel clusters instead of 6: 96 more spare cells and 12 more spare
 flops at the top. The tile is unchanged.
 
+The fixed top (top-60, b43bb42's flow on the same tile) placed its 1,450 spares in 68 clusters with 28.9 um
+at most at placement, and ``scripts/spare_check.py`` on a DEF and netlist written from its routed database
+passes (the DEF's path shortened)::
+
+    spares: 1450 cells in 68 clusters (a 34, b 16, c 2, k 4, l 8, s 4); greatest distance 28.9 um always-on, 0.0 um region, reach 30 um
+    PASS: the spares of eco_failed.def follow flow/muon_sorter/spares.tsv
+
+Its global route left 193 tracks over in 180 gcells, 2 in the worst, and it routed clean, but the flow's
+ECO stage stopped on its own timing gate::
+
+    5_eco at SS: setup -2.3 ps, hold 19.6 ps
+    Error: eco.tcl, 136 eco: timing or routing still fails after repair: setup -2.3 ps at SS
+
+The path runs from tile 1's ``scan_out_disp[1]`` (900.2 ps at SS, 671.9 ps of it the tile's clock-to-output)
+through four repair buffers to the chip port ``scan_out_disp[3]`` on the west edge, about 190 um away, against
+the 300 ps output budget of the scan ports. The flow times it in its own session, where the SDC's reference
+pin for the ``clk`` port budgets came out at ``u_merge_unit/compare_data_q[698]`` (384 ps at SS). Sign-off
+chose another pin nearer its mean of 432 ps, and read +57.9 ps on the same class of path in top-59 (tile 1's
+``scan_out_disp[0]`` to ``scan_out_disp[2]``), where the flow had read +2.6 ps. The path is at the flow's gate
+on either layout and only a placement apart. Why the flow's reference pin sits 48 ps before sign-off's mean
+was not found. A new closing run needs the gate met first, by the reason found there or by a shorter
+tile clock-to-output on the displaced chains, whose last flop is now a spare.
+
 
 Expected saving against the result
 ----------------------------------
@@ -257,8 +280,8 @@ What failed or went unchecked
   (6.81 mW of clock tree against 3.07 mW of clock network in 2.0), where the specification expected the
   top's gates to cost about 0.14 mW at the peak. The chip meets its peak target all the same.
 * A metal-only change using the spares was not carried through sign-off's ``frozen`` check.
-* The top's spare reach (above), fixed after the run; the fixed top had no whole sign-off and no
-  ``checks.final`` in this run.
+* The top's spare reach (above), fixed after the run. The fixed top (top-60) stopped at the flow's ECO
+  timing gate, 2.3 ps short on a scan output path, and had no sign-off and no ``checks.final``.
 * CI (``.ci/run`` with an empty HOME, from a clean clone of a723e00 with an empty build folder) passed its
   14 steps in 3,485 s, beside the run's ``checks.final``; it was not run on the spare fix.
 
