@@ -194,12 +194,14 @@ ECO stage stopped on its own timing gate::
 
 The path runs from tile 1's ``scan_out_disp[1]`` (900.2 ps at SS, 671.9 ps of it the tile's clock-to-output)
 through four repair buffers to the chip port ``scan_out_disp[3]`` on the west edge, about 190 um away, against
-the 300 ps output budget of the scan ports. The flow times it in its own session, where the SDC's reference
-pin for the ``clk`` port budgets came out at ``u_merge_unit/compare_data_q[698]`` (384 ps at SS). Sign-off
-chose another pin nearer its mean of 432 ps, and read +57.9 ps on the same class of path in top-59 (tile 1's
-``scan_out_disp[0]`` to ``scan_out_disp[2]``), where the flow had read +2.6 ps. The path is at the flow's gate
-on either layout and only a placement apart. Why the flow's reference pin sits 48 ps before sign-off's mean
-was not found. A new closing run needs the gate met first, by the reason found there or by a shorter
+the 300 ps output budget of the scan ports. The flow takes the budget against the SDC's reference pin as its
+own session chooses it, with SS and FF loaded, and there it came out at ``u_merge_unit/compare_data_q[698]``,
+whose clock reaches it at 384.2 ps on the capture side at SS. Sign-off times the same SDC and the same tile
+views, one corner a session and on its own extraction, and read +57.9 ps on the same class of path in top-59
+(tile 1's ``scan_out_disp[0]`` to ``scan_out_disp[2]``), where the flow had read +2.6 ps. The path sits at the
+flow's gate on either layout, a placement apart. The cause of the 55 ps between the two readings was not
+found; the reference pin chosen with two corners loaded and the two extractions are the candidates.
+A new closing run needs the gate met first, by the reason found there or by a shorter
 tile clock-to-output on the displaced chains, whose last flop is now a spare.
 
 
