@@ -200,7 +200,12 @@ whose clock reaches it at 384.2 ps on the capture side at SS. Sign-off times the
 views, one corner a session and on its own extraction, and read +57.9 ps on the same class of path in top-59
 (tile 1's ``scan_out_disp[0]`` to ``scan_out_disp[2]``), where the flow had read +2.6 ps. The path sits at the
 flow's gate on either layout, a placement apart. The cause of the 55 ps between the two readings was not
-found; the reference pin chosen with two corners loaded and the two extractions are the candidates.
+found. A probe outside the flow (a laypnr session on top-59's final database and SPEF that reads the SDC in
+func mode) chose ``u_reset_tree.rst_tile[0]`` as the reference with SS alone and with SS and FF loaded, 432.4
+ps against a mean of 432.8 ps at SS, and read +9.6 ps on that path at SS (+7.4 ps with SS alone). So the
+reference pin does not depend on the corners loaded, the ECO session chose another pin 14 ps earlier, and
+about 48 ps lie between the flow's sessions and sign-off for reasons not yet read (its extraction and its
+reading of the tile view are the next to compare).
 A new closing run needs the gate met first, by the reason found there or by a shorter
 tile clock-to-output on the displaced chains, whose last flop is now a spare.
 
