@@ -290,7 +290,8 @@ What failed or went unchecked
 * The top's spare reach (above), fixed after the run. The fixed top (top-60) stopped at the flow's ECO
   timing gate, 2.3 ps short on a scan output path, and had no sign-off and no ``checks.final``.
 * CI (``.ci/run`` with an empty HOME, from a clean clone of a723e00 with an empty build folder) passed its
-  14 steps in 3,485 s, beside the run's ``checks.final``; it was not run on the spare fix.
+  14 steps in 3,485 s, beside the run's ``checks.final``, and on b43bb42 (the spare fix) in 3,049 s, beside
+  the top-60 layout.
 
 Earlier closing runs
 --------------------
