@@ -100,6 +100,9 @@ set_max_delay 924 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # The acknowledge is synchronized into cfg_clk, and the read-data holding register is stable for a
-# cfg_clk period before cfg_rdata loads it.
+# cfg_clk period before cfg_rdata loads it. It changes only with the core acknowledge, at a serve or when the
+# synchronized request falls, and the cfg_clk side lowers the request only after the load, or at the edge
+# at which its own copy of cfg_rst_n clears cfg_ack and stops further loads. The clk copy of cfg_rst_n
+# leaves both registers alone.
 set_max_delay 924 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

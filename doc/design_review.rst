@@ -57,8 +57,9 @@ Findings
        ``cfg_clk`` side still raised ``cfg_ack`` about 18 ns later with
        ``cfg_rdata`` at 0.
      - high
-     - The core acknowledge and read-data holding registers are reset only by
-       the register port reset and cleared by the handshake. A request served
+     - The core acknowledge and read-data holding registers clear only when
+       the synchronized request falls; neither the core reset nor the ``clk``
+       copy of the register port reset clears them. A request served
        before a core reset completes with its own data, and none is served
        during one.
      - resets (core reset between the serve and ``cfg_ack``, then an access

@@ -787,8 +787,10 @@ Register accesses and resets
      - The handshake is cleared on both sides, and ``cfg_ack`` is 0 from the
        edge that the specification gives until a new request is acknowledged.
        The registers and the traffic are untouched. A request in flight may or
-       may not have been served (the order is free), and it is never
-       acknowledged, so the master repeats it after the reset. A write served
+       may not have been served (the order is free). If it was served,
+       ``cfg_ack`` may still rise for it, with its read data, at the edge that
+       first samples ``cfg_rst_n`` low or at the next. Otherwise it is never
+       acknowledged, and the master repeats it after the reset. A write served
        in this way stays in its register.
    * - request held through the end of ``cfg_rst_n``
      - The request is registered when the ``cfg_clk`` side leaves reset and is

@@ -1330,17 +1330,22 @@ While the core domain is in reset:
 * no request is served. A request still held when the reset ends is served
   after it. A request already served when the reset begins completes with the
   data it was served with, because the core acknowledge and read-data holding
-  registers are reset only by the register port reset; a write so served is
-  then undone by the reset.
+  registers clear only when the synchronized request falls; a write so served
+  is then undone by the reset.
 
-A reset of ``cfg_rst_n`` alone clears the handshake on both sides: the
-``cfg_clk`` registers, and the core acknowledge, the core copy of the request
-and the read-data holding register through a second synchronizer of
-``cfg_rst_n`` into ``clk``. No request is served while that copy is
-asserted. The registers and the traffic are untouched. ``cfg_ack`` is 0 from
-the second ``cfg_clk`` edge after the edge that first samples ``cfg_rst_n``
-low until a new request is acknowledged. ``cfg_rst_n`` must be held low for at least three
-``cfg_clk`` cycles, and ``rst_n`` for at least three ``clk`` cycles.
+A reset of ``cfg_rst_n`` alone clears the handshake on both sides. Its
+``cfg_clk`` copy clears the ``cfg_clk`` registers, and with them the request.
+A second synchronizer of ``cfg_rst_n`` into ``clk`` blocks the serve while it
+is asserted, and after it no request is served until the synchronized request
+has been seen low. The core acknowledge and the
+read-data holding register clear when the synchronized request falls, so the
+read data hold while the core acknowledge is high. The registers and the
+traffic are untouched. ``cfg_ack`` is 0 from the second ``cfg_clk`` edge after
+the edge that first samples ``cfg_rst_n`` low until a new request is
+acknowledged. The ``cfg_clk`` side is out of reset from the second ``cfg_clk``
+edge after the edge that first samples ``cfg_rst_n`` high. ``cfg_rst_n`` must
+be held low for at least three ``cfg_clk`` cycles, and ``rst_n`` for at least
+three ``clk`` cycles.
 
 The displaced region has no reset of its own other than ``ctl_disp_rst``. Its
 state after a core reset is unknown, which the clamps hide until a release.

@@ -124,7 +124,7 @@ reason = "core acknowledge from clk back into cfg_clk"
 scheme = "qualified"
 from = ["u_register_block.core_rdata"]
 modes = ["func", "railoff"]
-reason = "read data held while the core acknowledge is high, loaded into cfg_rdata on the synchronized acknowledge"
+reason = "read data held while the core acknowledge is high, loaded into cfg_rdata on the synchronized acknowledge; both clear only when the synchronized request falls, after that load or after the cfg_clk copy of cfg_rst_n has stopped it"
 
 # STRUCTURE
 [[allow]]

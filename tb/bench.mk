@@ -131,12 +131,13 @@ bench.gates.bad: $(GATE_TILE_SOURCES) $(GATE_BAD_PATCH)
 	done
 	@echo "PASS: both seeds catch $(GATE_BAD_PATCH)"; grep -m1 'outside its cycles' $(GATE_BAD_BUILD)/runs/seed=1.log
 
-# REQUEST HELD THROUGH A CORE RESET
-# Runs on the sources, where it must pass, and on a copy with request_we toggling on every cfg_clk edge
-# while a request is held, where it must fail.
+# REQUEST HELD THROUGH A CORE RESET AND READS CUT BY A REGISTER PORT RESET
+# Runs on the sources, where it must pass, and on two bad copies, where it must fail: one with request_we
+# toggling on every cfg_clk edge while a request is held, and one whose core acknowledge and read data clear
+# on the clk copy of cfg_rst_n.
 REQUEST_BENCH_BUILD = build/tb/request
 REQUEST_BENCH_FILES = $(filter-out tb/muon_sorter_tb.sv,$(BENCH_SOURCES)) tb/request_reset_tb.sv
-REQUEST_BAD_PATCH = tests/cases/bad_request_we_toggle.patch
+REQUEST_BAD_PATCHES = tests/cases/bad_request_we_toggle.patch tests/cases/bad_port_reset_clear.patch
 
 # Builds the bench from the sources $(1) into $(2) and runs it, with its verdict in $(2)/verdict.
 define request_bench_run
@@ -149,17 +150,26 @@ define request_bench_run
 	  printf '%-40s %s\n' $(2) "$$(grep -E 'checks,' $(2)/run.log || echo 'no count')"
 endef
 
-bench.request: $(REQUEST_BENCH_FILES) $(REQUEST_BAD_PATCH)
+# Builds and runs the bench on a copy of the sources with the patch $(1), in $(2).
+define request_bench_bad
+	@rm -rf $(2) && mkdir -p $(2)/src
+	@cp -r rtl tb $(2)/src/
+	@patch -p1 -s --no-backup-if-mismatch -d $(2)/src < $(1) || { echo "$(1) does not apply"; exit 1; }
+	$(call request_bench_run,$(addprefix $(2)/src/,$(REQUEST_BENCH_FILES)),$(2))
+endef
+
+bench.request: $(REQUEST_BENCH_FILES) $(REQUEST_BAD_PATCHES)
 	$(call request_bench_run,$(REQUEST_BENCH_FILES),$(REQUEST_BENCH_BUILD)/rtl)
-	@rm -rf $(REQUEST_BENCH_BUILD)/bad && mkdir -p $(REQUEST_BENCH_BUILD)/bad/src
-	@cp -r rtl tb $(REQUEST_BENCH_BUILD)/bad/src/
-	@patch -p1 -s --no-backup-if-mismatch -d $(REQUEST_BENCH_BUILD)/bad/src < $(REQUEST_BAD_PATCH) \
-	  || { echo "$(REQUEST_BAD_PATCH) does not apply"; exit 1; }
-	$(call request_bench_run,$(addprefix $(REQUEST_BENCH_BUILD)/bad/src/,$(REQUEST_BENCH_FILES)),$(REQUEST_BENCH_BUILD)/bad)
+	$(call request_bench_bad,tests/cases/bad_request_we_toggle.patch,$(REQUEST_BENCH_BUILD)/bad)
+	$(call request_bench_bad,tests/cases/bad_port_reset_clear.patch,$(REQUEST_BENCH_BUILD)/bad_port_reset)
 	@test "$$(cat $(REQUEST_BENCH_BUILD)/rtl/verdict)" = pass || { echo "FAIL: the bench fails on the sources"; exit 1; }
-	@test "$$(cat $(REQUEST_BENCH_BUILD)/bad/verdict)" = fail || { echo "FAIL: $(REQUEST_BAD_PATCH) is not caught"; exit 1; }
-	@echo "PASS: the sources pass and $(REQUEST_BAD_PATCH) is caught"; \
-	  grep -m1 'cfg_rdata expected' $(REQUEST_BENCH_BUILD)/bad/run.log
+	@test "$$(cat $(REQUEST_BENCH_BUILD)/bad/verdict)" = fail \
+	  || { echo "FAIL: tests/cases/bad_request_we_toggle.patch is not caught"; exit 1; }
+	@test "$$(cat $(REQUEST_BENCH_BUILD)/bad_port_reset/verdict)" = fail \
+	  || { echo "FAIL: tests/cases/bad_port_reset_clear.patch is not caught"; exit 1; }
+	@echo "PASS: the sources pass and both bad copies are caught"; \
+	  grep -m1 'cfg_rdata expected' $(REQUEST_BENCH_BUILD)/bad/run.log; \
+	  grep -m1 'cfg_rdata expected' $(REQUEST_BENCH_BUILD)/bad_port_reset/run.log
 
 # RELEASE COUNT RESET PROOF
 # Top mutant 96 sets the reset value of release_count_q to 1. The proof compares every port of power_control

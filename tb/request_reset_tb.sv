@@ -1,4 +1,5 @@
-// Testbench for register accesses held at the port through a core reset and served after it.
+// Testbench for register accesses held at the port through a core reset and served after it, and for reads
+// cut by a register port reset at a sweep of phases.
 module request_reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -59,8 +60,8 @@ module request_reset_tb;
   int checks = 0;
 
   initial begin
-    #(20us);
-    $display("watchdog: still running after 20 us");
+    #(60us);
+    $display("watchdog: still running after 60 us");
     $display("BENCH FAIL");
     $finish;
   end
@@ -119,6 +120,68 @@ module request_reset_tb;
     finish_access(rdata);
   endtask
 
+  // READ CUT BY A REGISTER PORT RESET
+  // The interface: a request in flight at a register port reset that was served may still be acknowledged,
+  // with its read data, at the edge that first samples cfg_rst_n low or at the next; otherwise it is never
+  // acknowledged. The monitor checks that every rise of cfg_ack during the sweep carries the register's value,
+  // and that cfg_ack is 0 from the second edge after the edge that first samples cfg_rst_n low until the
+  // port is out of reset.
+  logic        sweep_on = 1'b0;
+  logic [31:0] sweep_value = '0;
+  logic        ack_seen = 1'b0;
+  int          reset_low_edges = -1;   // cfg_clk edges since the edge that first sampled cfg_rst_n low
+  int          ack_rises = 0;
+  int          ack_late = 0;
+
+  always @(posedge cfg_clk) begin
+    reset_low_edges = !cfg_rst_n ? (reset_low_edges < 0 ? 0 : reset_low_edges + 1) : -1;
+    #(0.5ns);
+    if (sweep_on && cfg_ack === 1'b1 && !ack_seen) begin
+      ack_rises++;
+      expect_value($sformatf("cfg_ack rise %0d of the port reset sweep", ack_rises), cfg_rdata, sweep_value);
+      if (reset_low_edges >= 2) begin
+        ack_late++;
+        $display("%0.1f ns: cfg_ack rose %0d edges after the edge that first sampled cfg_rst_n low",
+                 $realtime, reset_low_edges);
+      end
+    end
+    ack_seen = cfg_ack === 1'b1;
+  end
+
+  // The read's request is first sampled at edge C0, and cfg_rst_n falls half a cfg_clk period plus
+  // shift_ns before edge C0+k, so C0+k is the edge that first samples it low. It is held low for four
+  // cfg_clk periods. The master holds the request until it sees cfg_ack, as a master that does not know of
+  // the reset would, so a request not acknowledged before the reset is held through it and served after it.
+  task automatic port_reset_read(input int k, input real shift_ns, output logic [31:0] rdata);
+    bit taken = 1'b0;
+    start_access(1'b0, ADDR_PROMPT_WEIGHTS, $urandom);
+    @(posedge cfg_clk);                                      // C0
+    fork
+      begin
+        repeat (k - 1) @(posedge cfg_clk);
+        #(cfg_period_ns * 0.5 * 1ns - shift_ns * 1ns);
+        cfg_rst_n = 1'b0;
+        #(cfg_period_ns * 4.0 * 1ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        #(1ns);
+        while (!taken) begin
+          if (cfg_ack === 1'b1 && cfg_req) begin
+            rdata = cfg_rdata;
+            taken = 1'b1;
+            cfg_req = 1'b0;
+          end else begin
+            cfg_tick();
+          end
+        end
+      end
+    join
+    while (cfg_ack !== 1'b0)
+      cfg_tick();
+    repeat (3) cfg_tick();
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] rdata;
@@ -153,8 +216,33 @@ module request_reset_tb;
       expect_value({"read of PROMPT_WEIGHTS after the read ", held}, rdata, PROMPT_WEIGHTS_RESET);
     end
 
-    $display("%0d checks, %0d errors", checks, errors);
-    if (errors != 0 || checks != 18)
+    // reads cut by a register port reset, first sampled two to seven edges after C0, at six phases of clk
+    access(1'b1, ADDR_PROMPT_WEIGHTS, 32'h0000_00A5, rdata);
+    sweep_value = 32'hA5;
+    sweep_on = 1'b1;
+    for (int k = 2; k <= 7; k++) begin
+      for (int shift = 0; shift < 6; shift++) begin
+        port_reset_read(k, shift * period_ns / 6.0, rdata);
+        expect_value($sformatf("read of PROMPT_WEIGHTS with cfg_rst_n first sampled at C0+%0d, shift %0d", k, shift),
+                     rdata, 32'hA5);
+      end
+    end
+    sweep_on = 1'b0;
+    access(1'b0, ADDR_PROMPT_WEIGHTS, $urandom, rdata);
+    expect_value("read of PROMPT_WEIGHTS after the port reset sweep", rdata, 32'hA5);
+    checks++;
+    if (ack_late != 0) begin
+      errors++;
+      $display("%0d acknowledges rose two or more edges after the edge that first sampled cfg_rst_n low", ack_late);
+    end
+    checks++;
+    if (ack_rises < 36) begin
+      errors++;
+      $display("%0d acknowledges in the port reset sweep, fewer than its 36 reads", ack_rises);
+    end
+
+    $display("%0d checks, %0d errors, %0d acknowledges in the port reset sweep", checks, errors, ack_rises);
+    if (errors != 0 || checks != 18 + 36 + ack_rises + 3)
       $display("BENCH FAIL");
     else
       $display("BENCH PASS");

@@ -90,19 +90,22 @@ module register_block
 
   // HANDSHAKE
   // A request is served only after the synchronized request has been seen
-  // low since the last serve or port reset. This keeps a request that the
-  // port reset cut off, but that is still in the synchronizer, from being served.
+  // low, outside the port reset, since the last serve or port reset. This keeps
+  // a request that the port reset cut off, but that is still in the
+  // synchronizer, from being served.
+  // The port reset only blocks and disarms the serve here. The acknowledge and
+  // the read data clear together when the synchronized request falls, which the
+  // cfg_clk side causes after it has loaded cfg_rdata or with its own copy of
+  // the reset, so the read data hold while the acknowledge is high.
   assign serve = request_sync & request_armed_q & ~rst & ~port_rst;
 
   always_ff @(posedge clk) begin
-    if (port_rst) begin
+    if (!request_sync) begin
+      request_armed_q <= ~port_rst;
+      core_ack <= 1'b0;
+      core_rdata <= '0;
+    end else if (port_rst) begin
       request_armed_q <= 1'b0;
-      core_ack <= 1'b0;
-      core_rdata <= '0;
-    end else if (!request_sync) begin
-      request_armed_q <= 1'b1;
-      core_ack <= 1'b0;
-      core_rdata <= '0;
     end else if (serve) begin
       request_armed_q <= 1'b0;
       core_ack <= 1'b1;
