@@ -506,7 +506,8 @@ before W left it, so a change made at W itself is seen by the next read.
      - 0
      - read
      - 1
-     - the clamps are set in the tiles
+     - the clamps are set in the tiles. ``scan_disp_off`` does not show in
+       STATUS.
    * - 
      - 
      - RELEASING

@@ -332,7 +332,8 @@ A cancelled release leaves nothing pending in the top or the tiles, so the
 next write of 0 starts a whole new sequence from its own serve edge.
 
 STATUS.CLAMPED and STATUS.RELEASING are the top's copy of the same rule, and
-change at the same edges as the tiles' clamps.
+change at the same edges as the tiles' clamps. ``scan_disp_off`` does not show
+in STATUS.
 
 Power plan (new in 2.0)
 -----------------------
@@ -867,7 +868,9 @@ With scan_en high outside shift
 
 While ``scan_en`` is 1 and the chains are not shifting, every gate is open
 and the gated registers load in every cycle. Each stage is still read one
-edge after its crossing loaded it, and the lists do not change. The parameter
+edge after its crossing loaded it, and the lists do not change. The clamps
+then follow ``scan_disp_off`` alone (Scan), so with ``scan_disp_off`` at 0 the
+displaced lists pass whatever DISP_OFF holds. The parameter
 port registers then follow ``par_*`` in every cycle. This is correct only
 because the top changes the active set at accepted strobes, which are at
 least two cycles apart.
