@@ -10,6 +10,9 @@ file mkdir $eco_dir
 
 # EXTRACTED TIMING AFTER ROUTING
 read_extracted_parasitics $eco_dir/5_route.spef
+# The functional constraints are read again on the extracted parasitics, before the setup repair and again
+# before the final gate.
+read_functional_constraints $eco_dir/5_route.spef
 report_stage 5_eco_before
 report_corner_slacks 5_eco_before
 
@@ -109,12 +112,46 @@ check_antennas -report_file [file join $report_dir 5_eco_antennas.rpt]
 
 # EXTRACTED TIMING AFTER REPAIR
 read_extracted_parasitics $eco_dir/5_eco.spef
+read_functional_constraints $eco_dir/5_eco.spef
 report_stage 5_eco
+
+# SETUP AT OUTPUT PORTS
+# An output's budget counts from the clock arrival at the SDC's reference pin. laypnr times that pin's clock
+# with the early derate and credits the path's shared clock buffers, while openroad, whose timer sign-off
+# runs, times it late and gives no credit. On one layout of the top, tile 6's scan_out_disp[0] to the port
+# scan_out_disp[12] read -2.2 ps here and +37.9 ps in sign-off's slack check; in release 2.1's closing run
+# that class of path read +2.6 ps here and +57.9 ps in sign-off. A setup miss of at most port_miss_allowance
+# whose endpoints are all output ports is therefore left to sign-off's timing and listed in
+# 5_eco_port_misses.rpt; every other miss stops here.
+set port_miss_allowance 20.0
+proc failing_setup_endpoints {corner} {
+  with_output_to_variable text [list report_checks -path_delay max -corner $corner -format end \
+    -group_path_count 100000 -slack_max 0]
+  set endpoints {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s.*\s(-[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name slack]} {
+      lappend endpoints $name
+    }
+  }
+  return $endpoints
+}
+
 set misses {}
+set port_misses {}
 dict for {corner pair} [report_corner_slacks 5_eco] {
   lassign $pair setup hold
   if {$setup < 0} {
-    lappend misses [format "setup %.1f ps at %s" $setup $corner]
+    set endpoints [failing_setup_endpoints $corner]
+    set others [lmap name $endpoints {
+      if {[llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "output"} continue
+      set name
+    }]
+    if {[llength $endpoints] && ![llength $others] && $setup >= -$port_miss_allowance} {
+      lappend port_misses [format "setup %.1f ps at %s on %d output ports (%s)" $setup $corner \
+        [llength $endpoints] [join [lrange $endpoints 0 3] ", "]]
+    } else {
+      lappend misses [format "setup %.1f ps at %s" $setup $corner]
+    }
   }
   if {$hold < 0} {
     lappend misses [format "hold %.1f ps at %s" $hold $corner]
@@ -127,6 +164,13 @@ foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta
   if {$count > 0} {
     lappend misses "$count pins over their $kind limit"
   }
+}
+
+set channel [open [file join $report_dir 5_eco_port_misses.rpt] w]
+puts $channel [join $port_misses \n]
+close $channel
+foreach miss $port_misses {
+  puts "eco: left to sign-off's timing: $miss"
 }
 
 # A failed repair is kept under another name, so that make never takes it for a finished stage.

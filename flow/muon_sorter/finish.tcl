@@ -25,6 +25,8 @@ write_verilog [file join $final_dir muon_sorter.v]
 
 # TIMING AFTER ROUTE
 read_extracted_parasitics [file join $final_dir muon_sorter.spef]
+# The port budgets' reference register is picked again on the extracted parasitics, as in the ECO stage.
+read_functional_constraints [file join $final_dir muon_sorter.spef]
 report_stage 6_final
 report_corner_slacks 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir 6_final_electrical.rpt]

@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # PLACED TIMING
 # Routing does not recover more than about 5% of the period, so a worse start stops here.
 estimate_parasitics -placement
+read_functional_constraints -placement
 set placed_slack [worst_slack_ps max]
 if {$placed_slack < -46.0} {
   error "placed setup slack $placed_slack ps is below -46 ps"
@@ -19,6 +20,7 @@ set_layer_adjustments
 set congestion_report [file join $report_dir 5_route_congestion.rpt]
 global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
+read_functional_constraints -global_routing
 report_stage 5_global_route
 
 global_route -start_incremental

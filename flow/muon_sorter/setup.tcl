@@ -58,6 +58,22 @@ proc set_layer_adjustments {} {
   set_global_routing_layer_adjustment M3-M7 0.25
 }
 
+# FUNCTIONAL CONSTRAINTS ON THE STAGE'S PARASITICS
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is
+# read. open_stage reads it before any wire has parasitics, so once a stage has estimated or extracted them
+# the SDC is read again, and the parasitics after it, so that the output loads are annotated. parasitics
+# is -placement or -global_routing for an estimate, or a SPEF file.
+proc read_functional_constraints {parasitics} {
+  set ::SIGNOFF_MODE func
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+  if {$parasitics in {-placement -global_routing}} {
+    estimate_parasitics $parasitics
+  } else {
+    read_spef $parasitics
+  }
+}
+
 proc read_stage {name} {
   open_stage $name
   set_wire_values
