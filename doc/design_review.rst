@@ -436,7 +436,7 @@ tile's trees behind its gates, on a new base-layer spin with release 2.0's
 function. Its plan was reviewed from the requirements, the plan and release
 2.0's design and records, and was fixed for all four findings. R-8 was found
 in the project's own documents at the same time. The runs that cover them
-are release 2.1's closing run of record (tile-28 and top-59, ``runs/release_2_1.rst``) and the runs named in each row.
+are release 2.1's closing run of record (tile-29 and top-65, ``runs/release_2_1.rst``) and the runs named in each row.
 
 .. list-table::
    :header-rows: 1

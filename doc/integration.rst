@@ -12,17 +12,20 @@ document derives the pin placement, the bump plan and the budgets. These
 notes give what the chip integration needs to place, feed, time and program
 the die.
 
-Release 2.1 has the function of release 2.0. It carries spare cells at both
-levels for a later change in metal alone, clocks the top's list input and
-merge registers and the tile's candidate input registers through clock gates,
-and rebuilds the tile's trees behind its gates. Every figure in these notes
-comes from release 2.1's closing run (a723e00, tile-28 and top-59 in
-``runs/README.rst``), a whole ``make signoff`` from a clean checkout with an
-empty build folder (``runs/release_2_1.rst``). Layout figures are read from its
-final DEF files and the flow's final reports, power and drop from its sign-off
-reports, and check results from its ``make checks.final``. Earlier releases
-are rebuilt from their commits (``runs/releases.rst``), each with its own copy
-of these notes.
+Release 2.1 has the function of release 2.0, with the register port reset
+mended so that a read acknowledged as ``cfg_rst_n`` is sampled carries its
+data (interface document). It carries spare cells at both levels for a later change in metal
+alone, clocks the top's list input and merge registers and the tile's
+candidate input registers through clock gates, and rebuilds the tile's trees
+behind its gates. Every figure in these notes comes from release 2.1's closing
+run on 564c30f (tile-29 and top-65 in ``runs/README.rst``), a whole
+``make signoff`` from a clean checkout with an empty build folder
+(``runs/release_2_1.rst``). Its tile layout is byte for byte that of tile-28
+in the release's earlier closing run, so the tile's figures are unchanged.
+Layout figures are read from the run's final DEF files and the flow's final
+reports, power and drop from its sign-off reports, and check results from its
+``make checks.final``. Earlier releases are rebuilt from their commits
+(``runs/releases.rst``), each with its own copy of these notes.
 
 Hand-off views
 --------------
@@ -31,7 +34,8 @@ Hand-off views
 ``build/handoff/sorter_tile`` and ``build/handoff/muon_sorter``. Each folder
 holds ``MANIFEST.sha256`` (checked with ``sha256sum -c``) and ``COMMIT``, the
 source commit as ``git describe`` gives it. In the closing run both folders'
-``COMMIT`` reads ``v2.0-82-ga723e00f6135``.
+``COMMIT`` reads ``564c30fa8bbd``, the bare commit, since the checkout held
+no tag.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +120,10 @@ the files name these pins:
        register), for every port
    * - top
      - func, railoff, shift
-     - ``u_reset_tree.rst_tile[0]$_DFF_P_/CLK`` (reset tree register) for the
-       ``clk`` ports, ``u_register_port.request_wdata[1]$_DFFE_PP_/CLK`` for
-       the ``cfg_clk`` ports
+     - ``u_list_input0.entry_data[92]$_DFF_P_/CLK`` (list input register)
+       for the ``clk`` ports,
+       ``u_register_port.request_addr[3]$_DFFE_PP_/CLK`` for the ``cfg_clk``
+       ports
 
 In railoff the region's clock gate is held off, so the region's 921 flops,
 eight spares among them, leave the tile's mean and its reference moves. The
@@ -139,8 +144,8 @@ Pins
 ----
 
 Signal pins lie on the die edges only. The table gives the map as read from
-the closing run's final DEF, with positions along the edge from the die's
-south-west corner.
+top-65's final DEF, with positions along the edge from the die's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +210,9 @@ and M6 within the spine band. 932 of the 5,256 ``rx`` pins stand up to
 works out.
 
 The tile is 91.9 x 76.7 um. Its pins are on M5, two tracks apart, at the
-positions below, read from the tile's final DEF of the same run. In the
-south row the tiles are mirrored about the x axis, so their north edge faces
-the die's south edge and the x positions stay as below.
+positions below, read from tile-29's final DEF. In the south row the tiles are
+mirrored about the x axis, so their north edge faces the die's south edge and
+the x positions stay as below.
 
 .. list-table::
    :header-rows: 1
@@ -286,11 +291,11 @@ enable is ``scan_en`` (for the candidate gates of reset flops, ``scan_en`` or
 the tile's internal reset). While ``scan_en`` is 1 every gate is open and the
 gated registers load in every cycle. The lists and register reads do not
 change then, but the gates save power only while ``scan_en`` is 0. The spare
-flops (48 a tile, 96 at the top) sit behind spare gates whose enables are
+flops (48 a tile, 108 at the top) sit behind spare gates whose enables are
 tied low, and clock only in shift.
 
-The flow's final stage reports the tree on its own extraction. In the
-closing run it gives:
+The flow's final stage reports the tree on its own extraction. For top-65 and
+tile-29 it gives:
 
 .. list-table::
    :header-rows: 1
@@ -300,39 +305,38 @@ closing run it gives:
      - SS
      - FF
    * - chip pin to the tile clock pins
-     - 206.8 to 213.6 ps
-     - 126.7 to 132.1 ps
+     - 210.4 to 212.1 ps
+     - 129.4 to 130.2 ps
    * - chip pin to the tiles' flops
-     - 389.0 to 433.1 ps
-     - 239.4 to 269.7 ps
+     - 392.5 to 431.5 ps
+     - 242.1 to 267.8 ps
    * - chip pin to the spine's flops
-     - 411.2 to 448.3 ps
-     - 228.0 to 260.7 ps
+     - 399.9 to 431.1 ps
+     - 227.2 to 254.6 ps
    * - skew over every flop of the chip
-     - 59.2 ps
-     - 41.7 ps
+     - 39.0 ps
+     - 40.6 ps
    * - mean arrival at the top's own registers
-     - 432.8 ps
-     - 250.9 ps
+     - 418.9 ps
+     - 242.4 ps
    * - tile pin to the tile's flops, in the tile's own run
      - 197.5 to 223.7 ps
      - 117.9 to 137.9 ps
 
 Sign-off reads the same trees on its own extraction. The tile's sign-off
 gives a mean of 206.6 ps from the tile pin at SS and 25.4 ps of skew, and the
-top's gives a mean of 432.1 ps at SS and 251.5 ps at FF at the top's own
-registers, with 33.6 ps of skew among them. The ``cfg_clk`` tree reaches its
-68 registers, eight of them spares, at a mean of 91.6 ps at SS.
+top's gives a mean of 417.5 ps at SS and 242.6 ps at FF at the top's own
+registers, with 33.8 ps of skew among them. The ``cfg_clk`` tree reaches its
+68 registers, eight of them spares, at a mean of 88.9 ps at SS.
 
 The project's flat timing check times both levels together on sign-off's
-parasitics. In the functional mode at SS it reads at most 481.1 ps from the
-chip pin to any flop, 226.8 ps from a tile's pin to its flops and 58.0 ps of
+parasitics. In the functional mode at SS it reads at most 465.2 ps from the
+chip pin to any flop, 226.8 ps from a tile's pin to its flops and 41.0 ps of
 skew, setup +46.4 ps and hold +21.7 ps, and the worst hold between gated and
-free registers +23.1 ps (free into gated) and +31.2 ps (gated into free). At
-FF it reads 285.0 ps, 141.4 ps and 26.1 ps, hold +7.5 ps, and +10.1 ps and
+free registers +23.1 ps (free into gated) and +32.1 ps (gated into free). At
+FF it reads 285.2 ps, 141.3 ps and 38.5 ps, hold +7.5 ps, and +10.1 ps and
 +10.4 ps between gated and free registers. Every mode gives the same hold
-figures, and the check passes in every mode and corner
-(``runs/release_2_1.rst``).
+figures, and the check passes in every mode and corner.
 
 The chip's port budgets below count from the mean arrival at the top's own
 registers, so the link receivers and serializers must be clocked from a tree
@@ -599,23 +603,23 @@ parasitics, over the bench's workload run from its first to its last crossing
      - 3.179
      - 0.033
    * - top without its tiles
-     - 27.289
-     - 6.883
-     - 8.269
-     - 12.137
-     - 0.072
+     - 27.779
+     - 7.006
+     - 8.154
+     - 12.620
+     - 0.076
    * - chip (eight tiles and the top)
-     - 136.403
-     - 37.376
-     - 61.461
-     - 37.566
-     - 0.339
+     - 136.893
+     - 37.498
+     - 61.346
+     - 38.049
+     - 0.344
 
 The chip's total is the top's sign-off figure, which counts every tile at
 the 13.639 mW of the tile's own run, and its groups are the sums of eight
 tiles and the top. The clock network, register and combinational groups add
 up to the total and include the leakage, which the last column gives apart.
-The chip's total is 3.8% below release 2.0's 141.80 mW on the same window.
+The chip's total is 3.5% below release 2.0's 141.80 mW on the same window.
 
 The limit is 3% static drop on each rail at 1.25 times the workload's power.
 The drops of the two levels add and scale with the current, so we share the
@@ -636,7 +640,7 @@ them. Both levels are read at the power above.
      - ``VDD`` 0.147%, ``VDD_DISP`` 0.150%, ``VSS`` 0.177% (tile sign-off)
    * - top, ``VDD`` and ``VSS``
      - 2.0%
-     - ``VDD`` 1.741%, ``VSS`` 1.379% (top sign-off)
+     - ``VDD`` 1.741%, ``VSS`` 1.384% (top sign-off)
    * - top, ``VDD_DISP``
      - 2.0%
      - 2.954% as the command charges it (see below)
@@ -730,13 +734,13 @@ release 2.1, so this table has not been run.
 Not checked or not met
 ----------------------
 
-The design is not signed off. In release 2.1's closing run the tile's
-sign-off passes (SIGNOFF PASS, 27 checks passed and 7 not applicable to the
-tile). The top's ends SIGNOFF OPEN, with 28 checks passed, 5 not applicable
-and its ``ir`` check open on the one row in ``signoff/pending``: the sign-off
-command's ``VDD_DISP`` drop at the top (2.954%), which charges each tile's
-whole power to the net. The static IR drop document gives the project's
-figure in its place.
+The design is not signed off. In release 2.1's closing run on 564c30f the
+tile's sign-off (tile-29) passes (SIGNOFF PASS, 27 checks passed and 7 not
+applicable to the tile). The top's (top-65) ends SIGNOFF OPEN, with 28 checks
+passed, 5 not applicable and its ``ir`` check open on the one row in
+``signoff/pending``: the sign-off command's ``VDD_DISP`` drop at the top
+(2.954%), which charges each tile's whole power to the net. The static IR drop
+document gives the project's figure in its place.
 
 These views and properties are handed over without a check of their own:
 

@@ -1278,9 +1278,8 @@ three groups, and 40 buffers a group let about 40 nets cross at once, as in
      - 38
      - 8
 
-The tile carries 384 spares (1.6% of 24,396 cells) and the top 1,450 (3.8%
-of 38,540, release 2.1's closing run's 38,444 cells with the 96 added in the
-channels). A channel runs 84 um from the core's edge to the spine, so a
+The tile carries 384 spares (1.6% of 24,396 cells) and the top 1,450 (3.5%
+of the 41,702 cells placed in release 2.1's closing run, top-65). A channel runs 84 um from the core's edge to the spine, so a
 single cluster in its middle left the spine end of the channel out of reach.
 Against 1.2's change this gives 32 flops for its 24, 96 NAND2 and
 inverter pairs in the bands for its 72 AND gates, and 176 register block

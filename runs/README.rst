@@ -793,12 +793,73 @@ that decided something are listed below the table.
      - 0 (router)
      - not recorded
 
+   * - top-61
+     - 52835a9 (the register port mend) with the ECO and finish stages reading the constraints again on
+       their extracted parasitics, uncommitted; tile of the same source as tile-28, PNR_THREADS=4
+     - top stopped at the route stage's placed timing gate: -47.1 ps against -46 ps, with the port budgets'
+       reference pin picked before any wire had parasitics (the clock tree stage's own report read -40.5 ps)
+       (register_port_reset.rst)
+     - -47.1 (placement estimate)
+     - not recorded
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+
+   * - top-62
+     - as top-61, with the route stage reading the constraints again on its estimates (564c30f's reading)
+     - top stopped at the ECO stage's timing gate: -2.2 ps at SS on tile 6's scan_out_disp[0] to the port
+       scan_out_disp[12], the one failing endpoint (register_port_reset.rst)
+     - -2.2 (the stage's own extraction)
+     - -2.2
+     - +9.8
+     - not recorded
+     - 0 (router)
+     - not recorded
+
+   * - top-63
+     - as top-62, with the 425 scan output nets kept to M6-M7 by set_net_routing, not kept
+     - top stopped at the ECO stage's timing gate, -10.1 ps at SS on the same path
+     - -10.1 (the stage's own extraction)
+     - -29.5
+     - +9.2
+     - not recorded
+     - 0 (router)
+     - not recorded
+
+   * - top-64
+     - as top-62, with the ECO gate leaving setup misses of up to 20 ps at output ports to sign-off
+       (564c30f's flow but for the wording of comments)
+     - 6_final, GDS; sign-off ``--only slack``: 54 of 54 items, setup +37.9 ps on scan_out_disp[12] at SS,
+       hold +9.7 ps (register_port_reset.rst)
+     - +37.9 (sign-off); -2.2 in the stage's own extraction
+     - not recorded
+     - +9.7 (sign-off)
+     - 168 tracks in 158 gcells, worst gcell 2
+     - 0 (router)
+     - not recorded
+
+   * - tile-29, top-65
+     - 564c30f, clean checkout
+     - 6_final, GDS, views, hand-off; release 2.1's closing run of record (release_2_1.rst): tile SIGNOFF
+       PASS (GDS byte for byte tile-28's), top SIGNOFF OPEN on the VDD_DISP row alone; every project check
+       passed; sign-off DRC seeds 2 and 3 clean; CI passed beside it
+     - tile +17.6, top +37.9 (sign-off); flat +46.4 at func SS (script); the top's ECO stage -2.2 on
+       scan_out_disp[12], left to sign-off
+     - 0
+     - tile +7.5, top +9.7 (sign-off); flat +7.5 at FF (script)
+     - top 168 tracks in 158 gcells, worst gcell 2
+     - 0 (router); clean in sign-off's drc and seeds 2 and 3
+     - tile 3827.5, top 5048.9 own cells
+
 Records
 -------
 
-* ``release_2_1.rst``: release 2.1's closing run of record (tile-28 and top-59) and the three before it,
-  the expected savings against the results, the spare trial, the report lines, the spare reach fault and
-  its fix, what failed or went unchecked.
+* ``release_2_1.rst``: release 2.1's closing run of record (tile-29 and top-65), the fourth closing run
+  (tile-28 and top-59) with the expected savings, the spare trial, the spare reach fault and its fix, and
+  the three runs before it, with what failed or went unchecked.
+* ``register_port_reset.rst``: the register port reset mend and its test, top-61 to top-64, and why the
+  flow and sign-off read the output ports' budgets apart.
 * ``power_reading_2_1.rst``: power-3, release 2.0's power read apart at both workloads, and the script
   that reads it.
 * ``tile_tree_2_1.rst``: tree-1 to tree-4 and trial-1 to trial-3, the tile's gate trees and the candidate

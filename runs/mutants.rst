@@ -639,3 +639,12 @@ Of the first closing run's three survivors at the top, its ``mutants.csv`` gives
 No mutant survives at either level in this draw. The tile's draw set aside its mutant 1, as in the first
 closing run. By the designs' own bench alone, without the extra benches, sign-off reads 86.7% and 65.0% at
 the tile and 100.0% and 80.0% at the top.
+
+Release 2.1 closing run of record (tile-29 and top-65)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The closing run on 564c30f, with the register port mend and the port reset sweep in the request bench, gave
+the same report lines at both levels as the run above: 30 of 30 and 20 of 20 caught at each level, the
+tile's mutant 1 and 21 of the top's set aside by rule and redrawn, and one top control mutant proved
+equivalent. By the designs' own bench alone sign-off again reads 86.7% and 65.0% at the tile and 100.0% and
+80.0% at the top. No mutant survives.

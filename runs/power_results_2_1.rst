@@ -1,9 +1,14 @@
 Power of release 2.1 against release 2.0 (power-4)
 ==================================================
 
-Release 2.1's figures are those of its closing run (tile-28 and top-59, a723e00, ``release_2_1.rst``), and
-its first closing run's (tile-22 and top-53, 45647d9) stand beside some of them. Release 2.0's are those of
-its closing run (``power_results.rst``, ``power_reading_2_1.rst``).
+Release 2.1's figures below are those of its fourth closing run (tile-28 and top-59, a723e00,
+``release_2_1.rst``), and its first closing run's (tile-22 and top-53, 45647d9) stand beside some of them.
+Release 2.0's are those of its closing run (``power_results.rst``, ``power_reading_2_1.rst``).
+
+The closing run of record (tile-29 and top-65, 564c30f) has the same tile layout, so its tile figures are
+the same. Sign-off read the chip at 136.893 mW at the peak (3.5% below release 2.0's 141.802), the top's own
+cells at 27.779 mW (clock 7.006, registers 8.154, combinational 12.620, leakage 0.076), and
+``make power.operational`` read 24.121 mW (31.8% below 35.389). The breakdown by group was not run on it.
 
 Peak workload
 -------------

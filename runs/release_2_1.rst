@@ -1,14 +1,119 @@
-Release 2.1 closing run (tile-28 and top-59)
-============================================
+Release 2.1 closing runs
+========================
 
-Release 2.1 is not closed. Its closing run of record gave the tile SIGNOFF PASS and the top SIGNOFF OPEN on
+Run of record (tile-29 and top-65, 564c30f)
+-------------------------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean clone of 564c30f in a new folder, with an empty
+build folder, on 15 cores (signoff 1.6d), started at 18:32 UTC. It carries the register port mend
+(``register_port_reset.rst``), the top's spare clusters of b43bb42 and the flow's reading of the port budgets
+on each stage's parasitics. Every layout was built from the sources. The tile's GDS is byte for byte tile-28's,
+and its sign-off passed again. The top's sign-off ended about 1 h 30 min in and ``checks.final`` at 2 h 4 min,
+with CI, the operational power run, the spare trial and two more DRC draws beside it. GDS files::
+
+    8dcbe707c9aec1e7fc4571fcc9fbcc15c2d9629c4f8bd37bdc90be9ed7b32ca4  build/sorter_tile/final/sorter_tile.gds
+    16c83554a9342a911c7f142b96b274bb0c99349bfa24d30cbd4d5b7484eeb3d8  build/muon_sorter/final/muon_sorter.gds
+
+The report lines::
+
+    SIGNOFF PASS sorter_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  slack        54 of 54 items passed, 391 s
+    OPEN  ir           2 of 3 items passed, 2357 s
+            fail drop/VDD_DISP: 2.954 % (at most 2), 20.7 mV at u_tile3 (381.969, 189.897) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 3667 s
+    SIGNOFF OPEN muon_sorter (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is open on the pending ``VDD_DISP`` row alone, with the same tool reason as in every release. The
+row was tried again and is re-stated in ``signoff/pending``. ``--record`` wrote both levels' figures into
+``runs/signoff.csv``. Sign-off's figures against the fourth closing run (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-65
+     - top-59
+   * - setup at SS, hold at FF (sign-off)
+     - +37.9 ps (``scan_out_disp[12]``), +9.7 ps
+     - +27.7 ps, +9.2 ps
+   * - peak power, chip and the top's own cells
+     - 136.893 mW, 27.779 mW
+     - 136.403 mW, 27.289 mW
+   * - static drop VDD, VSS
+     - 1.741%, 1.384%
+     - 1.741%, 1.379%
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - top cells placed, spares, cell area
+     - 41,702, 1,450, 5,048.9 um2
+     - 38,444, 1,354, 4,788.9 um2
+   * - synthesized top cells
+     - 15,888
+     - 15,821
+
+The top's cell area grew by 260 um2. Hold repair added 3,898 buffers in the clock tree stage, 2,027 in the
+route stage and 1,105 in the ECO stage's three modes. Top-59's logs were not kept, so the share that comes
+from the reference pin now picked on each stage's parasitics was not measured. The flow's own figures: the
+ECO stage read -2.2 ps at SS on ``scan_out_disp[12]``, its one failing endpoint, and left it to sign-off
+(``5_eco_port_misses.rpt``). Hold was +9.8 ps, and the detailed router left no violation.
+
+The project's checks (``make checks.final``) all passed: bumps, clamp structure (130 crossing nets),
+floorplan (19 items at each level), SLVT (tile 8.12%, top 8.32%, chip 8.15%), views (13 items at each level),
+flat timing in every mode and corner, the IR sum, scan shift through 14 and 125 chains with the rail on and
+off, both four-state runs (power-on: 8 of 8 tiles, 0 of 7,368 region registers known at power-on; clamped:
+1,100 of 1,100 crossings matched), the tile bench on the tile netlist (2 runs) and both levels' spares. Flat
+timing, worst of each figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - hold free to gated, gated to free
+     - chip insertion, skew
+   * - func SS
+     - +46.4 ps
+     - +21.7 ps
+     - +23.1 ps, +32.1 ps
+     - 465.2 ps, 41.0 ps
+   * - func FF
+     - +207.9 ps
+     - +7.5 ps
+     - +10.1 ps, +10.4 ps
+     - 285.2 ps, 38.5 ps
+
+The IR sum at 1.25 times the peak::
+
+    rail         tile %     top %     sum %      x1.25 %
+    VDD           0.147     1.741     1.888        2.360
+    VDD_DISP      0.150     0.469     0.619        0.773
+    VSS           0.177     1.384     1.562        1.952
+
+The top's spares: ``1450 cells in 68 clusters (a 34, b 16, c 2, k 4, l 8, s 4); greatest distance 28.9 um
+always-on``, reach 30 um. Beside the run:
+
+* Operational power (``make power.operational``): 24.121 mW, 31.8% below release 2.0's 35.389 mW.
+* Spare trial (``make spare.trial SPARE_TRIAL_MODE=spares``): ``meets, wire 263.5 um, setup at SS 508.4 ps
+  (needs 413), hold at FF 93.2 ps``, 0 routing violations.
+* DRC seeds 2 and 3 (``signoff run --only drc --seed N``): both passed, 214 windows each. Their union with
+  the run's own draw was not counted for this GDS.
+* CI (``.ci/run``, empty HOME, clean clone of 564c30f): 14 steps passed in 2,082 s.
+
+Not run on this layout: the cut spacing probe, the group breakdown of the peak (``make power.breakdown``),
+and sign-off's ``--release`` run, since nothing may be open under it.
+
+Fourth closing run (tile-28 and top-59, a723e00)
+------------------------------------------------
+
+This run gave the tile SIGNOFF PASS and the top SIGNOFF OPEN on
 the pending ``VDD_DISP`` row alone, and the project's checks passed but one: the top's spare check found a
 clock buffer 30.8 um from the nearest always-on spare cluster, where the specification allows 30 um. The
-fix, a second spare cluster in each half of each channel, is in a later commit and needs a new closing run.
-No ``v2.1`` tag was set.
+fix, a second spare cluster in each half of each channel, went into b43bb42.
 
 The run
--------
+^^^^^^^
 
 ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean clone of a723e00 in a new folder, with an empty
 build folder and no copied build, on 15 cores (signoff 1.6d), started at 20:47 UTC. Every layout was built from
@@ -34,7 +139,7 @@ in ``signoff/pending`` with this run's figure. ``--record`` wrote the figures of
 ``runs/signoff.csv``.
 
 What the run gives
-------------------
+^^^^^^^^^^^^^^^^^^
 
 Sign-off's figures, release 2.0's closing run (tile-18 and top-49) in brackets:
 
@@ -78,7 +183,7 @@ The layout stages' own figures: the tile's final report +21.5 ps of setup and +7
 route left 299 tracks over in 280 gcells, 3 in the worst, and both levels routed with no violations.
 
 The project's checks
---------------------
+^^^^^^^^^^^^^^^^^^^^
 
 ``make checks.final``, run by ``make signoff`` on the run's databases, passed every check but the top's spare
 check::
@@ -211,7 +316,7 @@ tile clock-to-output on the displaced chains, whose last flop is now a spare.
 
 
 Expected saving against the result
-----------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The specification's expected savings (power-3) against the run, chip figures in mW. The peak is sign-off's;
 the operational figures are ``make power.operational`` on the run's netlists and sign-off's TT parasitics
@@ -245,7 +350,7 @@ Both targets are met: the peak is 136.40 mW against release 2.0's 141.80 (3.8% b
 workload 24.010 mW against 35.389 (32.2% below, target at least 15%).
 
 The spare trial
----------------
+^^^^^^^^^^^^^^^
 
 ``make spare.trial SPARE_TRIAL_MODE=spares`` on a copy of the run's final top joined release 1.2's path from the
 spares nearest its two ends (``spare_a012_dff0`` of always-on cluster a012 by the register port, the BUFx12f
@@ -262,7 +367,7 @@ new BUFx12f at the spares' 100 um spacing (453.2 ps) and on a trial top with spa
 in ``spare_trial.rst``.
 
 Two more DRC draws
-------------------
+^^^^^^^^^^^^^^^^^^
 
 ``signoff run signoff/muon_sorter.toml --only drc --seed 2`` and ``--seed 3`` on the run's top GDS, each into its
 own folder, beside the run. Each draw covers 214 of the die's 1,066 windows of 10 um:
@@ -279,7 +384,7 @@ and V5 pairs under 33 nm over the whole merged GDS, a KLayout script outside the
 sign-off's) found none on this run's top.
 
 What failed or went unchecked
------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * The ``VDD_DISP`` row stays open as a fault of the command, re-stated with this run's figure.
 * Sign-off's DRC at the top runs on drawn windows; the three draws of this GDS cover 382 of the die's 1,066 windows.
@@ -296,7 +401,7 @@ What failed or went unchecked
 Earlier closing runs
 --------------------
 
-Three closing runs came before the run of record. Each failure was fixed in a commit of its own and
+Three closing runs came before the fourth. Each failure was fixed in a commit of its own and
 checked on its own before the next run.
 
 First closing run (tile-22 and top-53, 45647d9)

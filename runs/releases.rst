@@ -55,24 +55,31 @@ commits between changed documents, records and the wording of the pending row's 
      - a2eb54612aa3dba85ffedaa48953b372ac0152587694d58a488d1a4834b6c0bd
      - top-49, clean checkout of 8194de9 (release_2_0.rst)
 
+   * - 2.1
+     - v2.1
+     - sorter_tile
+     - 8dcbe707c9aec1e7fc4571fcc9fbcc15c2d9629c4f8bd37bdc90be9ed7b32ca4
+     - tile-29, clean checkout of 564c30f (release_2_1.rst); the same file as tile-28 of a723e00
+   * - 2.1
+     - v2.1
+     - muon_sorter
+     - 16c83554a9342a911c7f142b96b274bb0c99349bfa24d30cbd4d5b7484eeb3d8
+     - top-65, clean checkout of 564c30f (release_2_1.rst)
+
 At 1.2 the top's ECO starts from release 1.1's final top database, so ``make signoff`` and then ``make
 signoff.eco`` at the tag rebuild both releases. A clean checkout of ``v1.2`` with an empty
 build folder rebuilt all three of release 1.2's files byte for byte before release 2.0's baseline power runs
 (``power_baseline.rst``).
 
-Release 2.1 has no tag yet. Its closing run of record at a723e00 (``release_2_1.rst``) failed the top's
-spare reach check, whose fix changes the top's layout, so a release will not keep these files:
+Release 2.1 is tagged v2.1. Its closing run was made on 564c30f, and the commits between changed
+documents, records and the wording of the pending row's reason, no source. Two earlier closing runs gave
+top files that the release does not keep: the fourth at a723e00 (its top failed the spare reach check,
+whose fix changed the top's layout, and the register port mend came after it) and the first at 45647d9
+(the top's RTL, the tile's abstract and the tile's grid changed after it):
 
 ::
 
-    8dcbe707c9aec1e7fc4571fcc9fbcc15c2d9629c4f8bd37bdc90be9ed7b32ca4  sorter_tile.gds (tile-28)
     445d45a412ebb285cc556f859b6184a656f82c4f43d520dc671c929cc49080f3  muon_sorter.gds (top-59)
-
-The first closing run at 45647d9 gave these, which a release will not keep either, since the top's RTL, the
-tile's abstract and the tile's grid changed after it:
-
-::
-
     999a9eda4446aa06bca87b116a1c69a92818b2c5cad90dcd14fabbe30b2c367d  sorter_tile.gds (tile-22)
     c0a3cfa1fd9115ee2d97531661302c59e807401d4082e2b13f7c1b0050a7f926  muon_sorter.gds (top-53)
 
@@ -98,3 +105,6 @@ Rebuilding a release
    * - 2.0
      - b56c098
      - ``git checkout b56c098`` (or 8194de9), empty ``build/``, ``make signoff``
+   * - 2.1
+     - v2.1
+     - ``git checkout v2.1`` (or 564c30f), empty ``build/``, ``make signoff``

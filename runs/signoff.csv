@@ -1,19 +1,19 @@
 name,figure,value
 muon_sorter,bench_cycles_per_crossing,2
 muon_sorter,bench_latency_cycles,13
-muon_sorter,cell_area_um2,4788.92
+muon_sorter,cell_area_um2,5048.85
 muon_sorter,core_area_um2,99368.5
 muon_sorter,die_area_um2,101965
 muon_sorter,excepted_endpoints,828
 muon_sorter,exceptions,9
-muon_sorter,hold_slack_ns,0.009159
+muon_sorter,hold_slack_ns,0.009668
 muon_sorter,max_delays_ns,0.924
 muon_sorter,period_ns,0.924
-muon_sorter,power_mw,136.403
-muon_sorter,setup_slack_ns,0.027665
-muon_sorter,synth_cells,15821
-muon_sorter,timed_endpoints,52474
-muon_sorter,wire_length_um,724607
+muon_sorter,power_mw,136.893
+muon_sorter,setup_slack_ns,0.037907
+muon_sorter,synth_cells,15888
+muon_sorter,timed_endpoints,52510
+muon_sorter,wire_length_um,726118
 sorter_tile,bench_cycles_per_crossing,2
 sorter_tile,bench_latency_cycles,13
 sorter_tile,cell_area_um2,3827.53
