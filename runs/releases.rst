@@ -56,12 +56,12 @@ commits between changed documents, records and the wording of the pending row's 
      - top-49, clean checkout of 8194de9 (release_2_0.rst)
 
    * - 2.1
-     - v2.1
+     - v2.1 (c3be67a)
      - sorter_tile
      - 8dcbe707c9aec1e7fc4571fcc9fbcc15c2d9629c4f8bd37bdc90be9ed7b32ca4
      - tile-29, clean checkout of 564c30f (release_2_1.rst); the same file as tile-28 of a723e00
    * - 2.1
-     - v2.1
+     - v2.1 (c3be67a)
      - muon_sorter
      - 16c83554a9342a911c7f142b96b274bb0c99349bfa24d30cbd4d5b7484eeb3d8
      - top-65, clean checkout of 564c30f (release_2_1.rst)
@@ -71,7 +71,7 @@ signoff.eco`` at the tag rebuild both releases. A clean checkout of ``v1.2`` wit
 build folder rebuilt all three of release 1.2's files byte for byte before release 2.0's baseline power runs
 (``power_baseline.rst``).
 
-Release 2.1 is tagged v2.1. Its closing run was made on 564c30f, and the commits between changed
+Release 2.1's tag is on c3be67a. Its closing run was made on 564c30f, and the commits between changed
 documents, records and the wording of the pending row's reason, no source. Two earlier closing runs gave
 top files that the release does not keep: the fourth at a723e00 (its top failed the spare reach check,
 whose fix changed the top's layout, and the register port mend came after it) and the first at 45647d9
@@ -106,5 +106,5 @@ Rebuilding a release
      - b56c098
      - ``git checkout b56c098`` (or 8194de9), empty ``build/``, ``make signoff``
    * - 2.1
-     - v2.1
-     - ``git checkout v2.1`` (or 564c30f), empty ``build/``, ``make signoff``
+     - c3be67a
+     - ``git checkout c3be67a`` (or 564c30f), empty ``build/``, ``make signoff``
